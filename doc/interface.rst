@@ -1,0 +1,155 @@
+.. ===========================================================================
+.. interface.rst
+.. Ports and registers of the warp-demosaic unit
+.. ===========================================================================
+
+=========================
+Warp-Demosaic Unit: Ports
+=========================
+
+1 Top Ports
+===========
+
+Every data interface is valid/ready. A transfer happens at a rising edge of
+``clk`` where valid and ready are both high. Valid, once high, stays high
+with its data unchanged until the transfer.
+
+The top ports of ``wdu_top`` are listed below. E is 0 or 1, K is 0 to 7.
+
+================== ====== ======= ========================================================
+Port               Dir    Width   Function
+================== ====== ======= ========================================================
+clk                in     1       Core clock, 1.0 GHz
+rst_n              in     1       Core reset, asserted low asynchronously
+cfg_clk            in     1       Configuration clock, 100 MHz, asynchronous to clk
+cfg_rst_n          in     1       Configuration reset, asserted low asynchronously
+camE_valid         in     1       Camera E beat valid
+camE_ready         out    1       Camera E beat accepted
+camE_data          in     48      Four samples, column 4b+s in bits 12s+11 to 12s
+camE_sof           in     1       First beat of a frame (row 0, beat 0)
+camE_eol           in     1       Last beat of a row (beat 959)
+pixK_valid         out    1       Pixel valid
+pixK_ready         in     1       Pixel accepted
+pixK_rgb           out    30      {R, G, B}, ten bits each
+pixK_sof           out    1       Pixel (0, 0) of a frame
+pixK_eol           out    1       Last pixel of a row (u = 959)
+mesh_valid         in     1       Mesh response valid
+mesh_ready         out    1       Mesh response accepted
+mesh_data          in     128     Two point slots, section 1.2
+reg_req            in     1       Register request (cfg_clk)
+reg_we             in     1       Write when high
+reg_addr           in     16      Byte address
+reg_wdata          in     32      Write data
+reg_ack            out    1       Register acknowledge (cfg_clk)
+reg_rdata          out    32      Read data, valid while reg_ack is high
+scan_en            in     1       Scan shift enable
+scan_in            in     18      Scan chain inputs
+scan_out           out    18      Scan chain outputs
+================== ====== ======= ========================================================
+
+Pixel stream K serves eye K div 4 and strip K mod 4.
+
+1.1 Camera stream
+-----------------
+
+A camera frame is H rows of 960 beats. ``camE_sof`` is high on beat 0 of
+row 0 and ``camE_eol`` on beat 959 of each row.
+
+1.2 Mesh responses
+------------------
+
+``mesh_data`` holds two 64-bit point slots, slot s in bits 64s+63 to 64s.
+The fields of a slot are given below.
+
+======= ======== ========================================
+Bits    Field    Meaning
+======= ======== ========================================
+63      valid    The slot holds a point
+62      eye      Eye of the point
+61:60   frame    Frame number, modulo 4
+59:53   row      Mesh row, 0 to M-1
+52:46   column   Mesh column, 0 to 120
+45:23   x        Source column, signed, 10 fraction bits
+22:0    y        Source row, signed, 10 fraction bits
+======= ======== ========================================
+
+Slot 0 is delivered before slot 1. Points arrive in mesh row order, both
+eyes' points of one mesh row before any point of the next row.
+
+1.3 Register port
+-----------------
+
+An access is a four-phase handshake on ``cfg_clk``. The host raises
+``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable. The unit
+raises ``reg_ack`` with ``reg_rdata`` valid. The host then lowers ``reg_req``,
+and the unit lowers ``reg_ack``. The host holds its signals until
+``reg_ack`` falls.
+
+2 Slice Ports
+=============
+
+The slice ports of ``wdu_slice`` are listed below. Every input is registered
+inside the slice before use, and every output leaves a register. The slice
+reset is synchronous, active low, and comes from the top's reset
+synchronizer.
+
+================== ====== ======= ========================================================
+Port               Dir    Width   Function
+================== ====== ======= ========================================================
+clk                in     1       Core clock
+rst_n              in     1       Synchronous reset, active low
+raw_valid          in     1       Raw beat valid
+raw_ready          out    1       Raw beat accepted
+raw_data           in     48      Four samples of the slice's raw strip
+raw_sof            in     1       First beat of the frame that the slice receives
+raw_eol            in     1       Last beat of a row that the slice receives
+raw_frame          in     2       Camera frame number, valid with raw_sof
+mesh_valid         in     1       Mesh point valid
+mesh_ready         out    1       Mesh point accepted
+mesh_data          in     60      {frame[1:0], row[6:0], column[4:0], x[22:0], y[22:0]}
+pix_valid          out    1       Pixel valid
+pix_ready          in     1       Pixel accepted
+pix_rgb            out    30      {R, G, B}
+pix_sof            out    1       Pixel (0, 0) of a frame
+pix_eol            out    1       Last pixel of a row
+ctl_strip          in     2       Strip strap, 0 to 3
+ctl_frame_rows     in     12      H, from FRAME_ROWS
+ctl_abort          in     1       Abort the frame, held for at least four cycles
+sts_parity_error   out    1       One-cycle event, a word read with bad parity
+sts_range_error    out    1       One-cycle event, a clamped position or window row
+sts_row_done       out    1       One-cycle event, the last pixel of a row was sent
+sts_frame_done     out    1       One-cycle event, the last pixel of a frame was sent
+sts_busy           out    1       High from the start of a frame to its last pixel
+scan_en            in     1       Scan shift enable
+scan_in            in     4       Scan chain inputs
+scan_out           out    4       Scan chain outputs
+================== ====== ======= ========================================================
+
+The raw distributor sends a slice only the beats of its raw strip, in camera
+order, with ``raw_sof`` on the first of them in a frame and ``raw_eol`` on the
+last of them in each row. The first beat of a row is at the first valid raw
+column of the strip.
+
+The mesh distributor sends a slice only the points of its eye and its local
+columns 0 to 30. A point on a strip boundary goes to both slices.
+
+3 Registers
+===========
+
+Registers are 32 bits wide at byte addresses. Reads of an unlisted address
+return 0 and writes to it are ignored. Every access is acknowledged.
+
+========= =============== ====== ============ =====================================================
+Address   Name            Access Reset        Contents
+========= =============== ====== ============ =====================================================
+0x0000    ID              RO     0x5744_0100  Block identifier
+0x0004    FRAME_ROWS      RW     3840         [11:0] H, rows per frame
+0x0008    WATCHDOG        RW     0x0010_0000  Cycles without progress before an abort, 0 disables
+0x000C    STATUS          W1C    0            [7:0] parity error of slice K, [15:8] range error of
+                                              slice K, [17:16] watchdog abort of eye E
+0x0010    FRAMES_EYE0     RO     0            Frames finished by all four slices of eye 0
+0x0014    FRAMES_EYE1     RO     0            Frames finished by all four slices of eye 1
+0x0020+4K CYCLES_K        RO     0            Cycles of slice K's last frame, first pixel to last
+========= =============== ====== ============ =====================================================
+
+FRAME_ROWS must be written only while both cameras and the mesh are idle.
