@@ -153,3 +153,125 @@ Address   Name            Access Reset        Contents
 ========= =============== ====== ============ =====================================================
 
 FRAME_ROWS must be written only while both cameras and the mesh are idle.
+
+4 Port Timing
+=============
+
+The budgets of the top ports are listed below. Each figure is both the
+input delay of the interface's inputs and the output delay of its outputs,
+the ready included.
+
+==================== ================ ======== ============ ========
+Interface            Ports            Clock    Modes        Budget
+==================== ================ ======== ============ ========
+Camera 0 and 1       camE_*           clk      func         450 ps
+Pixel outputs 0 to 7 pixK_*           clk      func         400 ps
+Mesh responses       mesh_*           clk      func         550 ps
+Register port        reg_*            cfg_clk  func, shift  4.5 ns
+Every other port                      clk      shift        4.0 ns
+==================== ================ ======== ============ ========
+
+Every port delay counts from the mean clock arrival at the port registers,
+the registers inside the unit that a port feeds or is fed from, and not from
+the clock pin. The port registers see the clock 300 ps or more after the
+clock pin at SS. Chip integration must therefore present the clock of the
+neighbouring logic with the latency that the integration notes give.
+
+5 Scan Chains
+=============
+
+Shift takes ``scan_en`` high with both clocks at 10 ns. Chain n runs from
+``scan_in[n]`` to ``scan_out[n]``, and the 18 chains are listed below, with s
+and c from 0 to 3.
+
+======= ======================================================================
+Index   Chain
+======= ======================================================================
+4s + c  Chain c of slice s (upper row), then chain c of slice s + 4 (lower
+        row)
+16      Core flops of the top
+17      Configuration-clock flops of the top
+======= ======================================================================
+
+The reset synchronizers are the only flops outside the chains.
+
+6 Pixel Outputs
+===============
+
+The four strips of an eye share one camera stream, so the camera can force
+a strip whose source rows lie higher in the image to run up to 32 output
+rows ahead of the others (specification, section 11.2). Apart from the
+buffer limit below, no ``pixK_ready`` may depend on another pixel stream,
+neither combinationally nor by waiting for its pixels. A display link that held a leading strip
+back until a lagging one caught up would stop the shared camera, and the
+lagging strip would never receive its rows.
+
+A display link that joins the four strips of an eye line by line must
+therefore buffer the lead, 32 output rows or 30,720 pixels of each strip.
+Such a link may lower a strip's ready only while it holds 32 or more rows of
+that strip that another strip of the eye has not yet completed.
+
+7 Requests That Meet
+====================
+
+7.1 Data path
+-------------
+
+The outcomes where requests meet on one macro, ring row, stream or register
+are listed below.
+
+==== ======================== ==================================================
+No.  Case                     Outcome
+==== ======================== ==================================================
+1    Read and write on one    The read takes the macro. The write waits in the
+     macro in one cycle       packer, which buffers at least four words, and
+                              goes in a later cycle in which no gather reads
+                              that bank. Reads are never delayed.
+2    Gather and writer on one They cannot overlap. The reader waits until a row
+     ring row                 is completely written, and the writer never starts
+                              a row above the cap of the row being read, so a
+                              ring slot is never written while it is still
+                              needed.
+3    Mesh points for two eyes Delivered in arrival order. A point waits until
+                              every slice that takes it is ready, so it also
+                              holds back the later points of the other eye. Each
+                              eye's watchdog pauses while the stream waits for
+                              the other eye's slices.
+4    Overlap beat for two     The beat leaves the camera only when both slices
+     slices                   have taken it. Which slice takes it first is free.
+5    Pixels of different      The streams are independent, and the order between
+     streams                  them is free.
+6    STATUS clear and a new   The event wins, and the bit stays set.
+     event on one bit in one
+     cycle
+7    Register read and        The read returns the old or the new value, whole.
+     counter update in one    Which one is free.
+     cycle
+==== ======================== ==================================================
+
+7.2 Register accesses across a reset
+------------------------------------
+
+A reset ends when its pin rises. The outcomes of register accesses across
+each reset are listed below.
+
+==== ======================== ==================================================
+No.  Case                     Outcome
+==== ======================== ==================================================
+8    rst_n asserted alone,    While the core is in reset, every access is
+     access pending or new    acknowledged. A read returns 0, unless the core
+                              had already read the register, in which case it
+                              returns that value, whole. A write is dropped, and
+                              all core registers hold their reset values after
+                              the release.
+9    cfg_rst_n asserted       reg_ack falls at once and the access is abandoned.
+     alone, access pending    A write may or may not have reached the core. The
+                              crossing is cleared on both sides, and the core
+                              runs on.
+10   Access in the first      Served normally.
+     cfg_clk cycle after
+     either reset ends
+==== ======================== ==================================================
+
+The core's read-data hold register has no reset, so a completed read
+returns a whole value, never a mix of two.

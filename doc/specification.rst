@@ -18,17 +18,18 @@ built in ASAP7 at 1.0 GHz as two levels.
 
 The levels are listed in the table below.
 
-=========== ============ ========= ================================================
-Level       Module       Instances Macros
-=========== ============ ========= ================================================
-Slice       ``wdu_slice`` 8        8 x fakeram_256x128, 3 x fakeram_32x46
-Top         ``wdu_top``   1        none of its own
-=========== ============ ========= ================================================
+=========== ============= ========= ========================================
+Level       Module        Instances Macros
+=========== ============= ========= ========================================
+Slice       ``wdu_slice`` 8         8 x fakeram_256x128, 3 x fakeram_32x46
+Top         ``wdu_top``   1         none of its own
+=========== ============= ========= ========================================
 
 Slices 0 to 3 serve eye 0 (camera 0) and slices 4 to 7 serve eye 1
 (camera 1). Within an eye, strip k (k = slice index mod 4) covers output
-columns 960k to 960k+959. The ports and registers are specified in the
-interface document (WDU Interface).
+columns 960k to 960k+959. The ports, the registers and the outcomes of
+requests that meet are specified in the interface document (Warp-Demosaic
+Unit: Ports).
 
 2 Coordinates and Frames
 ========================
@@ -317,3 +318,514 @@ at most 16 cycles when it waits for no row, macro cycle or ``pix_ready``.
 
 WINDOW_COLUMNS is the depth of the window cache, 8 to 16 columns. It is set
 in the package ``wdu_pkg``.
+
+9 Slice Units
+=============
+
+9.1 Pipeline
+------------
+
+A slice contains five units, listed below in data-flow order. A control
+block keeps the frame state of section 6, and an output stage registers the
+pixel port.
+
+================== ============================================================
+Unit               Function
+================== ============================================================
+Raw write packer   Packs the beats of the raw strip into ten-sample words with
+                   parity and writes them into the raw ring under the cap of
+                   section 4.3. It buffers at least four words.
+Mesh interpolator  Keeps the mesh rows of section 5 and produces the clamped
+                   source position, the row bounds and the cap of every output
+                   pixel in raster order (sections 3.1 to 3.3).
+Bank scheduler     Maps each gather onto the eight raw macros, drives their
+                   addresses in the cycle the request arrives and fits waiting
+                   writes into macro cycles that no gather uses.
+Window assembler   Captures the read words, checks their parity, keeps the
+                   window cache and presents the reflected 6 x 6 window
+                   (sections 3.4 and 4.4).
+Demosaic           Computes the four sites and blends them (sections 3.5 and
+                   3.6).
+================== ============================================================
+
+9.2 Memories
+------------
+
+The raw ring holds 16 rows of the 1,088-column raw strip. A row is 109
+words, so the ring holds 1,744 words of 128 bits, which is 6.8 macros of
+256 words by capacity alone. The macro count is set by the gather instead.
+A gather reads two consecutive words from each of four rows in one macro
+cycle, which takes eight independently addressed macros, an even-word and an
+odd-word macro for each of the four row banks. A bank keeps four rows, 220
+words in its even macro and 216 in its odd macro, so eight 256x128 macros
+hold the ring with 36 and 40 entries unused.
+
+Three 32x46 macros hold one mesh row of 31 points each. Two rows are in use
+and the third is loaded ahead.
+
+9.3 Rate
+--------
+
+A strip has 960 x 3840 = 3,686,400 pixels. At the sustained rate of 0.75
+pixel per cycle (section 7) it takes 4,915,200 cycles, 4.92 ms at 1.0 GHz. A
+frame at 120 Hz lasts 8.33 ms, so a slice finishes its strip in 59% of a
+frame, within the 60% that late-latched reprojection allows.
+
+The camera does not limit that rate. It delivers a row of 960 beats in 960
+cycles, and at the largest vertical step of 1.25 a slice consumes 1.25
+camera rows per output row, 1,200 cycles for 960 pixels. That is 0.8 pixel
+per cycle.
+
+The window cache sets the read load. At a horizontal step s, one gather
+serves (WINDOW_COLUMNS - 6) / s pixels and takes two macro cycles. With
+WINDOW_COLUMNS at 12 and s at 1.25, a gather serves 4.8 pixels, so gathers
+take 0.42 macro cycles per pixel, plus the gathers that a change of y0
+forces. At the full camera rate the packer writes two words in every five
+cycles, one into each macro of the bank being filled.
+
+10 Top Units
+============
+
+10.1 Units
+----------
+
+The top contains the four units below, the reset synchronizers and an
+elastic output stage for each pixel stream.
+
+================= =============================================================
+Unit              Function
+================= =============================================================
+Raw distributor   Carries each camera's beats along its row of four slices in a
+                  pipelined broadcast, copies overlap beats to both
+                  neighbouring slices and numbers the camera frames.
+Mesh distributor  Splits each mesh response into its points and delivers every
+                  point to the one or two slices that use it.
+Frame sequencer   Drives the slices' configuration, collects their status into
+                  the registers and runs a watchdog for each eye.
+Register port     Takes request-and-acknowledge accesses on cfg_clk and crosses
+                  them into the core register file.
+================= =============================================================
+
+10.2 Raw distributor
+--------------------
+
+Strip k receives the camera beats that hold its raw columns, beats 240k - 16
+to 240k + 255 within 0 to 959. Neighbouring strips share 32 beats (128
+columns), as listed below.
+
+====== ============ ============================
+Strip  Beats        Shared with the next strip
+====== ============ ============================
+0      0 to 255     224 to 255
+1      224 to 495   464 to 495
+2      464 to 735   704 to 735
+3      704 to 959   none
+====== ============ ============================
+
+A beat is taken from the camera when every slice that receives it can take
+it, and every slice receives its beats once and in camera order. The
+distributor adds the slice markers of the interface document (section 2) and
+gives each slice the camera frame number of section 6 with ``raw_sof``.
+After a core reset it drops the beats ahead of the first ``camE_sof``, and
+the frame that this starts is numbered 0.
+
+10.3 Mesh distributor
+---------------------
+
+The mesh distributor delivers slot 0 of a response before slot 1 and skips a
+slot whose valid bit is 0. A point of eye e and mesh column c goes to slice
+4e + k for every strip k with 30k <= c <= 30k + 30, at local column
+c - 30k, so columns 30, 60 and 90 go to two slices.
+
+A point leaves when every slice that takes it is ready. Points leave in
+arrival order, so a point that waits also holds back the points behind it,
+of either eye. After a watchdog abort, the distributor discards the aborted
+eye's points until that eye's camera starts a new frame (``camE_sof``).
+
+10.4 Frame sequencer
+--------------------
+
+The frame sequencer sends FRAME_ROWS to every slice as ``ctl_frame_rows``,
+and ``ctl_strip`` is tied to each slice's strip. The sticky STATUS bits
+collect the slices' parity and range events and the watchdog aborts.
+FRAMES_EYE0 and FRAMES_EYE1 count the frames that all four slices of an eye
+finish, and CYCLES_K holds the length of slice K's last frame. A frame that
+an abort ends is not counted.
+
+Each eye has a watchdog. Its counter runs while a slice of the eye is busy
+(``sts_busy``), and it restarts whenever a slice of the eye sends a pixel or
+finishes a row. It pauses while the mesh
+distributor holds a point that waits for the other eye's slices, so that a
+stall of one eye is never charged to the other. When the count reaches a
+non-zero WATCHDOG value, the sequencer holds ``ctl_abort`` of the eye's four
+slices for at least four cycles, sets the eye's abort bit in STATUS and
+makes the mesh distributor discard the eye's points (section 10.3).
+
+10.5 Register port
+------------------
+
+The register port takes the four-phase handshake of the interface document
+(section 1.3) on ``cfg_clk``. The request crosses into the core through a
+two-flop synchronizer, the core performs the access and leaves the read data
+in its read-data hold register, and the acknowledge crosses back the same
+way. The hold register is stable while the configuration side takes
+``reg_rdata`` from it, and it has no reset, so a core reset cannot tear a
+read. The outcomes of accesses across each reset are given in the interface
+document (section 7).
+
+11 Legal Meshes and Strip Lead
+==============================
+
+11.1 Legal meshes
+-----------------
+
+A mesh is legal when every rule below holds. A step is the difference of two
+neighbouring mesh points divided by 32 (32,768 in the units of section 2.2).
+A span is the number of rows from lo to hi of section 3.2, both included, for
+any output row.
+
+================ ==============================================================
+Rule             Bound
+================ ==============================================================
+Horizontal step  X(c+1, r) - X(c, r) from 0.8 to 1.25 columns per output pixel
+Vertical step    Y(c, r+1) - Y(c, r) from 0.8 to 1.25 rows per output row, at
+                 every mesh column
+Strip span       At most 9 rows within one strip
+Eye span         At most 36 rows across the four strips of an eye (largest hi
+                 less smallest lo, plus 1)
+Positions        Every position of strip k inside the ranges of section 3.3, so
+                 that no position is clamped
+================ ==============================================================
+
+On a legal mesh no range error occurs. The worst-case mesh for the rate of
+section 7 lies on these bounds and is run without clamping.
+
+11.2 Lead between strips
+------------------------
+
+The four strips of an eye share one camera stream, and a camera row is
+written only when the packer of every strip that receives it may take it.
+A strip whose source rows have smaller row numbers must therefore run ahead
+in output rows. Take two strips A and B of an eye, with A's source rows the
+higher in the image, and let B work on output row v. By the eye span,
+
+.. code-block:: text
+
+   hi_B(v) - lo_A(v) <= 36 - 1 = 35
+
+B needs the rows up to hi_B(v) + 3 written. A's packer takes such a row only
+when it is at most A's cap, which away from the image edges is
+lo_A(v_A) - 2 + 15, where v_A is the row that A works on (section 3.2). B
+therefore waits until
+
+.. code-block:: text
+
+   lo_A(v_A) >= hi_B(v) - 10
+
+Since lo_A rises by at least 0.8 row per output row, A reaches that row
+within
+
+.. code-block:: text
+
+   (35 - 10) / 0.8 = (36 - 11) / 0.8 = 31.25 output rows
+
+The lead that the shared camera forces thus stays under 32 output rows. In
+whole rows, A finishes at most the 32 rows v to v + 31 while B is still on
+row v. B then holds mesh rows j = v >> 5 and j + 1 and can take j + 2 as its
+third. A, on row v + 32 at most, needs mesh rows up to j + 2, so no strip
+needs a fourth mesh row while another still holds its oldest, and the mesh
+stream of section 5 cannot stop the eye.
+
+A strip that is faster than the others can run further ahead. It then waits
+at the mesh stream or at the cap of the lagging strip, whose rows are
+already resident, so the lagging strip keeps running.
+
+11.3 Consequence for the display link
+-------------------------------------
+
+The lead reaches the display link as it is. A link that joins the four
+strips of an eye line by line with a few lines of buffer would hold the
+pixel ready of the leading strip low. That strip would then stop, its cap
+would stop the shared camera, and the lagging strip would never receive its
+rows. The interface document (section 6) therefore requires that no pixel
+ready depends on another stream, and it sets the buffer of a line-joining
+link at 32 output rows, 30,720 pixels per strip.
+
+12 Resets and Aborts
+====================
+
+12.1 Reset of one clock domain
+------------------------------
+
+Each clock has its own reset, which asserts asynchronously and is released
+through a two-flop reset synchronizer in the top. Every other flop that has
+a reset is reset synchronously. Either reset can be asserted alone, with the results
+listed below.
+
+========= ========================== ====================== ===================
+Reset     Held in reset              Ports while asserted   After release
+========= ========================== ====================== ===================
+rst_n     All core state: the        camE_ready, mesh_ready Registers at their
+          slices, the raw and mesh   and pixK_valid low.    reset values. Each
+          distributors, the frame    Register accesses are  slice
+          sequencer and the core     answered as the        resynchronizes by
+          registers                  interface document     section 6.
+                                     gives.
+cfg_rst_n The configuration side of  reg_ack low            The core has run on
+          the register port and the                         and its registers
+          crossing on both sides                            keep their values.
+========= ========================== ====================== ===================
+
+No port accepts a transfer while the logic behind it is in reset. Every
+ready and output valid is gated by its domain's reset as asserted
+asynchronously, so no handshake completes at a clock edge from the moment
+the reset is asserted, wherever that falls in the cycle, until its
+synchronized release.
+
+A reset must be held for at least four cycles of its clock, with the clock
+running. Reset is ORed into the enable of every clock gate, so the flops
+behind a closed gate see their synchronous reset.
+
+12.2 Abort
+----------
+
+An abort acts on the four slices of one eye as a core reset does, except
+that it leaves their status events alone (section 6). The other eye, the
+distributors and the registers run on, and the mesh distributor discards the
+aborted eye's points until its camera starts a new frame (section 10.3).
+
+13 Clocks, Modes and Test
+=========================
+
+13.1 Clocks and modes
+---------------------
+
+The unit has two clocks, ``clk`` for the core and ``cfg_clk`` for the
+configuration side of the register port. They are asynchronous to each
+other, and the register port is the only crossing. The sign-off modes are
+listed below.
+
+====== ======= ======== ======== ==============================
+Mode   clk     cfg_clk  scan_en  Use
+====== ======= ======== ======== ==============================
+func   1.0 ns  10 ns    0        Operation
+shift  10 ns   10 ns    1        Scan shift
+====== ======= ======== ======== ==============================
+
+Setup uncertainty is 30 ps and hold uncertainty 8 ps in both modes. The
+corners are listed below, each with 5% OCV.
+
+======= ======= ====== ==============================
+Corner  Supply  Temp.  Checks
+======= ======= ====== ==============================
+SS      0.63 V  100 C  Setup and hold
+FF      0.77 V  0 C    Hold
+======= ======= ====== ==============================
+
+13.2 Clock gates
+----------------
+
+Each slice has three clock gates, for the window cache, the demosaic
+pipeline and the mesh interpolator, which close when their unit is idle. A
+gate is an integrated clock-gating cell behind the wrapper
+``wdu_clock_gate``. Its test enable is ``scan_en``, so every gate is open
+during shift, and reset is ORed into its enable (section 12.1).
+
+13.3 Scan
+---------
+
+Every flop except the reset synchronizers is a scan flop on a chain. A slice
+has four chains. The top joins each chain of an upper-row slice to the same
+chain of the lower-row slice that faces it across the channel, so the eight
+slices form 16 chains. The top's own core flops form one more chain and its
+``cfg_clk`` flops a short chain of their own, so that no chain shifts across
+the two clocks. The 18 chains use the 18 scan ports as the interface
+document gives (section 5). The core chains are balanced within 10%, and the
+configuration chain is outside that rule.
+
+14 Floorplan
+============
+
+14.1 Slice
+----------
+
+The slice core is sized from a starting utilization of 52% and a height 1.5
+times its width. The cell area is the planning estimate until the first
+synthesis gives the figure, and the macro areas are those of the macro
+views. The figures are listed below.
+
+==================================== ==================
+Item                                 Value
+==================================== ==================
+Raw macros, 8 x 16.72 x 84.00 um     11,236 um2
+Mesh macros, 3 x 6.08 x 11.20 um     204 um2
+Cells, about 26,000 (estimate)       4,000 um2
+Core area, 15,440 um2 / 0.52         29,692 um2
+Core, width x 1.5 width              141 x 211 um
+==================================== ==================
+
+The raw macros stand upright in four columns of two. Two columns stand
+against each side edge. The inner columns face their pins toward a central
+logic region, and the outer columns face their pins toward the backs of the
+inner columns across a pin channel of about 10 um. The rows of each pin
+channel hold the outer macros' capture registers and input hold buffers, and
+the outer macros' wires cross the inner macros on M5 and M6, which the
+macros leave free. Across the 141 um core, the four columns (66.9 um) and
+the two pin channels (20 um) leave about 54 um for the central region.
+
+In each column the lower macro is flipped about the x axis, so that the
+read-data pins of both macros lie near mid-height. The capture registers and
+the window cache sit there, between the columns. A column is 168 um tall,
+which leaves about 43 um of the core height for the south band and the
+output stage.
+
+Data flows from south to north. The south band holds the raw and mesh
+inputs, the write packer, the three mesh macros and the mesh interpolator.
+The address pins sit at the north and south ends of each column, about
+160 um apart, so the gather request register is copied at both ends and the
+bank scheduler's select logic sits beside each copy. The demosaic sits above
+the window cache, and the output stage at the north edge. Signals are routed
+on M1 to M6, and M6 is the slice's top supply layer. The pin sides in R0 are
+listed below.
+
+======= ============================================================
+Edge    Pins
+======= ============================================================
+South   clk, rst_n, raw_*, mesh_*, ctl_*, sts_*, scan_*
+North   pix_*
+======= ============================================================
+
+14.2 Top
+--------
+
+The top outline is an L, a 2:1 rectangle less its north-east corner of 35%
+of the width and 45% of the height, and the display-link controller sits in
+that notch. With its core margin a slice is about 142 x 213 um. Two rows of
+slices, the channel of 12 um between them and a margin of about 18 um on the
+north and south sides for the pixel buses give a height of 475 um, so the
+width is 950 um. The notch is 332.5 x 213.75 um, which leaves 617.5 um west
+of it for four slices and three channels (604 um) and the side margins. The
+outline covers 0.38 mm2.
+
+Eye 0's slices stand in the upper row in R0, and eye 1's slices in the lower
+row, mirrored about the x axis (MX). Strip order runs from west to east in
+both rows. Both rows turn their south edges, with the input pins, toward the
+one horizontal channel, and the vertical channels between slices are also at
+most 12 um wide. The regions of the top are listed below.
+
+=========================== ===================================================
+Region                      Contents
+=========================== ===================================================
+Upper row                   Slices 0 to 3, R0
+Channel between rows        Raw distributor stages and both camera buses,
+                            entered from the west edge, and the clock balance
+                            point
+Lower row                   Slices 4 to 7, MX
+North margin                Pixel streams 0 to 3, running east to the notch's
+                            vertical edge
+South margin                Pixel streams 4 to 7, running east to the notch's
+                            horizontal edge
+South-east, below the notch Mesh distributor, frame sequencer and register
+                            port, next to their pins on the south edge
+=========================== ===================================================
+
+Each pixel stream is registered in an elastic stage next to its notch pins.
+The slices keep M1 to M6 over their area, so horizontal top wires run only
+in the channels and margins, while M7 carries top signals vertically over
+the slices. M8 and M9 carry power. The core clock enters at the south edge
+below the middle of the slice rows, rises on M7 to the channel and is
+balanced there to the eight slice clock pins, which face each other across
+the channel. The top's own flops join the same tree.
+
+15 Power
+========
+
+Static IR drop is limited to 3% of the supply on each rail. The drops of the
+two levels add, so the limit is shared out as below, at 0.63 V.
+
+======= ====== ======== ========================================
+Level   Share  Drop     Measured from
+======= ====== ======== ========================================
+Slice   0.5%   3.2 mV   The slice's M6 supply pins to its cells
+Top     2.5%   15.8 mV  The bumps to the slices' M6 supply pins
+Total   3.0%   18.9 mV
+======= ====== ======== ========================================
+
+The drop check counts 4 mW for each 256x128 macro and 1 mW for each 32x46
+macro, 35 mW for the macros of a slice. With 10 to 15 mW of logic, a slice
+draws 45 to 50 mW on 0.030 mm2, about 1.6 W/mm2. The slice's grid is short
+and dense, so a small share suffices there. The top's grid carries the
+current of all eight slices from the bumps. With one source point per bump
+the top's drop at this density was estimated at 2.5 to 3.5%, above a share of
+2.0%. Each bump is therefore a 16 um pad with a source point on every M9
+strap under it, and the top's share is 2.5%.
+
+The slice grid uses M1 rails with M5 and M6 straps, and its M6 straps are
+its supply pins. The macros' M4 supply stripes are joined by M5 straps that
+cross them. The top grid uses M8 and M9 straps, joined to the slices' M6
+straps by via stacks through M7. Bumps lie on a 50 um grid for each rail,
+with VDD and VSS offset by half a pitch, and the grid is not fed along every
+strap.
+
+16 Timing
+=========
+
+16.1 Budgets and clock insertion
+--------------------------------
+
+The top port budgets are given in the interface document (section 4). Port
+delays of the slice count from the same reference as those of the top, the
+mean clock arrival at the port registers. The slice port budgets give the
+top's side of every boundary path half a period in func. Every slice port
+except ``clk`` carries the input or output delay listed below.
+
+====== ================== ========================================
+Mode   Slice port delay   Left inside the slice
+====== ================== ========================================
+func   500 ps             500 ps, less uncertainty and setup
+shift  4.0 ns             6.0 ns, less uncertainty and setup
+====== ================== ========================================
+
+The slice's clock insertion, from its clock pin to its registers, has a
+target of 300 ps at SS with every register within 30 ps of it, and it is
+carried in the slice's timing views. The top balances its own registers to
+the slice registers, not to the slice clock pins, so boundary paths need no
+hold padding beyond the usual. Flat timing with the extracted parasitics of
+both levels checks the boundary paths together.
+
+16.2 Critical paths
+-------------------
+
+The macro's read data appears 218 ps after the clock edge in its
+typical-only Liberty, 240 ps with a 10% derate, and its inputs need 55 ps of
+setup and hold. These figures rest on the typical-only model and are
+estimates. The paths expected to limit the clock are listed below.
+
+================================ ==============================================
+Path                             Provision
+================================ ==============================================
+Gather request to address pins   Request register copied at each column end,
+                                 one level of bank select
+Read data to capture registers   Capture registers at the nearest rows, 240 ps
+                                 of read delay after derating
+Window cache to demosaic         Column select registered ahead of the gradient
+                                 stage
+Slice pixel output to notch pins Elastic stage next to the pins, one full cycle
+                                 for the long wire
+================================ ==============================================
+
+16.3 Cell mix
+-------------
+
+At most 25% of the cells may be SLVT. Flops and clock buffers are RVT.
+
+17 ECO Provision
+================
+
+An ECO is planned that folds each word's row and word address into its
+parity, checked on every read. It is taken on the routed slice, keeps the
+outline, pins and macros, and changes at most 3% of the slice's instances.
+To keep the change small, the write address is present at the parity
+generator and the read address travels with each read word to the parity
+check from the first RTL (section 4.4), so that the ECO needs to change only
+the parity generator and the parity checks.
