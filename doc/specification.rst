@@ -255,7 +255,8 @@ The window cache holds WINDOW_COLUMNS columns of the six window rows.
 After reflection, a pixel needs the raw columns ``clo`` to ``chi`` (at most six
 apart). The cache holds raw columns ``cb`` to ``ce - 1`` of the window rows of
 one y0, where ``ce = min(cb + WINDOW_COLUMNS, 10w + 20, last valid column + 1)``
-and ``w = min(cb div 10, 107)`` is the first word of the gathered pair. A pixel
+and ``w = min(cb div 10, wl - 1)`` is the first word of the gathered pair, with
+``wl`` the last word that holds a valid column (108, or 102 in strip 3). A pixel
 hits when the cache holds its y0 in the same output row and
 ``cb <= clo`` and ``chi < ce``. Otherwise it issues a gather with ``cb = clo``.
 A hit costs no macro cycle. A gather takes two macro cycles, and reads are
@@ -277,8 +278,10 @@ next row is above the cap.
 5 Mesh Store
 ============
 
-Three fakeram_32x46 macros hold mesh rows, row r in macro ``r mod 3`` at
-address c (the local column). A point is 46 bits, ``{X, Y}``. The slice
+Three fakeram_32x46 macros hold mesh rows. Mesh rows are counted by a
+running index that continues across frames, and running mesh row n is kept
+in macro ``n mod 3`` at address c (the local column), so that the rows of
+two frames never share a macro while both are held. A point is 46 bits, ``{X, Y}``. The slice
 accepts points while it holds fewer than three rows that are not yet
 retired. A row is complete when all 31 of its points have arrived. Mesh row
 j is retired when the reader finishes output row 32j + 31, and at the end
