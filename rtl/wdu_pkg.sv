@@ -6,7 +6,7 @@
 package wdu_pkg;
 
   // ---- Sizing parameter ---------------------------------------------------
-  localparam int WINDOW_COLUMNS = 12;
+  localparam int WINDOW_COLUMNS = 8;
 
   // ---- Image and strips ---------------------------------------------------
   localparam int IMAGE_COLUMNS  = 3840;
@@ -43,6 +43,7 @@ package wdu_pkg;
   // ---- Output -------------------------------------------------------------
   localparam int CHANNEL_BITS   = 10;
   localparam int RGB_BITS       = 30;
+  localparam int OUTPUT_DEPTH   = 16;
   localparam int SLICE_CHAINS   = 4;
 
 endpackage
