@@ -585,10 +585,10 @@ module wdu_mesh_interp
   // Assertions
   // =========================================================================
 
-  a_step_in_time : assert property (@(posedge clk) disable iff (rst)
+  a_step_in_time : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(column_valid && !column_kind[0] && load && segment_end));
 
-  a_bound_consumed : assert property (@(posedge clk) disable iff (rst)
+  a_bound_consumed : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(finish_step[2] && bound_ready));
 
 endmodule

@@ -257,10 +257,10 @@ module wdu_mesh_store
   // Assertions
   // =========================================================================
 
-  a_no_overflow : assert property (@(posedge clk) disable iff (rst)
+  a_no_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(row_done && (rows_complete == 2'd3) && (retire_count == 2'd0)));
 
-  a_write_read_apart : assert property (@(posedge clk) disable iff (rst)
+  a_write_read_apart : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (macro_write & macro_read) == 3'b000);
 
 endmodule

@@ -129,7 +129,7 @@ module wdu_pixel_output
   // Assertions
   // =========================================================================
 
-  a_no_overflow : assert property (@(posedge clk) disable iff (rst)
+  a_no_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(pixel_valid && ((write_pointer - read_pointer) == (POINTER_BITS+1)'(OUTPUT_DEPTH))));
 
 endmodule

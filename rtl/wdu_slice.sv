@@ -52,6 +52,7 @@ module wdu_slice
   // =========================================================================
 
   logic                      rst;
+  logic                      ports_closed;
   logic                      port_reset;
   logic                      abort;
   logic [1:0]                strip;
@@ -63,6 +64,12 @@ module wdu_slice
     abort      <= ctl_abort;
     port_reset <= !rst_n;
     rst        <= !rst_n || abort;
+  end
+
+  // A copy of the reset for the port handshakes alone, so that the gates at
+  // the south and north pins see a lightly loaded register.
+  always_ff @(posedge clk) begin
+    ports_closed <= !rst_n || abort;
   end
 
   assign scan_out = '0;
@@ -143,9 +150,9 @@ module wdu_slice
     .parity_error         (parity_error)
   );
 
-  // The ring's beat skid is ready during reset, and the internal reset lags
-  // rst_n by a cycle, so the port is closed by both.
-  assign raw_ready = ring_raw_ready && rst_n && !rst;
+  // The ring's beat skid is ready during reset, so the port stays closed
+  // until the internal reset has ended.
+  assign raw_ready = ring_raw_ready && !ports_closed;
 
   // Mesh store
   logic                      store_mesh_ready;
@@ -186,7 +193,7 @@ module wdu_slice
     .read_data_b   (read_data_b)
   );
 
-  assign mesh_ready = store_mesh_ready && rst_n;
+  assign mesh_ready = store_mesh_ready && !ports_closed;
 
   // Frame start
   logic reader_active;
@@ -299,7 +306,7 @@ module wdu_slice
     .pixel_last  (pixel_last),
     .frame_begin (req_valid && req_ready && req_frame_first),
     .out_valid   (output_valid),
-    .out_ready   (pix_ready && rst_n),
+    .out_ready   (pix_ready && !ports_closed),
     .out_rgb     (pix_rgb),
     .out_sof     (pix_sof),
     .out_eol     (pix_eol),
@@ -309,7 +316,7 @@ module wdu_slice
     .busy        (busy)
   );
 
-  assign pix_valid = output_valid && rst_n;
+  assign pix_valid = output_valid && !ports_closed;
 
   // =========================================================================
   // Status

@@ -1,0 +1,175 @@
+// ===========================================================================
+// wdu_frame_sequencer.sv
+// Frame counters, cycle counters and per-eye watchdog
+// ===========================================================================
+
+module wdu_frame_sequencer (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  // ---- Slice status -------------------------------------------------------
+  input  logic [7:0]       slice_busy,
+  input  logic [7:0]       slice_row_done,
+  input  logic [7:0]       slice_frame_done,
+  input  logic [7:0]       pixel_taken,
+  input  logic [7:0]       pixel_first,
+
+  // ---- Distributors -------------------------------------------------------
+  input  logic [1:0]       frame_start,
+  input  logic [1:0]       eye_stall,
+
+  // ---- Control and status -------------------------------------------------
+  input  logic [31:0]      watchdog_limit,
+  output logic [1:0]       eye_abort,
+  output logic [1:0]       abort_event,
+  output logic [1:0][31:0] frames_eye,
+  output logic [7:0][31:0] cycles
+);
+
+  logic [7:0]       busy;
+  logic [7:0]       row_done;
+  logic [7:0]       frame_done;
+  logic [7:0]       taken;
+  logic [7:0]       first;
+  logic [1:0]       start;
+
+  // ---- Input registers ----------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy       <= '0;
+      row_done   <= '0;
+      frame_done <= '0;
+      taken      <= '0;
+      first      <= '0;
+      start      <= '0;
+    end else begin
+      busy       <= slice_busy;
+      row_done   <= slice_row_done;
+      frame_done <= slice_frame_done;
+      taken      <= pixel_taken;
+      first      <= pixel_first;
+      start      <= frame_start;
+    end
+  end
+
+  // ---- Frame cycles per slice ---------------------------------------------
+  // The count runs from the first pixel to the last pixel that left the
+  // slice, so it does not depend on when the slice reports the frame done.
+  for (genvar k = 0; k < 8; k++) begin : g_slice
+    logic        counting;
+    logic [31:0] running;
+    logic [31:0] running_next;
+    logic [31:0] last;
+    logic [31:0] last_next;
+
+    assign running_next = first[k] ? 32'd1 : running + 1'b1;
+    assign last_next    = taken[k] ? running_next : last;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        counting  <= 1'b0;
+        running   <= '0;
+        last      <= '0;
+        cycles[k] <= '0;
+      end else begin
+        if (first[k] || counting) begin
+          running <= running_next;
+          last    <= last_next;
+        end
+        if (frame_done[k]) begin
+          counting  <= 1'b0;
+          cycles[k] <= last_next;
+        end else if (first[k]) begin
+          counting  <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // ---- Per eye ------------------------------------------------------------
+  for (genvar e = 0; e < 2; e++) begin : g_eye
+    logic [3:0]  done;
+    logic        complete;
+    logic        counted;
+    logic        progress;
+    logic        recovering;
+    logic        active;
+    logic [31:0] count;
+    logic        expired;
+    logic [2:0]  abort_count;
+    logic        abort_start;
+
+    // ---- Finished frames --------------------------------------------------
+    assign complete = &(done | frame_done[4*e +: 4]);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        done          <= '0;
+        counted       <= 1'b0;
+        frames_eye[e] <= '0;
+      end else begin
+        counted <= complete;
+        if (abort_start || complete) begin
+          done <= '0;
+        end else begin
+          done <= done | frame_done[4*e +: 4];
+        end
+        if (counted) begin
+          frames_eye[e] <= frames_eye[e] + 1'b1;
+        end
+      end
+    end
+
+    // ---- Watchdog ---------------------------------------------------------
+    // The count pauses while the mesh stream waits for the other eye's
+    // slices, since this eye cannot progress without the next points. From
+    // an abort to the camera's next frame start it also runs while the
+    // stream waits for this eye's idle slices, so that a camera that stays
+    // stopped is aborted again at each mesh frame and cannot hold up the
+    // other eye.
+    assign progress = |taken[4*e +: 4] || |row_done[4*e +: 4];
+    assign active   = (|busy[4*e +: 4] || (recovering && eye_stall[e]))
+                   && !eye_stall[1-e];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        count   <= '0;
+        expired <= 1'b0;
+      end else begin
+        if (eye_abort[e] || progress) begin
+          count <= '0;
+        end else if (active) begin
+          count <= count + 1'b1;
+        end
+        expired <= watchdog_limit != '0 && count >= watchdog_limit;
+      end
+    end
+
+    // ---- Abort ------------------------------------------------------------
+    assign abort_start = expired && !eye_abort[e];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        eye_abort[e]   <= 1'b0;
+        abort_count    <= '0;
+        recovering     <= 1'b0;
+        abort_event[e] <= 1'b0;
+      end else begin
+        abort_event[e] <= abort_start;
+        if (abort_start) begin
+          eye_abort[e] <= 1'b1;
+          abort_count  <= '1;
+        end else if (eye_abort[e]) begin
+          eye_abort[e] <= abort_count != '0;
+          abort_count  <= abort_count - 1'b1;
+        end
+        if (abort_start) begin
+          recovering <= 1'b1;
+        end else if (start[e] && !eye_abort[e]) begin
+          recovering <= 1'b0;
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,156 @@
+// ===========================================================================
+// wdu_raw_distributor.sv
+// Camera beat broadcast to the four slices of an eye
+// ===========================================================================
+
+module wdu_raw_distributor
+  import wdu_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+
+  // ---- Camera port --------------------------------------------------------
+  input  logic                  cam_valid,
+  output logic                  cam_ready,
+  input  logic [47:0]           cam_data,
+  input  logic                  cam_sof,
+  input  logic                  cam_eol,
+
+  // ---- Frame start to the sequencer ---------------------------------------
+  output logic                  frame_start,
+
+  // ---- Slice raw ports ----------------------------------------------------
+  output logic [3:0]            raw_valid,
+  input  logic [3:0]            raw_ready,
+  output logic [3:0][47:0]      raw_data,
+  output logic [3:0]            raw_sof,
+  output logic [3:0]            raw_eol,
+  output logic [3:0][1:0]       raw_frame
+);
+
+  localparam int STRIP_BEATS   = STRIP_COLUMNS / BEAT_SAMPLES;
+  localparam int OVERLAP_BEATS = STRIP_OVERLAP / BEAT_SAMPLES;
+  localparam int RAW_BEATS     = RAW_COLUMNS / BEAT_SAMPLES;
+  localparam int LAST_BEAT     = IMAGE_COLUMNS / BEAT_SAMPLES - 1;
+
+  logic                      beat_valid;
+  logic                      beat_ready;
+  logic [47:0]               beat_data;
+  logic                      beat_sof;
+  logic                      beat_eol;
+
+  logic                      aligned;
+  logic [9:0]                beat_count;
+  logic                      row_first;
+  logic [FRAME_TAG_BITS-1:0] frame_count;
+  logic [9:0]                beat_index;
+  logic                      beat_first_row;
+  logic [FRAME_TAG_BITS-1:0] beat_frame;
+  logic [3:0]                beat_target;
+  logic [3:0]                beat_first;
+  logic [3:0]                beat_last;
+
+  logic [3:0]                pending;
+  logic [3:0]                lane_ready;
+  logic                      fork_free;
+  logic                      load;
+  logic [47:0]               fork_data;
+  logic [FRAME_TAG_BITS-1:0] fork_frame;
+  logic [3:0]                fork_sof;
+  logic [3:0]                fork_eol;
+
+  // ---- Camera input stage -------------------------------------------------
+  wdu_top_elastic #(
+    .WIDTH (50)
+  ) u_input (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (cam_valid),
+    .in_ready  (cam_ready),
+    .in_data   ({cam_sof, cam_eol, cam_data}),
+    .out_valid (beat_valid),
+    .out_ready (beat_ready),
+    .out_data  ({beat_sof, beat_eol, beat_data})
+  );
+
+  // ---- Beat position ------------------------------------------------------
+  assign beat_index     = beat_sof ? '0 : beat_count;
+  assign beat_first_row = beat_sof || row_first;
+  assign beat_frame     = beat_sof ? frame_count + 1'b1 : frame_count;
+
+  // Beats ahead of the first frame start after reset have no known column
+  // and are dropped. The frame count resets to 3 so that the first frame
+  // after reset is 0.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      aligned     <= 1'b0;
+      beat_count  <= '0;
+      row_first   <= 1'b0;
+      frame_count <= '1;
+    end else if (load) begin
+      aligned     <= aligned || beat_sof;
+      beat_count  <= beat_eol ? '0 : beat_index + 1'b1;
+      row_first   <= beat_first_row && !beat_eol;
+      frame_count <= beat_frame;
+    end
+  end
+
+  assign frame_start = load && beat_sof;
+
+  // ---- Strip selection ----------------------------------------------------
+  for (genvar k = 0; k < 4; k++) begin : g_strip
+    localparam int START = STRIP_BEATS * k - OVERLAP_BEATS;
+    localparam int FIRST = (k == 0) ? 0 : START;
+    localparam int LAST  = (k == 3) ? LAST_BEAT : START + RAW_BEATS - 1;
+
+    if (FIRST == 0) begin : g_west
+      assign beat_target[k] = beat_index <= 10'(LAST);
+    end else begin : g_inner
+      assign beat_target[k] = beat_index >= 10'(FIRST) && beat_index <= 10'(LAST);
+    end
+
+    assign beat_first[k] = beat_first_row && beat_index == 10'(FIRST);
+    assign beat_last[k]  = beat_index == 10'(LAST);
+  end
+
+  // ---- Fork ---------------------------------------------------------------
+  assign fork_free  = &(~pending | lane_ready);
+  assign load       = beat_valid && fork_free;
+  assign beat_ready = fork_free;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending <= '0;
+    end else if (load) begin
+      pending <= (aligned || beat_sof) ? beat_target : '0;
+    end else begin
+      pending <= pending & ~lane_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      fork_data  <= beat_data;
+      fork_frame <= beat_frame;
+      fork_sof   <= beat_first;
+      fork_eol   <= beat_last;
+    end
+  end
+
+  // ---- Lane stages --------------------------------------------------------
+  for (genvar k = 0; k < 4; k++) begin : g_lane
+    wdu_top_elastic #(
+      .WIDTH (52)
+    ) u_lane (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .in_valid  (pending[k]),
+      .in_ready  (lane_ready[k]),
+      .in_data   ({fork_sof[k], fork_eol[k], fork_frame, fork_data}),
+      .out_valid (raw_valid[k]),
+      .out_ready (raw_ready[k]),
+      .out_data  ({raw_sof[k], raw_eol[k], raw_frame[k], raw_data[k]})
+    );
+  end
+
+endmodule
