@@ -1,0 +1,31 @@
+# ===========================================================================
+# tools.mk
+# Tool names and command lines for the Makefile
+# ===========================================================================
+
+SYNTH   := gatesyn
+PNR     := laypnr
+SIM     := poppy
+EQUIV   := eqcheck
+VIEWER  := openroad
+SIGNOFF := signoff
+PYTHON  := python3
+
+# Runs repeat exactly only at a fixed thread count.
+THREADS := 8
+
+# ---------------------------------------------------------------------------
+# Versions, part of every stage's input hash
+# ---------------------------------------------------------------------------
+
+SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null | head -n 1)
+PNR_VERSION   := $(shell $(PNR) --version 2>/dev/null | head -n 1)
+
+# ---------------------------------------------------------------------------
+# Command lines
+# ---------------------------------------------------------------------------
+
+SYNTH_RUN = $(SYNTH) tools/synth.tcl
+PNR_RUN   = $(PNR) -exit -no_splash -threads $(THREADS)
+EQUIV_RUN = tools/eqcheck/run.sh
+IMAGE_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -exit
