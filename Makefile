@@ -1,0 +1,125 @@
+# ===========================================================================
+# Makefile
+# Synthesis, slice layout and checks of the warp-demosaic unit
+# ===========================================================================
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.PHONY: FORCE all ci synth-slice place-slice synth-top equiv-slice \
+        bench-slice bench-top early-slice early-top floorplan-check image-slice clean
+
+STAMP := tools/stamp.sh
+
+SLICE       := wdu_slice
+TOP         := wdu_top
+SLICE_BUILD := build/$(SLICE)
+TOP_BUILD   := build/$(TOP)
+
+SLICE_RTL := $(shell $(PYTHON) tools/design_files.py designs/$(SLICE).json)
+TOP_RTL   := $(shell $(PYTHON) tools/design_files.py design.json)
+
+SLICE_SDC := constraints/$(SLICE)_func.sdc
+TOP_SDC   := constraints/$(TOP)_func.sdc
+
+all: place-slice synth-top
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+
+synth-slice: $(SLICE_BUILD)/synth/$(SLICE).v
+synth-top:   $(TOP_BUILD)/synth/$(TOP).v
+
+# $(call synthesis,design,build,rtl,sdc)
+define synthesis
+$(2)/synth/inputs.sha256: FORCE
+	@$(STAMP) $$@ tools/synth.tcl flow/$(1)/config.mk $(3) constraints/$(1)*.sdc /opt/signoff/sdc.tcl \
+	  -- "$(SYNTH_VERSION)" THREADS=$(THREADS)
+
+$(2)/synth/$(1).v: $(2)/synth/inputs.sha256
+	rm -rf $(2)/synth/stages
+	SYNTH_TOP=$(1) SYNTH_OUT=$(2)/synth SYNTH_SDC=$(4) SYNTH_FILES="$(3)" \
+	SYNTH_CONFIG=flow/$(1)/config.mk SYNTH_THREADS=$(THREADS) \
+	  $(SYNTH_RUN) > $(2)/synth/synth.log 2>&1 || { tail -n 30 $(2)/synth/synth.log; exit 1; }
+	cat $(2)/synth/summary.rpt
+endef
+
+$(eval $(call synthesis,$(SLICE),$(SLICE_BUILD),$(SLICE_RTL),$(SLICE_SDC)))
+$(eval $(call synthesis,$(TOP),$(TOP_BUILD),$(TOP_RTL),$(TOP_SDC)))
+
+# ---------------------------------------------------------------------------
+# Slice layout
+# ---------------------------------------------------------------------------
+
+place-slice: $(SLICE_BUILD)/place/$(SLICE).def
+
+SLICE_FLOW_ENV := FLOW_DESIGN=$(SLICE) FLOW_BUILD=$(SLICE_BUILD) FLOW_SDC=$(SLICE_SDC) FLOW_THREADS=$(THREADS)
+SLICE_FLOW_COMMON := flow/common.tcl flow/$(SLICE)/config.mk constraints/$(SLICE)*.sdc /opt/signoff/sdc.tcl
+
+# $(call slice_stage,stage,previous result,scripts)
+# The previous result is an input by content, through the hash, and by order
+# alone, so that a stage redone with the same result leaves the next one.
+define slice_stage
+$(SLICE_BUILD)/$(1)/inputs.sha256: FORCE | $(2)
+	@$(STAMP) $$@ $(3) $(SLICE_FLOW_COMMON) $(2) -- "$(PNR_VERSION)" THREADS=$(THREADS)
+
+$(SLICE_BUILD)/$(1)/$(SLICE).odb $(SLICE_BUILD)/$(1)/$(SLICE).def &: $(SLICE_BUILD)/$(1)/inputs.sha256 | $(2)
+	$(SLICE_FLOW_ENV) $(PNR_RUN) $(firstword $(3)) > $(SLICE_BUILD)/$(1)/$(1).log 2>&1 \
+	  || { tail -n 30 $(SLICE_BUILD)/$(1)/$(1).log; exit 1; }
+endef
+
+$(eval $(call slice_stage,floorplan,$(SLICE_BUILD)/synth/$(SLICE).v,flow/$(SLICE)/floorplan.tcl))
+$(eval $(call slice_stage,macros,$(SLICE_BUILD)/floorplan/$(SLICE).odb,flow/$(SLICE)/macros.tcl))
+$(eval $(call slice_stage,pins,$(SLICE_BUILD)/macros/$(SLICE).odb,flow/$(SLICE)/pins.tcl))
+$(eval $(call slice_stage,grid,$(SLICE_BUILD)/pins/$(SLICE).odb,flow/$(SLICE)/grid.tcl))
+$(eval $(call slice_stage,scan,$(SLICE_BUILD)/grid/$(SLICE).odb,flow/scan_swap.tcl))
+$(eval $(call slice_stage,place,$(SLICE_BUILD)/scan/$(SLICE).odb,flow/place.tcl flow/scan_stitch.tcl flow/report.tcl))
+
+# Picture for a run record (make image-slice IMAGE=runs/NAME.png)
+IMAGE ?= runs/$(SLICE)_place.png
+
+image-slice: $(SLICE_BUILD)/place/$(SLICE).def
+	IMAGE_DEF=$< IMAGE_FILE=$(IMAGE) IMAGE_RESOLUTION=0.2 $(IMAGE_RUN) flow/image.tcl \
+	  > $(SLICE_BUILD)/place/image.log 2>&1 || { tail -n 30 $(SLICE_BUILD)/place/image.log; exit 1; }
+
+# ---------------------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------------------
+
+SIGNOFF_OUT := build/signoff
+
+bench-slice:
+	$(SIGNOFF) run signoff/$(SLICE).toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/$(SLICE).bench
+
+bench-top:
+	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/$(TOP).bench
+
+equiv-slice: $(SLICE_BUILD)/place/$(SLICE).def
+	$(EQUIV_RUN) $(SLICE)
+
+early-slice: $(SLICE_BUILD)/place/$(SLICE).def
+	$(SIGNOFF) run signoff/$(SLICE).toml --early $< --out $(SIGNOFF_OUT)/$(SLICE).early
+
+early-top: $(TOP_BUILD)/synth/$(TOP).v
+	$(SIGNOFF) run signoff/$(TOP).toml --early $< --out $(SIGNOFF_OUT)/$(TOP).early
+
+FLOORPLAN_CHECK_ARGS ?=
+
+floorplan-check: $(SLICE_BUILD)/place/$(SLICE).def
+	$(PYTHON) scripts/check_floorplan.py $< $(FLOORPLAN_CHECK_ARGS)
+
+# The benches run first, then the slice layout and its checks, then the
+# top's constraints. The first failure ends the run.
+ci:
+	$(MAKE) bench-slice
+	$(MAKE) bench-top
+	$(MAKE) place-slice
+	$(MAKE) equiv-slice
+	$(MAKE) early-slice
+	$(MAKE) early-top
+	$(MAKE) floorplan-check
+
+clean:
+	rm -rf $(SLICE_BUILD) $(TOP_BUILD) $(SIGNOFF_OUT)

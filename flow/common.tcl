@@ -1,0 +1,121 @@
+# ===========================================================================
+# common.tcl
+# Libraries, stage databases and checks shared by the stages
+# ===========================================================================
+
+set design   $env(FLOW_DESIGN)
+set build    $env(FLOW_BUILD)
+set sdc_file $env(FLOW_SDC)
+set platform $env(FLOW_HOME)/platforms/asap7
+set libs     $platform/lib/NLDM
+
+set_thread_count $env(FLOW_THREADS)
+
+# ---------------------------------------------------------------------------
+# Settings
+# ---------------------------------------------------------------------------
+
+# The stages read their settings from the design's config.mk, which the
+# Makefile hashes with the other inputs of each stage.
+set config [open flow/$design/config.mk]
+foreach line [split [read $config] \n] {
+  if {[regexp {^\s*export\s+(\w+)\s*=\s*(.*?)\s*$} $line -> name value]} {
+    set env($name) $value
+  }
+}
+close $config
+
+# ---------------------------------------------------------------------------
+# Views
+# ---------------------------------------------------------------------------
+
+proc read_views {} {
+  global platform
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  read_lef $platform/lef/fakeram_256x128.lef
+  read_lef $platform/lef/fakeram_32x46.lef
+}
+
+proc read_timing {} {
+  global libs platform sdc_file
+  foreach vt {RVT LVT SLVT} {
+    read_liberty $libs/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
+    read_liberty $libs/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+    read_liberty $libs/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+    read_liberty $libs/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+    read_liberty $libs/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+  }
+  read_liberty $libs/fakeram_256x128.lib
+  read_liberty $libs/fakeram_32x46.lib
+}
+
+# A name in the constraints that matches nothing is only a warning of the
+# timer, so every timer warning while they are read stops the flow.
+proc read_constraints {} {
+  global platform sdc_file
+  utl::teeStringBegin
+  read_sdc $sdc_file
+  set sdc_log [utl::teeStringEnd]
+  if {[regexp -line {^\[WARNING STA-.*} $sdc_log found]} { fail "$sdc_file: $found" }
+  source $platform/setRC.tcl
+
+  # The repairs keep to the cells that synthesis may use.
+  set_dont_use {
+    *x1p*_ASAP7* *xp*_ASAP7*
+    DFFHQx4_* DFFLQ* SDF* ICG* DHL* DLL*
+    DFF*_ASAP7_75t_L DFF*_ASAP7_75t_SL
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Stage databases
+# ---------------------------------------------------------------------------
+
+proc load_stage {stage} {
+  global build design
+  read_db $build/$stage/$design.odb
+  read_timing
+  read_constraints
+}
+
+proc save_stage {stage} {
+  global build design
+  file mkdir $build/$stage
+  write_db  $build/$stage/$design.odb
+  write_def $build/$stage/$design.def
+}
+
+# ---------------------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------------------
+
+proc fail {message} {
+  puts stderr "FLOW-ERROR: $message"
+  exit 1
+}
+
+proc block_insts {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [[$inst getMaster] getName]]} { lappend found $inst }
+  }
+  return $found
+}
+
+proc check_supplies {} {
+  global_connect
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type in {POWER GROUND} && [$iterm getNet] eq "NULL"} { incr open }
+    }
+  }
+  if {$open} { fail "$open supply pins are on no net" }
+  foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net} message]} { fail "supply $net: $message" }
+  }
+}

@@ -1,0 +1,46 @@
+# ===========================================================================
+# config.mk
+# Slice settings by stage of the flow
+# ===========================================================================
+
+# ---- Synthesis ------------------------------------------------------------
+export SYNTH_RESETS         = rst_n
+export SYNTH_DONT_USE       =
+
+# ---- Floorplan ------------------------------------------------------------
+export CORE_UTILIZATION     = 52
+export CORE_ASPECT          = 1.5
+export CORE_MARGIN          = 1.08
+
+# ---- Macros ---------------------------------------------------------------
+export PIN_CHANNEL          = 10.0
+export MACRO_HALO           = 1.0
+export MESH_MACRO_GAP       = 12.0
+export TAP_DISTANCE         = 25
+
+# ---- Pins -----------------------------------------------------------------
+export PIN_LAYER            = M5
+
+# ---- Power grid -----------------------------------------------------------
+export GRID_M5_WIDTH        = 0.12
+export GRID_M5_SPACING      = 0.072
+export GRID_M5_PITCH        = 5.4
+export GRID_M5_OFFSET       = 0.3
+export GRID_MACRO_M5_PITCH  = 2.7
+export GRID_MACRO_M5_OFFSET = 1.35
+export GRID_M6_WIDTH        = 0.288
+export GRID_M6_SPACING      = 0.096
+export GRID_M6_PITCH        = 5.4
+export GRID_M6_OFFSET       = 0.513
+
+# ---- Scan -----------------------------------------------------------------
+export SCAN_CHAINS          = 4
+
+# ---- Placement ------------------------------------------------------------
+export PLACE_DENSITY        = 0.62
+export PLACE_SEED           = 1
+
+# ---- Routing layers -------------------------------------------------------
+export MIN_ROUTING_LAYER    = M2
+export MAX_ROUTING_LAYER    = M6
+export MIN_CLOCK_LAYER      = M4

@@ -1,0 +1,34 @@
+.. ===========================================================================
+.. README.rst
+.. Table of synthesis and layout runs
+.. ===========================================================================
+
+====
+Runs
+====
+
+1 Table of Runs
+===============
+
+Each run that decided something has a record in this folder. The runs are
+listed below with their main figures. Timing is setup at SS with the 5%
+derates and 30 ps of uncertainty, with ideal clocks after global placement.
+
+===== ============================== =========== ================== ========= ========= ====== ====== ===============================
+Run   Netlist                        Cells       Die (um)           WNS (ps)  TNS (ps)  SLVT   Util   Record
+===== ============================== =========== ================== ========= ========= ====== ====== ===============================
+001   Slice stand-in, 2,965 flops    10,163      131.112 x 195.750  +34.9     0         6.3%   53.7%  001_scratch_flow.rst
+002   Slice RTL, first bodies        35,643      147.690 x 220.590  -208.7    -699.3    3.4%   54.9%  002_slice_first_place.rst
+003   Top RTL, slices as boxes       13,238      no layout          n/a       n/a       1.3%   n/a    003_top_reset_constraints.rst
+004   Slice RTL, M2 to M6 set        27,462      142.830 x 213.300  -202.5    -513.8    4.2%   54.6%  004_slice_place.rst
+===== ============================== =========== ================== ========= ========= ====== ====== ===============================
+
+Cells are placed cells without taps for a slice, and synthesized cells for
+the top. Utilization counts cells, taps and macros over the core.
+
+2 Pictures
+==========
+
+Each record's picture is written from its placed DEF by
+``make image-slice IMAGE=runs/NAME.png``. ``wdu_slice_place.png`` is the
+picture of the latest slice run, at present run 004.
