@@ -10,15 +10,15 @@ SHELL := /bin/bash
 .PHONY: FORCE all ci synth-slice place-slice synth-top equiv-slice \
         bench-slice bench-top early-slice early-top floorplan-check image-slice clean
 
-STAMP := tools/stamp.sh
+STAMP := scripts/stamp.sh
 
 SLICE       := wdu_slice
 TOP         := wdu_top
 SLICE_BUILD := build/$(SLICE)
 TOP_BUILD   := build/$(TOP)
 
-SLICE_RTL := $(shell $(PYTHON) tools/design_files.py designs/$(SLICE).json)
-TOP_RTL   := $(shell $(PYTHON) tools/design_files.py design.json)
+SLICE_RTL := $(shell $(PYTHON) scripts/design_files.py designs/$(SLICE).json)
+TOP_RTL   := $(shell $(PYTHON) scripts/design_files.py design.json)
 
 SLICE_SDC := constraints/$(SLICE)_func.sdc
 TOP_SDC   := constraints/$(TOP)_func.sdc
