@@ -1,0 +1,1542 @@
+// ===========================================================================
+// wdu_top_tb.sv
+// Self-checking testbench of the warp-demosaic top
+// ===========================================================================
+
+`timescale 1ns/1ps
+
+module wdu_top_tb;
+  import wdu_model_pkg::*;
+
+  // ==========================================================================
+  // Constants
+  // ==========================================================================
+  localparam int STREAMS      = 8;
+  localparam int ROW_PIXELS   = 960;
+  localparam int ROW_BEATS    = 960;
+  localparam int MESH_COLUMNS = 121;
+  localparam int MAX_ROWS     = 128;
+  localparam int MAX_FRAMES   = 16;
+  localparam int REPORT_LIMIT = 12;
+  localparam int REG_TIMEOUT  = 400;
+
+  localparam logic [15:0] ADDR_ID          = 16'h0000;
+  localparam logic [15:0] ADDR_FRAME_ROWS  = 16'h0004;
+  localparam logic [15:0] ADDR_WATCHDOG    = 16'h0008;
+  localparam logic [15:0] ADDR_STATUS      = 16'h000C;
+  localparam logic [15:0] ADDR_FRAMES_EYE0 = 16'h0010;
+  localparam logic [15:0] ADDR_FRAMES_EYE1 = 16'h0014;
+  localparam logic [15:0] ADDR_CYCLES      = 16'h0020;
+
+  localparam logic [31:0] ID_VALUE         = 32'h5744_0100;
+  localparam logic [31:0] FRAME_ROWS_RESET = 32'd3840;
+  localparam logic [31:0] WATCHDOG_RESET   = 32'h0010_0000;
+
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_SLOW   = 2;
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+  real    period_ns = 1.0;
+  logic   clk       = 1'b0;
+  logic   cfg_clk   = 1'b0;
+  longint cycle     = 0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // The configuration clock starts 3.37 ns late, so its edges keep a
+  // fractional phase to the core clock edges.
+  initial begin
+    #3.37;
+    forever #5.0 cfg_clk = ~cfg_clk;
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // ==========================================================================
+  // Device under test
+  // ==========================================================================
+  logic         rst_n      = 1'b1;
+  logic         cfg_rst_n  = 1'b1;
+  logic [1:0]   cam_valid  = '0;
+  logic [1:0]   cam_ready;
+  logic [47:0]  cam_data [2];
+  logic [1:0]   cam_sof    = '0;
+  logic [1:0]   cam_eol    = '0;
+  logic [7:0]   pix_valid;
+  logic [7:0]   pix_ready  = '0;
+  logic [29:0]  pix_rgb [8];
+  logic [7:0]   pix_sof;
+  logic [7:0]   pix_eol;
+  logic         mesh_valid = 1'b0;
+  logic         mesh_ready;
+  logic [127:0] mesh_data  = '0;
+  logic         reg_req    = 1'b0;
+  logic         reg_we     = 1'b0;
+  logic [15:0]  reg_addr   = '0;
+  logic [31:0]  reg_wdata  = '0;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+  logic [17:0]  scan_out;
+
+  initial begin
+    cam_data[0] = '0;
+    cam_data[1] = '0;
+  end
+
+  wdu_top dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .cfg_clk    (cfg_clk),
+    .cfg_rst_n  (cfg_rst_n),
+    .cam0_valid (cam_valid[0]),
+    .cam0_ready (cam_ready[0]),
+    .cam0_data  (cam_data[0]),
+    .cam0_sof   (cam_sof[0]),
+    .cam0_eol   (cam_eol[0]),
+    .cam1_valid (cam_valid[1]),
+    .cam1_ready (cam_ready[1]),
+    .cam1_data  (cam_data[1]),
+    .cam1_sof   (cam_sof[1]),
+    .cam1_eol   (cam_eol[1]),
+    .pix0_valid (pix_valid[0]),
+    .pix0_ready (pix_ready[0]),
+    .pix0_rgb   (pix_rgb[0]),
+    .pix0_sof   (pix_sof[0]),
+    .pix0_eol   (pix_eol[0]),
+    .pix1_valid (pix_valid[1]),
+    .pix1_ready (pix_ready[1]),
+    .pix1_rgb   (pix_rgb[1]),
+    .pix1_sof   (pix_sof[1]),
+    .pix1_eol   (pix_eol[1]),
+    .pix2_valid (pix_valid[2]),
+    .pix2_ready (pix_ready[2]),
+    .pix2_rgb   (pix_rgb[2]),
+    .pix2_sof   (pix_sof[2]),
+    .pix2_eol   (pix_eol[2]),
+    .pix3_valid (pix_valid[3]),
+    .pix3_ready (pix_ready[3]),
+    .pix3_rgb   (pix_rgb[3]),
+    .pix3_sof   (pix_sof[3]),
+    .pix3_eol   (pix_eol[3]),
+    .pix4_valid (pix_valid[4]),
+    .pix4_ready (pix_ready[4]),
+    .pix4_rgb   (pix_rgb[4]),
+    .pix4_sof   (pix_sof[4]),
+    .pix4_eol   (pix_eol[4]),
+    .pix5_valid (pix_valid[5]),
+    .pix5_ready (pix_ready[5]),
+    .pix5_rgb   (pix_rgb[5]),
+    .pix5_sof   (pix_sof[5]),
+    .pix5_eol   (pix_eol[5]),
+    .pix6_valid (pix_valid[6]),
+    .pix6_ready (pix_ready[6]),
+    .pix6_rgb   (pix_rgb[6]),
+    .pix6_sof   (pix_sof[6]),
+    .pix6_eol   (pix_eol[6]),
+    .pix7_valid (pix_valid[7]),
+    .pix7_ready (pix_ready[7]),
+    .pix7_rgb   (pix_rgb[7]),
+    .pix7_sof   (pix_sof[7]),
+    .pix7_eol   (pix_eol[7]),
+    .mesh_valid (mesh_valid),
+    .mesh_ready (mesh_ready),
+    .mesh_data  (mesh_data),
+    .reg_req    (reg_req),
+    .reg_we     (reg_we),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
+    .reg_ack    (reg_ack),
+    .reg_rdata  (reg_rdata),
+    .scan_en    (1'b0),
+    .scan_in    (18'd0),
+    .scan_out   (scan_out)
+  );
+
+  // ==========================================================================
+  // Run settings and results
+  // ==========================================================================
+  string  test_name     = "workload";
+  string  variant       = "";
+  int     seed          = 1;
+  int     frame_rows    = 32;
+  int     data_seed     = 1;
+  longint cycle_limit   = 64'd4_000_000;
+  int     errors        = 0;
+  string  first_failure = "";
+
+  int unsigned random_state = 32'h2545_f491;
+
+  function automatic int unsigned next_random();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic bit chance(int percent);
+    return (next_random() % 100) < percent;
+  endfunction
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors == 1)
+      first_failure = message;
+    if (errors <= REPORT_LIMIT)
+      $display("BENCH FAIL t=%0t cycle=%0d: %s", $time, cycle, message);
+  endfunction
+
+  task automatic end_run();
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end
+    else begin
+      $display("first failure: %s", first_failure);
+      $display("BENCH FAIL %0d errors", errors);
+    end
+    $finish;
+  endtask
+
+  // Bench watchdog
+  always @(posedge clk)
+    if (cycle == cycle_limit) begin
+      fail($sformatf("bench watchdog: test %s still running after %0d cycles", test_name, cycle_limit));
+      end_run();
+    end
+
+  // ==========================================================================
+  // Stimulus state
+  // ==========================================================================
+  wdu_mesh mesh_table [MAX_FRAMES][2];
+
+  bit  traffic_stop        = 0;
+  int  cam_started [2]     = '{0, 0};
+  int  cam_done [2]        = '{0, 0};
+  int  cam_gap_percent     = 0;
+  int  frame_blank         = 16;
+  int  mesh_started        = 0;
+  int  mesh_gap_percent    = 0;
+  int  mesh_hole_percent   = 0;
+  bit  mesh_shuffle        = 0;
+  int  mesh_first_eye      = 0;
+  int  drivers_running     = 0;
+  int  camera_one_resume   = 0;
+  longint cam_sof_cycle [2][MAX_FRAMES];
+
+  // ==========================================================================
+  // Monitor state
+  // ==========================================================================
+  bit     monitors_on               = 0;
+  bit     in_frame [STREAMS]        = '{default: 0};
+  int     pos_u [STREAMS]           = '{default: 0};
+  int     pos_v [STREAMS]           = '{default: 0};
+  int     frame_mesh [STREAMS]      = '{default: 0};
+  int     frame_cam [STREAMS]       = '{default: 0};
+  int     last_mesh [STREAMS]       = '{default: -1};
+  int     last_cam [STREAMS]        = '{default: -1};
+  int     frames_done [STREAMS]     = '{default: 0};
+  int     frames_cut [STREAMS]      = '{default: 0};
+  int     rows_total [STREAMS]      = '{default: 0};
+  longint pixels_seen [STREAMS]     = '{default: 0};
+  bit     range_seen [STREAMS]      = '{default: 0};
+  longint frame_first [STREAMS]     = '{default: 0};
+  longint frame_cycles [STREAMS]    = '{default: 0};
+  longint frame_end_cycle [STREAMS] = '{default: 0};
+  longint row_first [STREAMS][MAX_ROWS];
+  longint row_last [STREAMS][MAX_ROWS];
+  int     ready_mode [STREAMS]      = '{default: READY_ALWAYS};
+  int     ready_percent             = 100;
+  bit     resync_eye [2]            = '{0, 0};
+  bit     cut_allowed_eye [2]       = '{0, 0};
+  bit     expect_clean_range        = 0;
+  int     lead_max [2]              = '{0, 0};
+  int     hold_stream               = -1;
+  bit     hold_crossed              = 0;
+  int     pixel_faults [STREAMS]    = '{default: 0};
+  bit     pixel_faults_allowed [STREAMS] = '{default: 0};
+
+  // ==========================================================================
+  // Expected pixels
+  // ==========================================================================
+  // The same arithmetic as expected_pixel of the model, with the write cap
+  // kept per output row and the raw samples kept per camera row, which makes
+  // the check about ten times faster. Every CROSS_CHECK-th pixel and every
+  // first pixel of a frame is also taken from expected_pixel itself.
+  localparam int CROSS_CHECK = 31;
+
+  logic [11:0] raw_cache [2][4][MAX_ROWS][IMAGE_COLUMNS];
+  bit          raw_row_ready [2][4][MAX_ROWS];
+  int          raw_cache_frame [2][4] = '{default: '{default: -1}};
+  int          raw_cache_seed [2][4]  = '{default: '{default: -1}};
+  wdu_mesh     cap_mesh [STREAMS];
+  int          cap_row [STREAMS]   = '{default: -1};
+  int          cap_value [STREAMS] = '{default: 0};
+
+  function automatic int cached_sample(int eye, int frame, int row, int column);
+    int slot;
+    slot = frame % 4;
+    if (raw_cache_frame[eye][slot] != frame || raw_cache_seed[eye][slot] != data_seed) begin
+      raw_cache_frame[eye][slot] = frame;
+      raw_cache_seed[eye][slot]  = data_seed;
+      for (int r = 0; r < MAX_ROWS; r++)
+        raw_row_ready[eye][slot][r] = 0;
+    end
+    if (!raw_row_ready[eye][slot][row]) begin
+      for (int c = 0; c < IMAGE_COLUMNS; c++)
+        raw_cache[eye][slot][row][c] = 12'(raw_sample(data_seed, eye, frame, row, c));
+      raw_row_ready[eye][slot][row] = 1;
+    end
+    return int'(raw_cache[eye][slot][row][column]);
+  endfunction
+
+  function automatic void fast_pixel(wdu_mesh mesh, int k, int frame, int u, int v,
+                                     output int rgb, output bit range_error);
+    int eye;
+    int strip;
+    int x;
+    int y;
+    int x0;
+    int y0;
+    int row;
+    int rows [6];
+    int window [6][6];
+    eye         = k / 4;
+    strip       = k % 4;
+    range_error = 0;
+    interpolate(mesh, strip, u, v, x, y);
+
+    if (x < strip_xmin(strip) * ONE) begin
+      x = strip_xmin(strip) * ONE;
+      range_error = 1;
+    end
+    if (x >= (strip_xmax(strip) + 1) * ONE) begin
+      x = (strip_xmax(strip) + 1) * ONE - 1;
+      range_error = 1;
+    end
+    if (y < 0) begin
+      y = 0;
+      range_error = 1;
+    end
+    if (y >= mesh.frame_rows * ONE) begin
+      y = mesh.frame_rows * ONE - 1;
+      range_error = 1;
+    end
+
+    if (cap_mesh[k] != mesh || cap_row[k] != v) begin
+      cap_mesh[k]  = mesh;
+      cap_row[k]   = v;
+      cap_value[k] = write_cap(mesh, strip, v);
+    end
+    x0 = x >>> 10;
+    y0 = y >>> 10;
+    for (int wr = 0; wr < 6; wr++) begin
+      row = reflect(y0 - 2 + wr, mesh.frame_rows);
+      if (row > cap_value[k]) begin
+        row = cap_value[k];
+        range_error = 1;
+      end
+      rows[wr] = row;
+    end
+    for (int wr = 0; wr < 6; wr++)
+      for (int wc = 0; wc < 6; wc++)
+        window[wr][wc] = cached_sample(eye, frame, rows[wr], reflect(x0 - 2 + wc, IMAGE_COLUMNS));
+    rgb = window_pixel(window, x0, y0, (x >> 5) & 31, (y >> 5) & 31);
+  endfunction
+
+  function automatic void reference_pixel(int k, int mesh_frame, int camera, int u, int v,
+                                          output int rgb, output bit range_error);
+    int model_rgb;
+    bit model_range;
+    fast_pixel(mesh_table[mesh_frame][k / 4], k, camera, u, v, rgb, range_error);
+    if (pixels_seen[k] % CROSS_CHECK == 0 || (u == 0 && v == 0)) begin
+      expected_pixel(mesh_table[mesh_frame][k / 4], data_seed, k / 4, camera, k % 4, u, v, model_rgb, model_range);
+      if (model_rgb != rgb || model_range != range_error)
+        fail($sformatf("stream %0d u %0d v %0d: the bench's fast path gives %h/%b, the model %h/%b",
+                       k, u, v, rgb, range_error, model_rgb, model_range));
+    end
+  endfunction
+
+  // ==========================================================================
+  // Pixel streams
+  // ==========================================================================
+  function automatic void restart_monitors();
+    for (int k = 0; k < STREAMS; k++) begin
+      in_frame[k]     = 0;
+      pos_u[k]        = 0;
+      pos_v[k]        = 0;
+      last_mesh[k]    = -1;
+      last_cam[k]     = -1;
+      frames_done[k]  = 0;
+      rows_total[k]   = 0;
+      range_seen[k]   = 0;
+      frame_cycles[k] = 0;
+    end
+  endfunction
+
+  // Smallest camera frame after the last one used whose number matches the tag
+  function automatic int matching_camera(int k, int mesh_frame);
+    int eye;
+    eye = k / 4;
+    for (int c = last_cam[k] + 1; c < cam_started[eye]; c++)
+      if ((c % 4) == (mesh_frame % 4))
+        return c;
+    return -1;
+  endfunction
+
+  // Picks the mesh and camera frame of a new output frame. After an abort the
+  // slice may pair any later mesh frame with the camera frame of the same
+  // number, so the first pixel chooses among those pairings.
+  function automatic void choose_frame(int k, logic [29:0] rgb);
+    int eye;
+    int strip;
+    int camera;
+    int expected;
+    bit range_error;
+    eye   = k / 4;
+    strip = k % 4;
+
+    if (!resync_eye[eye]) begin
+      frame_mesh[k] = last_mesh[k] + 1;
+      frame_cam[k]  = last_cam[k] + 1;
+      if (frame_mesh[k] >= mesh_started || frame_mesh[k] >= MAX_FRAMES) begin
+        fail($sformatf("stream %0d: frame start before mesh frame %0d was sent", k, frame_mesh[k]));
+        frame_mesh[k] = maximum(last_mesh[k], 0);
+      end
+      if (frame_cam[k] >= cam_started[eye])
+        fail($sformatf("stream %0d: frame start before camera %0d frame %0d was sent", k, eye, frame_cam[k]));
+      return;
+    end
+
+    for (int m = last_mesh[k] + 1; m < mesh_started && m < MAX_FRAMES && m <= last_mesh[k] + 4; m++) begin
+      camera = matching_camera(k, m);
+      if (camera < 0)
+        continue;
+      expected_pixel(mesh_table[m][eye], data_seed, eye, camera, strip, 0, 0, expected, range_error);
+      if (rgb === 30'(expected)) begin
+        frame_mesh[k] = m;
+        frame_cam[k]  = camera;
+        return;
+      end
+    end
+
+    frame_mesh[k] = minimum(last_mesh[k] + 1, maximum(mesh_started - 1, 0));
+    frame_cam[k]  = matching_camera(k, frame_mesh[k]);
+    fail($sformatf("stream %0d: frame start (0,0) rgb %h matches no mesh and camera frame of equal number after mesh %0d, camera %0d (rule: frame pairing)",
+                   k, rgb, last_mesh[k], last_cam[k]));
+    if (frame_cam[k] < 0)
+      frame_cam[k] = last_cam[k] + 1;
+  endfunction
+
+  function automatic void update_lead(int eye);
+    int low;
+    int high;
+    low  = rows_total[4 * eye];
+    high = low;
+    for (int strip = 1; strip < 4; strip++) begin
+      low  = minimum(low, rows_total[4 * eye + strip]);
+      high = maximum(high, rows_total[4 * eye + strip]);
+    end
+    if (high - low > lead_max[eye])
+      lead_max[eye] = high - low;
+  endfunction
+
+  function automatic void take_pixel(int k, logic [29:0] rgb, logic sof, logic eol);
+    int eye;
+    int strip;
+    int u;
+    int v;
+    int expected;
+    bit range_error;
+    eye   = k / 4;
+    strip = k % 4;
+
+    if ($isunknown({sof, eol}))
+      fail($sformatf("stream %0d: pix_sof %b pix_eol %b unknown at (%0d,%0d)", k, sof, eol, pos_u[k], pos_v[k]));
+    if (sof === 1'b1) begin
+      if (in_frame[k]) begin
+        if (cut_allowed_eye[eye])
+          frames_cut[k]++;
+        else
+          fail($sformatf("stream %0d: pix_sof at (%0d,%0d) inside frame (mesh %0d) (rule: sof at pixel (0,0) only)",
+                         k, pos_u[k], pos_v[k], frame_mesh[k]));
+      end
+      choose_frame(k, rgb);
+      last_mesh[k]   = frame_mesh[k];
+      last_cam[k]    = frame_cam[k];
+      in_frame[k]    = 1;
+      pos_u[k]       = 0;
+      pos_v[k]       = 0;
+      frame_first[k] = cycle;
+    end
+    else if (!in_frame[k]) begin
+      fail($sformatf("stream %0d: pixel %h without pix_sof outside a frame (rule: sof at pixel (0,0))", k, rgb));
+      return;
+    end
+
+    u = pos_u[k];
+    v = pos_v[k];
+    reference_pixel(k, frame_mesh[k], frame_cam[k], u, v, expected, range_error);
+    range_seen[k] |= range_error;
+    pixels_seen[k]++;
+
+    if (rgb !== 30'(expected)) begin
+      pixel_faults[k]++;
+      if (!pixel_faults_allowed[k])
+        fail($sformatf("stream %0d mesh %0d camera %0d u %0d v %0d: expected %h got %h (rule: pixel value)",
+                       k, frame_mesh[k], frame_cam[k], u, v, expected, rgb));
+    end
+    if (expect_clean_range && range_error)
+      fail($sformatf("stream %0d u %0d v %0d: the mesh clamps (rule: unclamped workload)", k, u, v));
+    if (eol !== (u == ROW_PIXELS - 1))
+      fail($sformatf("stream %0d u %0d v %0d: pix_eol %b (rule: eol at u = 959)", k, u, v, eol));
+
+    if (u == 0 && v < MAX_ROWS)
+      row_first[k][v] = cycle;
+    if (k == hold_stream && frames_done[k] == 0 && u == 0 && v == frame_rows - 20)
+      ready_mode[k] = READY_SLOW;
+
+    if (u == ROW_PIXELS - 1) begin
+      if (v < MAX_ROWS)
+        row_last[k][v] = cycle;
+      rows_total[k]++;
+      update_lead(eye);
+      pos_u[k] = 0;
+      pos_v[k] = v + 1;
+      if (v == frame_rows - 1) begin
+        in_frame[k]        = 0;
+        frames_done[k]++;
+        frame_cycles[k]    = cycle - frame_first[k];
+        frame_end_cycle[k] = cycle;
+        if (k == hold_stream && frames_done[k] == 1) begin
+          ready_mode[k] = READY_ALWAYS;
+          hold_crossed  = cam_started[eye] >= 2;
+        end
+      end
+    end
+    else begin
+      pos_u[k] = u + 1;
+    end
+  endfunction
+
+  // ---- Core ports in reset ------------------------------------------------
+  // While rst_n is low, no port may take part in a transfer.
+  function automatic void check_quiet_core();
+    for (int e = 0; e < 2; e++)
+      if (cam_valid[e] === 1'b1 && cam_ready[e] !== 1'b0)
+        fail($sformatf("camera %0d handshake while rst_n is low (rule: no transfer in reset)", e));
+    if (mesh_valid === 1'b1 && mesh_ready !== 1'b0)
+      fail("mesh handshake while rst_n is low (rule: no transfer in reset)");
+    for (int k = 0; k < STREAMS; k++)
+      if (pix_valid[k] !== 1'b0 && pix_ready[k] === 1'b1)
+        fail($sformatf("pixel stream %0d handshake while rst_n is low (rule: no transfer in reset)", k));
+  endfunction
+
+  function automatic void check_known_core();
+    if ($isunknown(cam_ready))
+      fail($sformatf("cam_ready unknown (%b) out of reset", cam_ready));
+    if ($isunknown(mesh_ready))
+      fail("mesh_ready unknown out of reset");
+    if ($isunknown(pix_valid))
+      fail($sformatf("pix_valid unknown (%b) out of reset", pix_valid));
+  endfunction
+
+  always @(posedge clk) begin
+    if (monitors_on) begin
+      if (rst_n !== 1'b1) begin
+        check_quiet_core();
+      end
+      else begin
+        check_known_core();
+        for (int k = 0; k < STREAMS; k++)
+          if (pix_valid[k] === 1'b1 && pix_ready[k] === 1'b1)
+            take_pixel(k, pix_rgb[k], pix_sof[k], pix_eol[k]);
+      end
+    end
+  end
+
+  // ---- Pixel ready ----------------------------------------------------------
+  always @(posedge clk) begin
+    for (int k = 0; k < STREAMS; k++) begin
+      case (ready_mode[k])
+        READY_RANDOM: pix_ready[k] <= chance(ready_percent);
+        READY_SLOW:   pix_ready[k] <= (cycle % 3) != 0;
+        default:      pix_ready[k] <= 1'b1;
+      endcase
+    end
+  end
+
+  // ---- Configuration port in reset ------------------------------------------
+  always @(posedge cfg_clk) begin
+    if (monitors_on && cfg_rst_n !== 1'b1 && reg_ack !== 1'b0)
+      fail("reg_ack high while cfg_rst_n is low (rule: no transfer in reset)");
+    if (monitors_on && cfg_rst_n === 1'b1 && $isunknown(reg_ack))
+      fail("reg_ack unknown out of reset");
+  end
+
+  always @(negedge cfg_rst_n)
+    if (monitors_on) begin
+      #0.01;
+      if (reg_ack !== 1'b0)
+        fail("reg_ack not dropped at once by cfg_rst_n (rule: configuration reset)");
+    end
+
+  // ==========================================================================
+  // Camera driver
+  // ==========================================================================
+  // Inputs change at the falling clock edge and transfers are seen at the
+  // rising edge. Verilator commits non-blocking assignments of suspended
+  // task processes early, so the drivers use blocking ones.
+
+  // Sends one frame of camera eye, stopping before row stop_row if that is
+  // not negative. The frame takes the number of frames started so far.
+  task automatic camera_send(int eye, int stop_row);
+    int frame;
+    frame = cam_started[eye];
+    for (int row = 0; row < frame_rows; row++) begin
+      if (row == stop_row)
+        break;
+      for (int beat = 0; beat < ROW_BEATS; beat++) begin
+        @(negedge clk);
+        if (traffic_stop)
+          return;
+        cam_valid[eye] = 1'b1;
+        cam_data[eye]  = raw_beat(data_seed, eye, frame, row, beat);
+        cam_sof[eye]   = (row == 0 && beat == 0);
+        cam_eol[eye]   = (beat == ROW_BEATS - 1);
+        do
+          @(posedge clk);
+        while (cam_ready[eye] !== 1'b1 && !traffic_stop);
+        if (traffic_stop)
+          return;
+        if (row == 0 && beat == 0) begin
+          if (frame < MAX_FRAMES)
+            cam_sof_cycle[eye][frame] = cycle;
+          cam_started[eye] = frame + 1;
+        end
+        if (cam_gap_percent > 0 && chance(cam_gap_percent))
+          camera_idle(eye, 1 + next_random() % 4);
+      end
+    end
+    camera_idle(eye, 0);
+  endtask
+
+  task automatic camera_idle(int eye, int cycles);
+    @(negedge clk);
+    if (traffic_stop)
+      return;
+    cam_valid[eye] = 1'b0;
+    cam_sof[eye]   = 1'b0;
+    cam_eol[eye]   = 1'b0;
+    repeat (cycles)
+      @(posedge clk);
+  endtask
+
+  task automatic camera_run(int eye, int frames);
+    drivers_running++;
+    for (int f = 0; f < frames && !traffic_stop; f++) begin
+      camera_send(eye, -1);
+      repeat (frame_blank)
+        @(posedge clk);
+    end
+    cam_done[eye] = 1;
+    drivers_running--;
+  endtask
+
+  // ==========================================================================
+  // Mesh driver
+  // ==========================================================================
+  task automatic mesh_beat(logic [127:0] beat);
+    @(negedge clk);
+    if (traffic_stop)
+      return;
+    mesh_valid = 1'b1;
+    mesh_data  = beat;
+    do
+      @(posedge clk);
+    while (mesh_ready !== 1'b1 && !traffic_stop);
+    if (traffic_stop)
+      return;
+    if (mesh_gap_percent > 0 && chance(mesh_gap_percent))
+      mesh_idle(1 + next_random() % 3);
+  endtask
+
+  task automatic mesh_idle(int cycles);
+    @(negedge clk);
+    if (traffic_stop)
+      return;
+    mesh_valid = 1'b0;
+    repeat (cycles)
+      @(posedge clk);
+  endtask
+
+  // Sends both eyes' points of every mesh row of frame f, two to a response
+  task automatic mesh_send(int f);
+    int          rows;
+    int          pick;
+    logic [63:0] slots [$];
+    logic [63:0] slot;
+    logic [127:0] beat;
+    rows = frame_rows / 32 + 1;
+    for (int r = 0; r < rows && !traffic_stop; r++) begin
+      slots.delete();
+      for (int e = 0; e < 2; e++) begin
+        int eye;
+        eye = e ^ mesh_first_eye;
+        for (int c = 0; c < MESH_COLUMNS; c++)
+          slots.push_back(mesh_table[f][eye].top_slot(eye, f, r, c));
+      end
+      if (mesh_shuffle)
+        for (int i = slots.size() - 1; i > 0; i--) begin
+          pick        = next_random() % (i + 1);
+          slot        = slots[i];
+          slots[i]    = slots[pick];
+          slots[pick] = slot;
+        end
+      while (slots.size() > 0 && !traffic_stop) begin
+        beat = '0;
+        if (mesh_hole_percent > 0 && chance(mesh_hole_percent)) begin
+          beat[127:64] = slots.pop_front();
+        end
+        else begin
+          beat[63:0] = slots.pop_front();
+          if (slots.size() > 0 && !(mesh_hole_percent > 0 && chance(mesh_hole_percent)))
+            beat[127:64] = slots.pop_front();
+        end
+        if (r == 0 && mesh_started <= f)
+          mesh_started = f + 1;
+        mesh_beat(beat);
+      end
+    end
+  endtask
+
+  task automatic mesh_run(int first, int frames);
+    drivers_running++;
+    for (int f = first; f < first + frames && !traffic_stop; f++)
+      mesh_send(f);
+    mesh_idle(0);
+    drivers_running--;
+  endtask
+
+  // Stops every driver and waits until they have left the ports
+
+  // ==========================================================================
+  // Register port driver
+  // ==========================================================================
+  task automatic reg_drive(bit write, logic [15:0] address, logic [31:0] data);
+    reg_req   = 1'b1;
+    reg_we    = write;
+    reg_addr  = address;
+    reg_wdata = data;
+  endtask
+
+  task automatic reg_start(bit write, logic [15:0] address, logic [31:0] data);
+    @(negedge cfg_clk);
+    reg_drive(write, address, data);
+  endtask
+
+  // Waits for reg_ack, takes the read data and completes the handshake
+  task automatic reg_finish(output logic [31:0] data, output bit acked);
+    int waited;
+    waited = 0;
+    acked  = 0;
+    data   = '0;
+    do begin
+      @(posedge cfg_clk);
+      waited++;
+    end while (reg_ack !== 1'b1 && waited < REG_TIMEOUT);
+    if (reg_ack !== 1'b1) begin
+      fail($sformatf("register access to %h not acknowledged in %0d cfg_clk cycles", reg_addr, REG_TIMEOUT));
+      @(negedge cfg_clk);
+      reg_req = 1'b0;
+      return;
+    end
+    acked = 1;
+    data  = reg_rdata;
+    @(negedge cfg_clk);
+    reg_req = 1'b0;
+    waited = 0;
+    do begin
+      @(posedge cfg_clk);
+      waited++;
+    end while (reg_ack !== 1'b0 && waited < REG_TIMEOUT);
+    if (reg_ack !== 1'b0)
+      fail($sformatf("reg_ack for %h did not fall after reg_req fell", reg_addr));
+  endtask
+
+  task automatic reg_write(logic [15:0] address, logic [31:0] data);
+    logic [31:0] ignored;
+    bit          acked;
+    reg_start(1'b1, address, data);
+    reg_finish(ignored, acked);
+  endtask
+
+  task automatic reg_read(logic [15:0] address, output logic [31:0] data);
+    bit acked;
+    reg_start(1'b0, address, '0);
+    reg_finish(data, acked);
+  endtask
+
+  task automatic reg_expect(logic [15:0] address, logic [31:0] expected, string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    if (data !== expected)
+      fail($sformatf("register %h (%s): expected %h got %h", address, what, expected, data));
+  endtask
+
+  // ==========================================================================
+  // Common steps
+  // ==========================================================================
+  // Both resets start high and fall before the first clock edge, so that
+  // the asynchronous assertion acts on the synchronizers at once.
+  task automatic power_up();
+    #0.2;
+    rst_n     = 1'b0;
+    cfg_rst_n = 1'b0;
+    repeat (4)
+      @(posedge cfg_clk);
+    @(negedge cfg_clk);
+    cfg_rst_n = 1'b1;
+    repeat (20)
+      @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    monitors_on = 1;
+    repeat (8)
+      @(posedge clk);
+  endtask
+
+  task automatic configure(int rows, logic [31:0] watchdog);
+    frame_rows = rows;
+    reg_write(ADDR_FRAME_ROWS, rows);
+    reg_expect(ADDR_FRAME_ROWS, rows, "FRAME_ROWS as written");
+    reg_write(ADDR_WATCHDOG, watchdog);
+  endtask
+
+  function automatic wdu_mesh identity_mesh(int shift_x, int shift_y);
+    wdu_mesh mesh;
+    mesh = new(frame_rows);
+    mesh.identity(shift_x, shift_y);
+    return mesh;
+  endfunction
+
+  // Rows that rise from west to east where the original falls
+  function automatic wdu_mesh mirror_mesh(wdu_mesh source);
+    wdu_mesh mesh;
+    mesh = new(source.frame_rows);
+    for (int c = 0; c < MESH_COLUMNS; c++)
+      for (int r = 0; r < source.frame_rows / 32 + 1; r++) begin
+        mesh.px[c][r] = source.px[c][r];
+        mesh.py[c][r] = source.py[MESH_COLUMNS - 1 - c][r];
+      end
+    return mesh;
+  endfunction
+
+  task automatic start_traffic(int frames);
+    cam_started = '{0, 0};
+    cam_done    = '{0, 0};
+    mesh_started = 0;
+    fork
+      camera_run(0, frames);
+      camera_run(1, frames);
+      mesh_run(0, frames);
+    join_none
+    #0;
+  endtask
+
+  function automatic int eye_frames(int eye);
+    int count;
+    count = frames_done[4 * eye];
+    for (int strip = 1; strip < 4; strip++)
+      count = minimum(count, frames_done[4 * eye + strip]);
+    return count;
+  endfunction
+
+  function automatic int fewest_rows();
+    int rows;
+    rows = rows_total[0];
+    for (int k = 1; k < STREAMS; k++)
+      rows = minimum(rows, rows_total[k]);
+    return rows;
+  endfunction
+
+  task automatic wait_rows(int rows, longint limit, string what);
+    longint start;
+    start = cycle;
+    while (fewest_rows() < rows && cycle - start < limit)
+      @(posedge clk);
+    if (fewest_rows() < rows)
+      fail($sformatf("the slowest stream sent %0d of %0d rows in %0d cycles (%s)", fewest_rows(), rows, limit, what));
+  endtask
+
+  task automatic wait_eye_frames(int eye, int frames, longint limit, string what);
+    longint start;
+    start = cycle;
+    while (eye_frames(eye) < frames && cycle - start < limit)
+      @(posedge clk);
+    if (eye_frames(eye) < frames)
+      fail($sformatf("eye %0d finished %0d of %0d frames in %0d cycles (%s)", eye, eye_frames(eye), frames, limit, what));
+  endtask
+
+  function automatic logic [31:0] expected_range_bits();
+    logic [31:0] bits;
+    bits = '0;
+    for (int k = 0; k < STREAMS; k++)
+      bits[8 + k] = range_seen[k];
+    return bits;
+  endfunction
+
+  // Checks STATUS against the expected bits outside ignore
+  task automatic check_status(logic [31:0] expected, logic [31:0] ignore, string what);
+    logic [31:0] status;
+    reg_read(ADDR_STATUS, status);
+    $display("STATUS %h (expected %h, ignoring %h) %s", status, expected, ignore, what);
+    if ((status & ~ignore) !== (expected & ~ignore))
+      fail($sformatf("STATUS %h, expected %h outside %h (%s)", status, expected, ignore, what));
+  endtask
+
+  task automatic check_frame_counters(string what);
+    reg_expect(ADDR_FRAMES_EYE0, eye_frames(0), {"FRAMES_EYE0 ", what});
+    reg_expect(ADDR_FRAMES_EYE1, eye_frames(1), {"FRAMES_EYE1 ", what});
+  endtask
+
+  // CYCLES_K is checked where the pixel outputs never stall, so the port
+  // sees the slice's own spacing. One cycle either way covers whether the
+  // count includes the first pixel.
+  task automatic check_cycle_counters();
+    logic [31:0] value;
+    for (int k = 0; k < STREAMS; k++) begin
+      reg_read(ADDR_CYCLES + 16'(4 * k), value);
+      $display("CYCLES_%0d %0d, port %0d", k, value, frame_cycles[k]);
+      if (longint'(value) < frame_cycles[k] - 1 || longint'(value) > frame_cycles[k] + 1)
+        fail($sformatf("CYCLES_%0d %0d, first to last pixel at the port %0d", k, value, frame_cycles[k]));
+    end
+  endtask
+
+  task automatic check_idle_streams();
+    for (int k = 0; k < STREAMS; k++)
+      if (in_frame[k])
+        fail($sformatf("stream %0d stopped inside a frame at (%0d,%0d)", k, pos_u[k], pos_v[k]));
+  endtask
+
+  // ==========================================================================
+  // Test: sustained workload
+  // ==========================================================================
+  task automatic test_workload();
+    int     first_row;
+    int     rate;
+    int     lowest;
+    longint span;
+    power_up();
+    configure(128, WATCHDOG_RESET);
+    mesh_table[0][0] = new(frame_rows);
+    mesh_table[0][0].worst_case(2 * seed);
+    mesh_table[0][1] = new(frame_rows);
+    mesh_table[0][1].worst_case(2 * seed + 1);
+    expect_clean_range = 1;
+    cycle_limit        = cycle + 200_000;
+
+    // The steep mesh interval covers output rows 32 to 63, and the run ends
+    // once every slice has sent them.
+    first_row = 32;
+    start_traffic(1);
+    wait_rows(first_row + 32, 150_000, "workload rows");
+
+    lowest    = 1_000_000;
+    for (int k = 0; k < STREAMS; k++) begin
+      span = row_last[k][first_row + 31] - row_first[k][first_row];
+      rate = (span > 0) ? int'((longint'(32 * ROW_PIXELS) * 1000) / span) : 0;
+      $display("slice %0d: %0d pixels in %0d cycles over rows %0d to %0d, %0d pixels per kcycle",
+               k, 32 * ROW_PIXELS, span, first_row, first_row + 31, rate);
+      lowest = minimum(lowest, rate);
+    end
+    $display("FIGURE sustained_pixels_per_kcycle %0d", lowest);
+    if (lowest < 750)
+      $display("note: the lowest slice rate %0d is under the target of 750", lowest);
+
+    check_status(32'h0, 32'h0, "after the workload");
+  endtask
+
+  // ==========================================================================
+  // Test: back-to-back frames
+  // ==========================================================================
+  task automatic test_frames();
+    power_up();
+    configure(32, WATCHDOG_RESET);
+    mesh_table[0][0] = identity_mesh(0, 0);
+    mesh_table[0][1] = identity_mesh(301, 517);
+    mesh_table[1][0] = new(frame_rows);
+    mesh_table[1][0].zoom(1920 * 1024, 16 * 1024, 1006);
+    mesh_table[1][1] = new(frame_rows);
+    mesh_table[1][1].zoom(1900 * 1024 + 300, 15 * 1024 + 700, 1006);
+    frame_blank       = 24;
+    mesh_shuffle      = 1;
+    mesh_hole_percent = 10;
+    mesh_gap_percent  = 10;
+    hold_stream       = 1;
+    cycle_limit       = cycle + 200_000;
+
+    start_traffic(2);
+    for (int e = 0; e < 2; e++)
+      wait_eye_frames(e, 2, 180_000, "two frames");
+    $display("held stream %0d finished frame 0 at cycle %0d, camera 0 started frame 1 at cycle %0d",
+             hold_stream, frame_end_cycle[hold_stream], cam_sof_cycle[0][1]);
+    if (!hold_crossed)
+      fail("the held stream finished its first frame before camera 0 started the next one");
+
+    check_status(expected_range_bits(), 32'h0, "after two frames");
+    check_frame_counters("after two frames");
+    check_idle_streams();
+  endtask
+
+  // ==========================================================================
+  // Test: strip lead at the mesh bounds
+  // ==========================================================================
+  task automatic test_lead();
+    wdu_mesh tilted;
+    power_up();
+    configure(64, WATCHDOG_RESET);
+    tilted = new(frame_rows);
+    tilted.tilted(9);
+    mesh_table[0][0] = tilted;
+    mesh_table[0][1] = mirror_mesh(tilted);
+    for (int k = 0; k < STREAMS; k++)
+      ready_mode[k] = READY_RANDOM;
+    ready_percent    = 90;
+    mesh_gap_percent = 5;
+    cycle_limit      = cycle + 200_000;
+
+    start_traffic(1);
+    for (int e = 0; e < 2; e++)
+      wait_eye_frames(e, 1, 180_000, "tilted frame");
+    // A tilt of nine rows per strip puts strip 3's east edge 36 rows below
+    // strip 0's west edge, so strip 3 moves only while strip 0 leads by
+    // (36 + 3 + 2 - 15) / 0.8 = 32.5 rows. The lead is reported, and the
+    // check is that both eyes finish.
+    for (int e = 0; e < 2; e++)
+      $display("largest lead between the strips of eye %0d: %0d output rows", e, lead_max[e]);
+
+    check_status(expected_range_bits(), 32'h0, "after the tilted frame");
+    check_frame_counters("after the tilted frame");
+    check_idle_streams();
+  endtask
+
+  // ==========================================================================
+  // Test: camera stop and watchdog
+  // ==========================================================================
+  task automatic wait_status_bit(int bit_index, longint limit, output bit seen);
+    logic [31:0] status;
+    longint      start;
+    start = cycle;
+    seen  = 0;
+    while (!seen && cycle - start < limit) begin
+      reg_read(ADDR_STATUS, status);
+      seen = status[bit_index];
+    end
+  endtask
+
+  // Camera 1 follows camera 0 frame by frame from camera 0's frame first on
+  task automatic camera_follow(int first, int last);
+    for (int f = first; f <= last && !traffic_stop; f++) begin
+      wait (cam_started[0] > f || traffic_stop);
+      if (!traffic_stop)
+        camera_send(1, -1);
+    end
+  endtask
+
+  // Camera 1 stops halfway through frame 0 and returns with camera 0's next
+  // frame after the abort, or it drops frame 0 and starts with camera 0's
+  // frame 1.
+  task automatic camera_one_stops(int frames);
+    drivers_running++;
+    if (variant == "drop") begin
+      camera_follow(1, frames - 1);
+    end
+    else begin
+      camera_send(1, frame_rows / 2);
+      wait (camera_one_resume > 0 || traffic_stop);
+      camera_follow(camera_one_resume, frames - 1);
+    end
+    cam_done[1] = 1;
+    drivers_running--;
+  endtask
+
+  // Each mesh frame goes out when camera 0 starts that frame, so that no
+  // slice holds rows of a frame whose camera frame is far off.
+  task automatic mesh_paced(int frames);
+    drivers_running++;
+    for (int f = 0; f < frames && !traffic_stop; f++) begin
+      wait (cam_started[0] > f || traffic_stop);
+      mesh_send(f);
+    end
+    mesh_idle(0);
+    drivers_running--;
+  endtask
+
+  task automatic test_camstop();
+    int     frames;
+    int     watchdog;
+    longint limit;
+    bit     seen;
+
+    power_up();
+    watchdog = 8000;
+
+    // ---- Eye 1 stops: camera 1 halts or drops a frame --------------------
+    if (variant != "early") begin
+      frames = 2;
+      configure(32, watchdog);
+      for (int f = 0; f < frames; f++) begin
+        mesh_table[f][0] = identity_mesh(0, 0);
+        mesh_table[f][1] = identity_mesh(257, 129);
+      end
+      resync_eye[1]      = 1;
+      cut_allowed_eye[1] = 1;
+      limit              = longint'(frames + 1) * frame_rows * ROW_BEATS * 4 / 3 + 2 * watchdog;
+      cycle_limit        = cycle + limit + 60_000;
+      cam_started        = '{0, 0};
+      cam_done           = '{0, 0};
+      mesh_started       = 0;
+
+      fork
+        camera_run(0, frames);
+        mesh_paced(frames);
+        camera_one_stops(frames);
+      join_none
+      #0;
+
+      if (variant != "drop") begin
+        wait (cam_started[1] == 1);
+        wait_status_bit(17, 4 * watchdog + 20_000, seen);
+        if (!seen)
+          fail("STATUS bit 17 not set after camera 1 stopped (rule: watchdog abort of eye 1)");
+        else
+          $display("eye 1 aborted by the watchdog by cycle %0d", cycle);
+        camera_one_resume = maximum(cam_started[0], 1);
+      end
+
+      wait_eye_frames(0, frames, limit, "eye 0 within the cycle limit");
+      $display("eye 0 finished %0d frames by cycle %0d", eye_frames(0), cycle);
+      while (cam_done[1] == 0 && cycle < cycle_limit - 30_000)
+        @(posedge clk);
+      repeat (2000)
+        @(posedge clk);
+      while ((in_frame[4] || in_frame[5] || in_frame[6] || in_frame[7]) && cycle < cycle_limit - 10_000)
+        @(posedge clk);
+      $display("eye 1 finished %0d frames and cut %0d", eye_frames(1), frames_cut[4]);
+      if (variant == "drop") begin
+        check_status(32'h0, 32'h0002_0000, "camera 1 dropped a frame");
+      end
+      else begin
+        if (eye_frames(1) < 1)
+          fail("eye 1 finished no frame after camera 1 returned");
+        check_status(32'h0002_0000, 32'h0, "camera 1 stopped");
+      end
+      check_frame_counters("after the camera stop");
+      for (int k = 0; k < STREAMS; k++)
+        if (in_frame[k])
+          fail($sformatf("stream %0d left inside a frame at (%0d,%0d)", k, pos_u[k], pos_v[k]));
+    end
+
+    // ---- Eye 0 stops while eye 1 reads rows 100 rows earlier -------------
+    // Eye 0 waits for camera rows from 98 on, so it holds its first three
+    // mesh rows while camera 0 stops at row 12.
+    else begin
+      configure(128, watchdog);
+      mesh_table[0][0] = identity_mesh(0, 100 * 1024);
+      mesh_table[0][1] = identity_mesh(0, 0);
+      resync_eye[0]      = 1;
+      cut_allowed_eye[0] = 1;
+      cycle_limit        = cycle + 120_000;
+      cam_started        = '{0, 0};
+      cam_done           = '{0, 0};
+      mesh_started       = 0;
+
+      fork
+        begin
+          drivers_running++;
+          camera_send(0, 12);
+          drivers_running--;
+        end
+        camera_run(1, 1);
+        mesh_run(0, 1);
+      join_none
+      #0;
+
+      wait_status_bit(16, 4 * watchdog + 30_000, seen);
+      if (!seen)
+        fail("STATUS bit 16 not set after camera 0 stopped (rule: watchdog abort of eye 0)");
+      else
+        $display("eye 0 aborted by the watchdog by cycle %0d", cycle);
+      while (minimum(minimum(rows_total[4], rows_total[5]), minimum(rows_total[6], rows_total[7])) < 24
+             && cycle < cycle_limit - 10_000)
+        @(posedge clk);
+      $display("eye 1 streams at rows %0d %0d %0d %0d", rows_total[4], rows_total[5], rows_total[6], rows_total[7]);
+      if (rows_total[4] < 24 || rows_total[5] < 24 || rows_total[6] < 24 || rows_total[7] < 24)
+        fail("eye 1 stopped after camera 0 stopped");
+      check_status(32'h0001_0000 | expected_range_bits(), 32'h0000_0F00, "camera 0 stopped");
+    end
+  endtask
+
+  // ==========================================================================
+  // Test: resets
+  // ==========================================================================
+  // Stops the drivers and holds every input valid and every pixel ready
+  // high. The held beats carry no frame start and no mesh point.
+  task automatic hold_inputs_valid();
+    traffic_stop = 1;
+    @(posedge clk);
+    @(negedge clk);
+    wait (drivers_running == 0);
+    traffic_stop = 0;
+    cam_valid   = 2'b11;
+    cam_data[0] = '0;
+    cam_data[1] = '0;
+    cam_sof     = 2'b00;
+    cam_eol     = 2'b00;
+    mesh_valid  = 1'b1;
+    mesh_data   = '0;
+    for (int k = 0; k < STREAMS; k++)
+      ready_mode[k] = READY_ALWAYS;
+    @(posedge clk);
+  endtask
+
+  task automatic release_inputs();
+    @(negedge clk);
+    cam_valid  = 2'b00;
+    mesh_valid = 1'b0;
+  endtask
+
+  // Asserts rst_n offset_fraction of a period after a clock edge
+  task automatic core_reset_at(real offset_fraction);
+    @(posedge clk);
+    #(offset_fraction * period_ns);
+    rst_n = 1'b0;
+    restart_monitors();
+  endtask
+
+  // Releases rst_n at a falling edge of cfg_clk and raises a read of
+  // WATCHDOG with it, which the next cfg_clk edge sees. The read must give
+  // the reset value.
+  task automatic core_release(string what);
+    logic [31:0] data;
+    bit          acked;
+    @(negedge cfg_clk);
+    rst_n = 1'b1;
+    reg_drive(1'b0, ADDR_WATCHDOG, '0);
+    reg_finish(data, acked);
+    if (data !== WATCHDOG_RESET)
+      fail($sformatf("WATCHDOG %h in the first access after rst_n (%s), expected %h", data, what, WATCHDOG_RESET));
+    data_seed = data_seed + 1;
+  endtask
+
+  // Core reset in mid-traffic with every input valid and a register
+  // access pending. The port acknowledges every access during the reset
+  // with read data 0 and drops writes.
+  task automatic traffic_core_reset(real offset_fraction, int access, logic [31:0] watchdog);
+    logic [31:0] data;
+    bit          acked;
+    string       what;
+
+    wait (in_frame[0] || cycle > cycle_limit - 10_000);
+    hold_inputs_valid();
+    case (access)
+      0:       reg_start(1'b0, ADDR_WATCHDOG, '0);
+      1:       reg_start(1'b1, ADDR_WATCHDOG, 32'h0000_1234);
+      default: reg_start(1'b0, ADDR_ID, '0);
+    endcase
+    core_reset_at(offset_fraction);
+    reg_finish(data, acked);
+    what = $sformatf("rst_n at %.1f of a cycle", offset_fraction);
+    $display("access %0d pending across %s gave %h", access, what, data);
+    if (access == 0 && data !== watchdog && data !== 32'h0)
+      fail($sformatf("read across %s gave %h, neither %h nor 0 (rule: no torn read)", what, data, watchdog));
+    if (access == 2 && data !== ID_VALUE && data !== 32'h0)
+      fail($sformatf("read of ID across %s gave %h (rule: no torn read)", what, data));
+
+    // Accesses while the core is in reset
+    reg_read(ADDR_ID, data);
+    if (data !== 32'h0)
+      fail($sformatf("ID read during a core reset gave %h, expected 0", data));
+    reg_write(ADDR_WATCHDOG, 32'h0000_5678);
+    reg_read(ADDR_WATCHDOG, data);
+    if (data !== 32'h0)
+      fail($sformatf("WATCHDOG read during a core reset gave %h, expected 0", data));
+    release_inputs();
+    repeat (2)
+      @(posedge clk);
+    core_release(what);
+
+    reg_expect(ADDR_FRAME_ROWS, FRAME_ROWS_RESET, "after a core reset");
+    reg_expect(ADDR_STATUS, 32'h0, "after a core reset");
+    reg_expect(ADDR_FRAMES_EYE0, 32'h0, "after a core reset");
+    reg_expect(ADDR_FRAMES_EYE1, 32'h0, "after a core reset");
+    reg_expect(ADDR_CYCLES, 32'h0, "after a core reset");
+    reg_expect(ADDR_ID, ID_VALUE, "after a core reset");
+  endtask
+
+  // Configuration reset with an access pending and reg_req held high
+  // through it. The host drops reg_req before the release and raises a read
+  // of WATCHDOG with the release, which the next cfg_clk edge sees.
+  task automatic config_reset(real offset_ns, bit write, logic [31:0] old_value, logic [31:0] new_value);
+    logic [31:0] data;
+    bit          acked;
+
+    reg_start(write, ADDR_WATCHDOG, new_value);
+    @(posedge cfg_clk);
+    #(offset_ns);
+    cfg_rst_n = 1'b0;
+    repeat (6)
+      @(posedge cfg_clk);
+    @(negedge cfg_clk);
+    reg_req = 1'b0;
+    @(negedge cfg_clk);
+    cfg_rst_n = 1'b1;
+    reg_drive(1'b0, ADDR_WATCHDOG, '0);
+    reg_finish(data, acked);
+    $display("WATCHDOG after cfg_rst_n at %.1f ns with a %s pending: %h", offset_ns, write ? "write" : "read", data);
+    if (data !== old_value && !(write && data === new_value))
+      fail($sformatf("WATCHDOG after a configuration reset %h, expected %h%s", data, old_value,
+                     write ? $sformatf(" or %h", new_value) : ""));
+    reg_write(ADDR_WATCHDOG, old_value);
+    reg_expect(ADDR_WATCHDOG, old_value, "written after a configuration reset");
+  endtask
+
+  // Core reset swept through register accesses. A read of ID is cut at
+  // every 1 ns step from reg_req to its acknowledge, a write to WATCHDOG at
+  // every fifth step.
+  task automatic register_reset_sweep();
+    logic [31:0] data;
+    bit          acked;
+    realtime     start;
+    int          span;
+    int          zeros;
+    int          values;
+    zeros  = 0;
+    values = 0;
+    reg_start(1'b0, ADDR_ID, '0);
+    start = $realtime;
+    reg_finish(data, acked);
+    span = int'($realtime - start) + 5;
+    $display("a read takes %.1f ns from reg_req to the edge that sees reg_ack", $realtime - start);
+
+    for (int step = 0; step <= span; step++) begin
+      for (int write = 0; write < 2; write++) begin
+        if (write && step % 5 != 0)
+          continue;
+        if (write)
+          reg_start(1'b1, ADDR_WATCHDOG, 32'hc3c3_3c3c);
+        else
+          reg_start(1'b0, ADDR_ID, '0);
+        #(step * 1.0);
+        rst_n = 1'b0;
+        reg_finish(data, acked);
+        if (!write) begin
+          if (data !== ID_VALUE && data !== 32'h0)
+            fail($sformatf("read of ID with rst_n asserted %0d ns into the access gave %h (rule: true value or 0)", step, data));
+          zeros  += (data === 32'h0);
+          values += (data === ID_VALUE);
+        end
+        repeat (8)
+          @(posedge clk);
+        core_release($sformatf("rst_n %0d ns into the access", step));
+      end
+    end
+    $display("reads across rst_n at 1 ns steps: %0d gave the value, %0d gave 0", values, zeros);
+  endtask
+
+  task automatic test_resets();
+    real         offsets [3];
+    logic [31:0] watchdog;
+    offsets  = '{0.1, 0.5, 0.9};
+    watchdog = 32'h5a5a_a5a5;
+    power_up();
+    cycle_limit = cycle + 600_000;
+
+    // ---- Core reset in mid-traffic at three offsets ------------------------
+    for (int i = 0; i < 3; i++) begin
+      configure(32, watchdog);
+      for (int f = 0; f < 2; f++) begin
+        mesh_table[f][0] = identity_mesh(0, 0);
+        mesh_table[f][1] = identity_mesh(129, 385);
+      end
+      start_traffic(2);
+      traffic_core_reset(offsets[i], i, watchdog);
+      repeat (4)
+        @(posedge clk);
+    end
+
+    // ---- Configuration resets while the core runs a frame ------------------
+    configure(32, watchdog);
+    start_traffic(1);
+    for (int i = 0; i < 3; i++) begin
+      reg_expect(ADDR_FRAME_ROWS, 32, "register traffic before a configuration reset");
+      config_reset(offsets[i], i != 1, watchdog, 32'h0f0f_f0f0 + i);
+    end
+    for (int e = 0; e < 2; e++)
+      wait_eye_frames(e, 1, 100_000, "frame after the resets");
+    reg_expect(ADDR_FRAME_ROWS, 32, "after configuration resets");
+    check_status(expected_range_bits(), 32'h0, "after the resets");
+    check_frame_counters("after the resets");
+    check_idle_streams();
+
+    // ---- Core reset swept through register accesses -------------------------
+    register_reset_sweep();
+  endtask
+
+  // ==========================================================================
+  // Test: registers
+  // ==========================================================================
+  task automatic test_registers();
+    logic [15:0] unlisted [10];
+    logic [31:0] status;
+    logic [31:0] data;
+    int          lowest;
+
+    unlisted = '{16'h0018, 16'h001C, 16'h0040, 16'h0044, 16'h0100, 16'h8000,
+                 16'hFFFC, 16'h0002, 16'h0005, 16'h0023};
+    power_up();
+    cycle_limit = cycle + 200_000;
+
+    // ---- Reset values ------------------------------------------------------
+    reg_expect(ADDR_ID, ID_VALUE, "reset value");
+    reg_expect(ADDR_FRAME_ROWS, FRAME_ROWS_RESET, "reset value");
+    reg_expect(ADDR_WATCHDOG, WATCHDOG_RESET, "reset value");
+    reg_expect(ADDR_STATUS, 32'h0, "reset value");
+    reg_expect(ADDR_FRAMES_EYE0, 32'h0, "reset value");
+    reg_expect(ADDR_FRAMES_EYE1, 32'h0, "reset value");
+    for (int k = 0; k < STREAMS; k++)
+      reg_expect(ADDR_CYCLES + 16'(4 * k), 32'h0, "reset value");
+    foreach (unlisted[i])
+      reg_expect(unlisted[i], 32'h0, "unlisted address");
+
+    // ---- Access types ------------------------------------------------------
+    reg_write(ADDR_ID, 32'hffff_ffff);
+    reg_expect(ADDR_ID, ID_VALUE, "read-only");
+    reg_write(ADDR_FRAME_ROWS, 96);
+    reg_expect(ADDR_FRAME_ROWS, 96, "read-write");
+    reg_write(ADDR_FRAME_ROWS, 32'hffff_f040);
+    reg_expect(ADDR_FRAME_ROWS, 32'h0000_0040, "12-bit field");
+    reg_write(ADDR_WATCHDOG, 32'ha5a5_5a5a);
+    reg_expect(ADDR_WATCHDOG, 32'ha5a5_5a5a, "read-write");
+    reg_write(ADDR_WATCHDOG, 32'h0);
+    reg_expect(ADDR_WATCHDOG, 32'h0, "read-write");
+    reg_write(ADDR_STATUS, 32'hffff_ffff);
+    reg_expect(ADDR_STATUS, 32'h0, "write-one-to-clear sets nothing");
+    reg_write(ADDR_FRAMES_EYE0, 32'hffff_ffff);
+    reg_write(ADDR_FRAMES_EYE1, 32'hffff_ffff);
+    reg_expect(ADDR_FRAMES_EYE0, 32'h0, "read-only");
+    reg_expect(ADDR_FRAMES_EYE1, 32'h0, "read-only");
+    for (int k = 0; k < STREAMS; k++) begin
+      reg_write(ADDR_CYCLES + 16'(4 * k), 32'hffff_ffff);
+      reg_expect(ADDR_CYCLES + 16'(4 * k), 32'h0, "read-only");
+    end
+    foreach (unlisted[i])
+      reg_write(unlisted[i], 32'hffff_ffff);
+    reg_expect(ADDR_ID, ID_VALUE, "after writes to unlisted addresses");
+    reg_expect(ADDR_FRAME_ROWS, 32'h0000_0040, "after writes to unlisted addresses");
+    reg_expect(ADDR_WATCHDOG, 32'h0, "after writes to unlisted addresses");
+    reg_expect(ADDR_STATUS, 32'h0, "after writes to unlisted addresses");
+    foreach (unlisted[i])
+      reg_expect(unlisted[i], 32'h0, "unlisted address after writes");
+
+    // ---- Range errors in some slices, then write-one-to-clear --------------
+    // Eye 0 is clamped at the bottom edge. Eye 1 is clamped at the west edge
+    // in strip 0 and at the top edge in its first output rows.
+    configure(32, WATCHDOG_RESET);
+    mesh_table[0][0] = identity_mesh(0, 8 * 1024);
+    mesh_table[0][1] = identity_mesh(-40 * 1024, -3 * 1024);
+    cam_gap_percent  = 3;
+    start_traffic(1);
+    for (int e = 0; e < 2; e++)
+      wait_eye_frames(e, 1, 120_000, "frame with range errors");
+    check_status(expected_range_bits(), 32'h0, "range errors");
+    check_frame_counters("after one frame");
+    check_cycle_counters();
+    check_idle_streams();
+
+    reg_read(ADDR_STATUS, status);
+    lowest = -1;
+    for (int b = 31; b >= 0; b--)
+      if (status[b])
+        lowest = b;
+    if (lowest < 0) begin
+      fail("no STATUS bit set to clear");
+    end
+    else begin
+      reg_write(ADDR_STATUS, 32'h0);
+      reg_expect(ADDR_STATUS, status, "a write of zero clears nothing");
+      reg_write(ADDR_STATUS, 32'h1 << lowest);
+      reg_expect(ADDR_STATUS, status & ~(32'h1 << lowest), "one bit cleared");
+      reg_write(ADDR_STATUS, 32'hffff_ffff);
+      reg_expect(ADDR_STATUS, 32'h0, "all bits cleared");
+    end
+    reg_read(ADDR_CYCLES, data);
+    if (data == 0)
+      fail("CYCLES_0 is zero after a frame");
+  endtask
+
+  // ==========================================================================
+  // Test: parity
+  // ==========================================================================
+  // Run with +ram_flip_write=0, which flips a data bit in the first word that
+  // every ring macro writes. That word holds the first valid raw columns of
+  // one of rows 0 to 3. On the identity mesh only strip 0 reads those words,
+  // since in the other strips they hold overlap columns west of the strip.
+  // Eye 1 is shifted 20 columns east so that its strip 0 misses them too,
+  // which leaves slice 0 as the only reader.
+  task automatic test_parity();
+    int flip;
+    if (!$value$plusargs("ram_flip_write=%d", flip) || flip != 0)
+      fail("the parity test needs +ram_flip_write=0");
+    power_up();
+    configure(32, WATCHDOG_RESET);
+    mesh_table[0][0] = identity_mesh(0, 0);
+    mesh_table[0][1] = identity_mesh(20 * 1024, 0);
+    pixel_faults_allowed[0] = 1;
+    cycle_limit = cycle + 150_000;
+    start_traffic(1);
+    for (int e = 0; e < 2; e++)
+      wait_eye_frames(e, 1, 120_000, "frame with a flipped ring word");
+    $display("stream 0: %0d pixels differ from the model", pixel_faults[0]);
+    if (pixel_faults[0] == 0)
+      fail("no pixel of stream 0 used the flipped word");
+    for (int k = 1; k < STREAMS; k++)
+      if (pixel_faults[k] != 0)
+        fail($sformatf("stream %0d has %0d pixels that differ from the model", k, pixel_faults[k]));
+    check_status(expected_range_bits() | 32'h1, 32'h0, "flipped ring word");
+    check_idle_streams();
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("variant=%s", variant));
+    void'($value$plusargs("seed=%d", seed));
+    random_state = 32'h2545_f491 ^ (seed * 32'h9e37_79b9);
+    data_seed    = seed;
+    $display("test %s %s seed %0d period %0.3f ns", test_name, variant, seed, period_ns);
+
+    case (test_name)
+      "workload":  test_workload();
+      "frames":    test_frames();
+      "lead":      test_lead();
+      "camstop":   test_camstop();
+      "resets":    test_resets();
+      "registers": test_registers();
+      "parity":    test_parity();
+      default:     fail($sformatf("unknown test %s", test_name));
+    endcase
+    end_run();
+  end
+
+endmodule
