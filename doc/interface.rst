@@ -91,7 +91,11 @@ and the unit lowers ``reg_ack``. The host holds its signals until
 The slice ports of ``wdu_slice`` are listed below. Every input is registered
 inside the slice before use, and every output leaves a register. The slice
 reset is synchronous, active low, and comes from the top's reset
-synchronizer.
+synchronizer. The slice samples ``rst_n`` at a rising edge and is in reset
+from the next edge on. From that edge until the edge that samples ``rst_n``
+high again, ``raw_ready``, ``mesh_ready`` and ``pix_valid`` are low. A transfer
+at the edge that first samples ``rst_n`` low is lost with the reset. The top
+closes its own ports at once with the asynchronous reset.
 
 ================== ====== ======= ========================================================
 Port               Dir    Width   Function
