@@ -320,7 +320,23 @@ at most 16 cycles when it waits for no row, macro cycle or ``pix_ready``.
 ==================
 
 WINDOW_COLUMNS is the depth of the window cache, 8 to 16 columns. It is set
-in the package ``wdu_pkg``.
+in the package ``wdu_pkg`` to 8. The table below gives the figures that set
+it. The rates come from the slice testbench's workload run on the
+worst-case legal mesh, and the cell counts from synthesis at SS.
+
+=============== ================ ============= ===============================
+WINDOW_COLUMNS  Output FIFO      Slice cells   Sustained pixels per kcycle
+=============== ================ ============= ===============================
+12              32 entries       30,031        835
+8               16 entries       25,076        817
+=============== ================ ============= ===============================
+
+At 8 columns the slice comes nearest the planned 26,000 cells and still
+meets the rate of 750 pixels per kcycle. The rate is bound mostly by the
+camera at one beat per cycle, so the deeper cache gains little. The output
+FIFO (OUTPUT_DEPTH) must be a power of two and cover the 14-cycle round trip
+from an issued position to the pixel handed over, so 16 entries lose no
+rate.
 
 9 Slice Units
 =============
@@ -442,8 +458,13 @@ c - 30k, so columns 30, 60 and 90 go to two slices.
 
 A point leaves when every slice that takes it is ready. Points leave in
 arrival order, so a point that waits also holds back the points behind it,
-of either eye. After a watchdog abort, the distributor discards the aborted
-eye's points until that eye's camera starts a new frame (``camE_sof``).
+of either eye. After a watchdog abort, the distributor discards the rest of
+the aborted eye's mesh frame, up to the first point of row 0 that carries
+another frame number. Until the eye's camera starts a new frame
+(``camE_sof``), the eye's watchdog also runs while the stream waits on the
+eye's idle slices, so a camera that stays stopped is aborted again at each
+mesh frame and never holds back the other eye for longer than one watchdog
+period. The slices then resynchronize by frame number (section 6).
 
 10.4 Frame sequencer
 --------------------
@@ -655,16 +676,17 @@ configuration chain is outside that rule.
 The slice core is sized from a starting utilization of 52% and a height 1.5
 times its width. The cell area is the planning estimate until the first
 synthesis gives the figure, and the macro areas are those of the macro
-views. The figures are listed below.
+views. The figures below are those of the floorplan of run 005, whose cell
+area is the synthesized netlist's by the cells' LEF sizes.
 
 ==================================== ==================
 Item                                 Value
 ==================================== ==================
 Raw macros, 8 x 16.72 x 84.00 um     11,236 um2
 Mesh macros, 3 x 6.08 x 11.20 um     204 um2
-Cells, about 26,000 (estimate)       4,000 um2
-Core area, 15,440 um2 / 0.52         29,692 um2
-Core, width x 1.5 width              141 x 211 um
+Cells, 25,076 (synthesis)            3,968 um2
+Core area, 15,408 um2 / 0.52         29,640 um2
+Core, width x 1.5 width              140.6 x 210.9 um
 ==================================== ==================
 
 The raw macros stand upright in four columns of two. Two columns stand
