@@ -85,6 +85,67 @@ image-slice: $(SLICE_BUILD)/place/$(SLICE).def
 	  > $(SLICE_BUILD)/place/image.log 2>&1 || { tail -n 30 $(SLICE_BUILD)/place/image.log; exit 1; }
 
 # ---------------------------------------------------------------------------
+# Slice views and top layout
+# ---------------------------------------------------------------------------
+
+.PHONY: views-slice place-top image-top
+
+# These stages run on four threads, fixed so that their results repeat. The
+# count is private, so that a slice stage that they wait for keeps its own.
+TOP_THREADS := 4
+
+SLICE_VIEWS := $(SLICE_BUILD)/views/$(SLICE).lef \
+               $(foreach corner,slow typical fast,$(SLICE_BUILD)/views/$(SLICE)_$(corner).lib)
+
+views-slice: $(SLICE_VIEWS)
+
+VIEW_FLOW_ENV := FLOW_DESIGN=$(SLICE) FLOW_BUILD=$(SLICE_BUILD) FLOW_SDC=$(SLICE_SDC) FLOW_THREADS=$(TOP_THREADS)
+
+$(SLICE_BUILD)/views/inputs.sha256: private THREADS := $(TOP_THREADS)
+$(SLICE_BUILD)/views/inputs.sha256: FORCE | $(SLICE_BUILD)/place/$(SLICE).odb
+	@$(STAMP) $@ flow/$(SLICE)/abstract.tcl $(SLICE_FLOW_COMMON) $(SLICE_BUILD)/place/$(SLICE).odb \
+	  -- "$(PNR_VERSION)" THREADS=$(THREADS)
+
+# Each corner's view is written in a session of its own.
+$(SLICE_VIEWS): private THREADS := $(TOP_THREADS)
+$(SLICE_VIEWS) &: $(SLICE_BUILD)/views/inputs.sha256 | $(SLICE_BUILD)/place/$(SLICE).odb
+	for corner in slow typical fast; do \
+	  VIEW_CORNER=$$corner $(VIEW_FLOW_ENV) $(PNR_RUN) flow/$(SLICE)/abstract.tcl \
+	    > $(SLICE_BUILD)/views/$$corner.log 2>&1 || { tail -n 30 $(SLICE_BUILD)/views/$$corner.log; exit 1; }; \
+	done
+
+place-top: $(TOP_BUILD)/place/$(TOP).def
+
+TOP_FLOW_ENV := FLOW_DESIGN=$(TOP) FLOW_BUILD=$(TOP_BUILD) FLOW_SDC=$(TOP_SDC) FLOW_THREADS=$(TOP_THREADS)
+TOP_FLOW_COMMON := flow/common.tcl flow/$(TOP)/config.mk constraints/$(TOP)*.sdc /opt/signoff/sdc.tcl \
+                   $(SLICE_VIEWS)
+
+# $(call top_stage,stage,previous result,scripts)
+define top_stage
+$(TOP_BUILD)/$(1)/inputs.sha256: private THREADS := $(TOP_THREADS)
+$(TOP_BUILD)/$(1)/inputs.sha256: FORCE | $(2) $(SLICE_VIEWS)
+	@$(STAMP) $$@ $(3) $(TOP_FLOW_COMMON) $(2) -- "$(PNR_VERSION)" THREADS=$$(THREADS)
+
+$(TOP_BUILD)/$(1)/$(TOP).odb $(TOP_BUILD)/$(1)/$(TOP).def: private THREADS := $(TOP_THREADS)
+$(TOP_BUILD)/$(1)/$(TOP).odb $(TOP_BUILD)/$(1)/$(TOP).def &: $(TOP_BUILD)/$(1)/inputs.sha256 | $(2)
+	$(TOP_FLOW_ENV) $$(PNR_RUN) $(firstword $(3)) > $(TOP_BUILD)/$(1)/$(1).log 2>&1 \
+	  || { tail -n 30 $(TOP_BUILD)/$(1)/$(1).log; exit 1; }
+endef
+
+$(eval $(call top_stage,floorplan,$(TOP_BUILD)/synth/$(TOP).v,flow/$(TOP)/floorplan.tcl))
+$(eval $(call top_stage,pins,$(TOP_BUILD)/floorplan/$(TOP).odb,flow/$(TOP)/pins.tcl))
+$(eval $(call top_stage,grid,$(TOP_BUILD)/pins/$(TOP).odb,flow/$(TOP)/grid.tcl))
+$(eval $(call top_stage,place,$(TOP_BUILD)/grid/$(TOP).odb,flow/$(TOP)/place.tcl flow/$(TOP)/report.tcl))
+
+# Picture for a run record (make image-top TOP_IMAGE=runs/NAME.png)
+TOP_IMAGE ?= runs/$(TOP)_place.png
+
+image-top: $(TOP_BUILD)/place/$(TOP).def
+	IMAGE_DEF=$< IMAGE_SLICE_LEF=$(SLICE_BUILD)/views/$(SLICE).lef IMAGE_FILE=$(TOP_IMAGE) IMAGE_RESOLUTION=0.2 \
+	  $(IMAGE_RUN) flow/$(TOP)/image.tcl > $(TOP_BUILD)/place/image.log 2>&1 \
+	  || { tail -n 30 $(TOP_BUILD)/place/image.log; exit 1; }
+
+# ---------------------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------------------
 

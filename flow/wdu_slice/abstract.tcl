@@ -1,0 +1,43 @@
+# ===========================================================================
+# abstract.tcl
+# Slice abstract LEF and timing view of one corner
+# ===========================================================================
+
+source flow/common.tcl
+
+# A view carries the slow clock-to-output of every corner loaded with it, so
+# each corner is written in a session of its own.
+set corner $env(VIEW_CORNER)
+set corner_libs [dict create slow SS typical TT fast FF]
+if {![dict exists $corner_libs $corner]} { fail "no corner $corner" }
+set lib_corner [dict get $corner_libs $corner]
+
+# The set_driving_cell lines would count a buffer into every arc of the view.
+set env(SDC_DRIVERS) 0
+
+read_db $build/place/$design.odb
+
+foreach vt {RVT LVT SLVT} {
+  read_liberty $libs/asap7sc7p5t_AO_${vt}_${lib_corner}_nldm_211120.lib.gz
+  read_liberty $libs/asap7sc7p5t_INVBUF_${vt}_${lib_corner}_nldm_220122.lib.gz
+  read_liberty $libs/asap7sc7p5t_OA_${vt}_${lib_corner}_nldm_211120.lib.gz
+  read_liberty $libs/asap7sc7p5t_SIMPLE_${vt}_${lib_corner}_nldm_211120.lib.gz
+  read_liberty $libs/asap7sc7p5t_SEQ_${vt}_${lib_corner}_nldm_220123.lib
+}
+read_liberty $libs/fakeram_256x128.lib
+read_liberty $libs/fakeram_32x46.lib
+read_constraints
+
+# ---------------------------------------------------------------------------
+# Views
+# ---------------------------------------------------------------------------
+
+set views $build/views
+file mkdir $views
+
+estimate_parasitics -placement
+write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
+
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef
+}
