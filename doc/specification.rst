@@ -237,7 +237,7 @@ After the last output row of a frame, the cap is ``base + H + 15``, so the
 rest of the frame and the first rows of the next frame may be written. A
 row counts as written once its last word is in the macros.
 
-The reader waits for rows up to ``min(hi + 3, H - 1, cap(v))`` of the
+The reader waits for rows up to ``min(max(hi, 0) + 3, H - 1, cap(v))`` of the
 current frame to be written before it issues the first gather of row v. A
 slice whose needed rows are resident therefore always finishes its output
 row.

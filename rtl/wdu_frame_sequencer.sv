@@ -15,7 +15,6 @@ module wdu_frame_sequencer (
   input  logic [7:0]       pixel_first,
 
   // ---- Distributors -------------------------------------------------------
-  input  logic [1:0]       frame_start,
   input  logic [1:0]       eye_stall,
 
   // ---- Control and status -------------------------------------------------
@@ -31,7 +30,6 @@ module wdu_frame_sequencer (
   logic [7:0]       frame_done;
   logic [7:0]       taken;
   logic [7:0]       first;
-  logic [1:0]       start;
 
   // ---- Input registers ----------------------------------------------------
   always_ff @(posedge clk) begin
@@ -41,14 +39,12 @@ module wdu_frame_sequencer (
       frame_done <= '0;
       taken      <= '0;
       first      <= '0;
-      start      <= '0;
     end else begin
       busy       <= slice_busy;
       row_done   <= slice_row_done;
       frame_done <= slice_frame_done;
       taken      <= pixel_taken;
       first      <= pixel_first;
-      start      <= frame_start;
     end
   end
 
@@ -92,7 +88,6 @@ module wdu_frame_sequencer (
     logic        complete;
     logic        counted;
     logic        progress;
-    logic        recovering;
     logic        active;
     logic [31:0] count;
     logic        expired;
@@ -122,14 +117,12 @@ module wdu_frame_sequencer (
 
     // ---- Watchdog ---------------------------------------------------------
     // The count pauses while the mesh stream waits for the other eye's
-    // slices, since this eye cannot progress without the next points. From
-    // an abort to the camera's next frame start it also runs while the
-    // stream waits for this eye's idle slices, so that a camera that stays
-    // stopped is aborted again at each mesh frame and cannot hold up the
-    // other eye.
+    // slices, since this eye cannot progress without the next points. It
+    // also runs while the stream waits for this eye's slices when they are
+    // idle, so that a camera that never starts or stays stopped is aborted
+    // and cannot hold up the other eye for longer than one watchdog period.
     assign progress = |taken[4*e +: 4] || |row_done[4*e +: 4];
-    assign active   = (|busy[4*e +: 4] || (recovering && eye_stall[e]))
-                   && !eye_stall[1-e];
+    assign active   = (|busy[4*e +: 4] || eye_stall[e]) && !eye_stall[1-e];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -152,7 +145,6 @@ module wdu_frame_sequencer (
       if (!rst_n) begin
         eye_abort[e]   <= 1'b0;
         abort_count    <= '0;
-        recovering     <= 1'b0;
         abort_event[e] <= 1'b0;
       end else begin
         abort_event[e] <= abort_start;
@@ -162,11 +154,6 @@ module wdu_frame_sequencer (
         end else if (eye_abort[e]) begin
           eye_abort[e] <= abort_count != '0;
           abort_count  <= abort_count - 1'b1;
-        end
-        if (abort_start) begin
-          recovering <= 1'b1;
-        end else if (start[e] && !eye_abort[e]) begin
-          recovering <= 1'b0;
         end
       end
     end

@@ -305,8 +305,9 @@ module wdu_mesh_interp
   end
 
   // Bound arithmetic
-  // oldest = max(0, min(lo - 2, H - 4)) and wait = min(hi + 3, H - 1, cap),
-  // with a wait row above the image taken as row 0.
+  // oldest = max(0, min(lo - 2, H - 4)) and wait = min(max(hi, 0) + 3, H - 1, cap).
+  // A row whose positions lie above the image is clamped to row 0, whose
+  // window still reaches row 3.
   always_ff @(posedge clk) begin
     low_row  <= (BOUND_BITS+1)'(bound_min >>> 15) - (BOUND_BITS+1)'(2);
     high_row <= (BOUND_BITS+1)'(bound_max >>> 15) + (BOUND_BITS+1)'(3);
@@ -319,8 +320,8 @@ module wdu_mesh_interp
       oldest_row <= FRAME_ROW_BITS'(low_row);
     end
 
-    if (high_row < 0) begin
-      high_limit <= '0;
+    if (high_row < 3) begin
+      high_limit <= FRAME_ROW_BITS'(3);
     end else if (high_row > $signed({2'b00, row_last})) begin
       high_limit <= row_last;
     end else begin

@@ -16,9 +16,6 @@ module wdu_raw_distributor
   input  logic                  cam_sof,
   input  logic                  cam_eol,
 
-  // ---- Frame start to the sequencer ---------------------------------------
-  output logic                  frame_start,
-
   // ---- Slice raw ports ----------------------------------------------------
   output logic [3:0]            raw_valid,
   input  logic [3:0]            raw_ready,
@@ -94,8 +91,6 @@ module wdu_raw_distributor
       frame_count <= beat_frame;
     end
   end
-
-  assign frame_start = load && beat_sof;
 
   // ---- Strip selection ----------------------------------------------------
   for (genvar k = 0; k < 4; k++) begin : g_strip

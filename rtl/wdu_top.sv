@@ -90,7 +90,6 @@ module wdu_top
   logic                      config_rst_n;
 
   logic [1:0]                camera_ready;
-  logic [1:0]                frame_start;
   logic                      mesh_ready_register;
   logic                      reg_ack_register;
 
@@ -165,7 +164,6 @@ module wdu_top
     .cam_data    (cam0_data),
     .cam_sof     (cam0_sof),
     .cam_eol     (cam0_eol),
-    .frame_start (frame_start[0]),
     .raw_valid   (raw_valid[3:0]),
     .raw_ready   (raw_ready[3:0]),
     .raw_data    (raw_data[3:0]),
@@ -183,7 +181,6 @@ module wdu_top
     .cam_data    (cam1_data),
     .cam_sof     (cam1_sof),
     .cam_eol     (cam1_eol),
-    .frame_start (frame_start[1]),
     .raw_valid   (raw_valid[7:4]),
     .raw_ready   (raw_ready[7:4]),
     .raw_data    (raw_data[7:4]),
@@ -218,7 +215,6 @@ module wdu_top
     .slice_frame_done (frame_done),
     .pixel_taken      (pixel_taken),
     .pixel_first      (pixel_first),
-    .frame_start      (frame_start),
     .eye_stall        (eye_stall),
     .watchdog_limit   (watchdog_limit),
     .eye_abort        (eye_abort),

@@ -428,7 +428,7 @@ package wdu_model_pkg;
     int lo;
     int hi;
     row_bounds(mesh, strip, v, lo, hi);
-    return minimum(minimum(hi + 3, mesh.frame_rows - 1), write_cap(mesh, strip, v));
+    return minimum(minimum(maximum(hi, 0) + 3, mesh.frame_rows - 1), write_cap(mesh, strip, v));
   endfunction
 
   // ---- Legality of a mesh ---------------------------------------------
