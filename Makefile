@@ -166,7 +166,7 @@ early-slice: $(SLICE_BUILD)/place/$(SLICE).def
 early-top: $(TOP_BUILD)/synth/$(TOP).v
 	$(SIGNOFF) run signoff/$(TOP).toml --early $< --out $(SIGNOFF_OUT)/$(TOP).early
 
-FLOORPLAN_CHECK_ARGS ?=
+FLOORPLAN_CHECK_ARGS ?= --settings flow/$(SLICE)/config.mk
 
 floorplan-check: $(SLICE_BUILD)/place/$(SLICE).def
 	$(PYTHON) scripts/check_floorplan.py $< $(FLOORPLAN_CHECK_ARGS)

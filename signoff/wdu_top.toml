@@ -1,0 +1,89 @@
+# ============================================================================
+# wdu_top.toml
+# Sign-off configuration of the warp-demosaic unit top level
+# ============================================================================
+
+include = "signoff/wdu_top.limits.toml"
+design  = "design.json"
+
+# ---- Layout ----------------------------------------------------------------
+
+[files]
+synth = "build/wdu_top/synth/wdu_top.v"
+def   = "build/wdu_top/final/wdu_top.def"
+gds   = "build/wdu_top/final/wdu_top.gds"
+
+# ---- Modes -----------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/wdu_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/wdu_top_shift.sdc"]
+
+# ---- Scan ports in functional mode -----------------------------------------
+
+# The chains are idle while scan_en is held low, and their south pins get the
+# same half-period budget as the slice boundary.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+# ---- Macros ----------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram_32x46"
+model = ["tb/models/fakeram_32x46.sv"]
+
+[[macro]]
+name = "wdu_slice"
+lef  = "build/wdu_slice/views/wdu_slice.lef"
+gds  = "build/wdu_slice/views/wdu_slice.gds"
+
+[macro.lib]
+slow    = "build/wdu_slice/views/wdu_slice_slow.lib"
+typical = "build/wdu_slice/views/wdu_slice_typical.lib"
+fast    = "build/wdu_slice/views/wdu_slice_fast.lib"
+
+# ---- Scan ------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "The top's flops are swapped for scan flops after the floorplan and stitched by location, and the slices' chains are joined in pairs."
+
+# ---- Crossings -------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "cfg_rst_n"]
+modes  = ["func"]
+reason = "Asynchronous resets, released through the two-flop reset synchronizers."
+
+# In shift the synchronizers are outside the chains and both resets are held released.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "cfg_rst_n"]
+modes  = ["shift"]
+reason = "Both resets are held released while the chains shift, so no reset crosses."
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_register_port.link_request", "u_register_port.request_toggle",
+          "u_register_port.link_acknowledge", "u_register_port.done_toggle"]
+reason = "Link levels and request and done toggles of the register port, each through a two-flop synchronizer."
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_register_port.access_write", "u_register_port.access_address*",
+          "u_register_port.access_write_data*", "u_register_file.read_data*"]
+reason = "The command is held from before its request toggle until the done toggle returns, and the read data from before the done toggle until the acknowledge."
