@@ -36,12 +36,28 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk",     "period_ns": 1.0,  "target_ns": 1.0},
-    {"port": "cfg_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "cfg_rst_n", "active": "low", "sync": false}
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "wdu_top_tb",
@@ -55,22 +71,35 @@
     "data": null,
     "plusargs": [
       "+test=workload",
-      "+test=frames",
+      "+test=frames +ram_flip_write=0",
       "+test=lead",
       "+test=camstop",
+      "+test=camstop +variant=drop",
+      "+test=camstop +variant=early",
       "+test=resets",
-      "+test=registers",
-      "+test=parity +ram_flip_write=0"
+      "+test=registers"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/wdu_model_pkg.sv",
-  "macros": ["fakeram_256x128", "fakeram_32x46", "wdu_slice"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_32x46",
+    "wdu_slice"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/wdu_top/config.mk",
-    "sdc": ["constraints/wdu_top_func.sdc"]
+    "sdc": [
+      "constraints/wdu_top_func.sdc"
+    ]
   },
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

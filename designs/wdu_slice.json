@@ -26,9 +26,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "wdu_slice_tb",
     "files": [
@@ -46,19 +54,33 @@
       "+test=bounds +strip=2",
       "+test=frames +strip=1",
       "+test=span12 +strip=2",
-      "+test=parity +strip=1 +ram_flip_write=5",
+      "+test=parity +strip=0 +ram_flip_write=10",
+      "+test=parity +strip=3 +ram_flip_write=51",
+      "+test=parity +strip=2 +ram_flip_write=1",
       "+test=reset +strip=1",
-      "+test=stalls +strip=2"
+      "+test=stalls +strip=2",
+      "+test=stalls +strip=0 +seed=2"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/wdu_model_pkg.sv",
-  "macros": ["fakeram_256x128", "fakeram_32x46"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_32x46"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/wdu_slice/config.mk",
-    "sdc": ["constraints/wdu_slice_func.sdc"]
+    "sdc": [
+      "constraints/wdu_slice_func.sdc"
+    ]
   },
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
