@@ -114,7 +114,7 @@ set_output_delay {*}$core_outside -min 0                $top_out_scan
 
 set_input_delay {*}$core_outside   -max $top_reset_budget [get_ports rst_n]
 set_input_delay {*}$core_outside   -min 0                 [get_ports rst_n]
-set_input_delay {*}$config_outside -max $top_reset_budget [get_ports cfg_rst_n]
+set_input_delay {*}$config_outside -max $top_config_reset_budget [get_ports cfg_rst_n]
 set_input_delay {*}$config_outside -min 0                 [get_ports cfg_rst_n]
 
 # In func the resets assert asynchronously. They clear the reset synchronizers

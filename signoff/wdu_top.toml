@@ -33,6 +33,15 @@ modes     = ["func"]
 input_ns  = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 
+# ---- Configuration reset in functional mode --------------------------------
+
+# The configuration reset comes from the register port's host on the south
+# edge and closes reg_ack at once, so it takes the register port's budget.
+[[timing.port]]
+name      = ["cfg_rst_n"]
+modes     = ["func"]
+input_ns  = [0.0, 4.5]
+
 # ---- Macros ----------------------------------------------------------------
 
 [[macro]]
