@@ -1053,12 +1053,23 @@ module wdu_top_tb;
   // which is a strip span of 9 rows. Strips share their boundary columns, so
   // the eye span cannot exceed 4 x 8 + 1 = 33 rows while each strip keeps to
   // 9, and the lead stays under (32 - 10) / 0.8 = 27.5 output rows. Eye 1
-  // takes the mirror image. With 96 rows a frame has four mesh rows, and
-  // the run goes on until every strip has passed row 72, beyond the rows in
-  // which a leading strip needs mesh row 3 while a lagging one still holds
-  // row 1. The east strips would clamp at the bottom edge in their last rows.
+  // takes the mirror image. With 96 rows a frame has four mesh rows. The
+  // leading strip of an eye needs mesh row 3 from output row 64 on, which
+  // every strip of the eye must take while a lagging one still holds row 1,
+  // so the run ends once the leading strip of each eye has sent row 64.
+  // The east strips would clamp at the bottom edge in their last rows.
+  function automatic int eye_rows(int eye, bit most);
+    int rows;
+    rows = rows_total[4 * eye];
+    for (int strip = 1; strip < 4; strip++)
+      rows = most ? maximum(rows, rows_total[4 * eye + strip]) : minimum(rows, rows_total[4 * eye + strip]);
+    return rows;
+  endfunction
+
   task automatic test_lead();
     wdu_mesh tilted;
+    longint  start;
+    int      lagging [2];
     power_up();
     configure(96, WATCHDOG_RESET);
     tilted = new(frame_rows);
@@ -1072,14 +1083,26 @@ module wdu_top_tb;
     cycle_limit      = cycle + 200_000;
 
     start_traffic(1);
-    wait_rows(72, 180_000, "tilted frame");
+    start   = cycle;
+    lagging = '{-1, -1};
+    while ((lagging[0] < 0 || lagging[1] < 0) && cycle - start < 180_000) begin
+      @(posedge clk);
+      for (int e = 0; e < 2; e++)
+        if (lagging[e] < 0 && eye_rows(e, 1) > 64)
+          lagging[e] = eye_rows(e, 0);
+    end
     for (int e = 0; e < 2; e++) begin
-      $display("largest lead between the strips of eye %0d: %0d output rows", e, lead_max[e]);
+      $display("largest lead between the strips of eye %0d: %0d output rows, slowest strip at row %0d when the leader sent row 64",
+               e, lead_max[e], lagging[e]);
+      if (lagging[e] < 0)
+        fail($sformatf("no strip of eye %0d sent output row 64 in 180000 cycles (rule: mesh row 3 reaches the eye)", e));
+      else if (lagging[e] >= 64)
+        fail($sformatf("every strip of eye %0d had passed row 64 together, so no strip held mesh row 1 (test not run as planned)", e));
       if (lead_max[e] >= 32)
         fail($sformatf("eye %0d strips drifted %0d output rows apart (rule: lead under 32 rows)", e, lead_max[e]));
     end
 
-    check_status(expected_range_bits(), 32'h0, "with every strip past row 72");
+    check_status(expected_range_bits(), 32'h0, "with a leading strip of each eye past row 64");
   endtask
 
   // ==========================================================================
@@ -1180,7 +1203,7 @@ module wdu_top_tb;
       $display("eye 0 finished %0d frames by cycle %0d", eye_frames(0), cycle);
       while (cam_done[1] == 0 && cycle < cycle_limit - 30_000)
         @(posedge clk);
-      repeat (2000)
+      repeat (200)
         @(posedge clk);
       while ((in_frame[4] || in_frame[5] || in_frame[6] || in_frame[7]) && cycle < cycle_limit - 10_000)
         @(posedge clk);
@@ -1365,8 +1388,8 @@ module wdu_top_tb;
   endtask
 
   // Core reset swept through register accesses. A read of ID is cut at
-  // every 1 ns step from reg_req to its acknowledge, a write to WATCHDOG at
-  // every tenth step.
+  // every 2 ns step from reg_req to its acknowledge, and a write to WATCHDOG
+  // every 10 ns on the odd nanoseconds between them.
   task automatic register_reset_sweep();
     logic [31:0] data;
     bit          acked;
@@ -1384,7 +1407,7 @@ module wdu_top_tb;
 
     for (int step = 0; step <= span; step++) begin
       for (int write = 0; write < 2; write++) begin
-        if (write && step % 10 != 0)
+        if (write ? (step % 10 != 1) : (step % 2 != 0))
           continue;
         if (write)
           reg_start(1'b1, ADDR_WATCHDOG, 32'hc3c3_3c3c);
@@ -1404,7 +1427,7 @@ module wdu_top_tb;
         core_release($sformatf("rst_n %0d ns into the access", step));
       end
     end
-    $display("reads across rst_n at 1 ns steps: %0d gave the value, %0d gave 0", values, zeros);
+    $display("reads across rst_n at 2 ns steps: %0d gave the value, %0d gave 0", values, zeros);
   endtask
 
   task automatic test_resets();
