@@ -97,12 +97,12 @@ R9   Ready flops clear only at the    Minor    Every ready and output valid is  
      beat in the cycle in which its            asserted reset.                  reset asserted 0.1, 0.5
      reset asserts.                                                             and 0.9 ns after an edge
                                                                                 with every valid high.
-R10  A register read across a core    Minor    The read-data hold register has  Top bench registers run
-     reset returns torn data, because          no reset, and the interface      (core reset at each 1 ns
-     the core's read-data register             document states the outcome of   offset through a read and
-     clears while the configuration            an access across either reset.   a write) and resets run
-     side captures it.                                                          (an access in the first
-                                                                                cycle after each reset).
+R10  A register read across a core    Minor    The read-data hold register has  Top bench resets run (core
+     reset returns torn data, because          no reset, and the interface      reset at each 2 ns offset
+     the core's read-data register             document states the outcome of   through a read, a write
+     clears while the configuration            an access across either reset.   cut every 10 ns, and an
+     side captures it.                                                          access in the first cycle
+                                                                                after each reset).
 R11  The configuration-clock chain    Minor    It is a short chain of its own,  Chain-length check and
      holds about 100 flops against             outside the balance rule.        scan shift simulation
      about 2,500 in a joined slice                                              through every chain
@@ -143,12 +143,13 @@ C3   Port delays had no stated clock  Serious  Every port delay counts from the 
                                                integration notes give the
                                                neighbour clock latency required
                                                at SS and FF.
-C4   A stopped camera could make the  Serious  An eye's watchdog pauses while   Top bench camstop run with
-     healthy eye's watchdog expire             the mesh stream waits for the    the eyes' meshes offset by
-     first, and the failed eye could           other eye's slices, and after an 100 rows.
-     then stall the healthy one every          abort the failed eye's mesh
-     frame.                                    points are discarded until its
-                                               camera restarts.
+C4   A stopped camera could make the  Serious  An eye's watchdog pauses while   Top bench camstop runs
+     healthy eye's watchdog expire             the mesh stream waits for the    (stop, drop and early).
+     first, and the failed eye could           other eye's slices and runs      The early variant aborts
+     then stall the healthy one every          while it waits for the eye's     the stalled eye only; a
+     frame.                                    own idle slices. After an abort  run in which the healthy
+                                               the rest of the eye's mesh frame eye's watchdog is seen to
+                                               is discarded.                    pause is still to come.
 C5   Reflection at the bottom edge    Serious  The oldest needed row is         Slice bench frames run
      read a row that the next frame            max(0, min(lo - 2, H - 4))       with back-to-back frames,
      may already have overwritten.             (specification, section 3.2).    a stalled output and the
