@@ -250,8 +250,10 @@ module wdu_mesh_store
     data_slot_b <= read_slot_b;
   end
 
-  assign read_data_a = macro_read_data[data_slot_a];
-  assign read_data_b = macro_read_data[data_slot_b];
+  // Slots run 0 to 2, but the slot registers have no reset, so slot 3 reads
+  // row 1 rather than past the array.
+  assign read_data_a = (data_slot_a == 2'd2) ? macro_read_data[2] : macro_read_data[data_slot_a[0]];
+  assign read_data_b = (data_slot_b == 2'd2) ? macro_read_data[2] : macro_read_data[data_slot_b[0]];
 
   // =========================================================================
   // Assertions
