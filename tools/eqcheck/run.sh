@@ -20,8 +20,8 @@ design=designs/${level}.json
 netlist=${NETLIST:-${build}/${level}/place/${level}.v}
 placed=${PLACED_DEF:-${build}/${level}/place/${level}.def}
 stages=${STAGES:-${build}/${level}/synth/stages}
-budget=${BUDGET_WALL_S:-3600}
-work=${build}/${level}/eqcheck
+budget=${BUDGET_WALL_S:-600}
+work=${EQUIV_WORK:-${build}/${level}/eqcheck}
 lib_dir=${FLOW_HOME:?FLOW_HOME names the flow scripts}/platforms/asap7/lib/NLDM
 lef_dir=${FLOW_HOME}/platforms/asap7/lef
 
