@@ -85,6 +85,44 @@ image-slice: $(SLICE_BUILD)/place/$(SLICE).def
 	  > $(SLICE_BUILD)/place/image.log 2>&1 || { tail -n 30 $(SLICE_BUILD)/place/image.log; exit 1; }
 
 # ---------------------------------------------------------------------------
+# Slice clock tree and routing
+# ---------------------------------------------------------------------------
+
+.PHONY: cts-slice route-slice image-route-slice
+
+cts-slice:   $(SLICE_BUILD)/cts/$(SLICE).def
+route-slice: $(SLICE_BUILD)/route/$(SLICE).def
+
+# These stages run on six threads, fixed so that their results repeat on a
+# shared machine. The count is private, so that the placement that they wait
+# for keeps its own.
+ROUTE_THREADS := 6
+
+ROUTE_FLOW_ENV := FLOW_DESIGN=$(SLICE) FLOW_BUILD=$(SLICE_BUILD) FLOW_SDC=$(SLICE_SDC) FLOW_THREADS=$(ROUTE_THREADS)
+
+# $(call route_stage,stage,previous result,scripts)
+define route_stage
+$(SLICE_BUILD)/$(1)/inputs.sha256: private THREADS := $(ROUTE_THREADS)
+$(SLICE_BUILD)/$(1)/inputs.sha256: FORCE | $(2)
+	@$(STAMP) $$@ $(3) $(SLICE_FLOW_COMMON) $(2) -- "$(PNR_VERSION)" THREADS=$$(THREADS)
+
+$(SLICE_BUILD)/$(1)/$(SLICE).odb $(SLICE_BUILD)/$(1)/$(SLICE).def: private THREADS := $(ROUTE_THREADS)
+$(SLICE_BUILD)/$(1)/$(SLICE).odb $(SLICE_BUILD)/$(1)/$(SLICE).def &: $(SLICE_BUILD)/$(1)/inputs.sha256 | $(2)
+	$(ROUTE_FLOW_ENV) $$(PNR_RUN) $(firstword $(3)) > $(SLICE_BUILD)/$(1)/$(1).log 2>&1 \
+	  || { tail -n 30 $(SLICE_BUILD)/$(1)/$(1).log; exit 1; }
+endef
+
+$(eval $(call route_stage,cts,$(SLICE_BUILD)/place/$(SLICE).odb,flow/cts.tcl))
+$(eval $(call route_stage,route,$(SLICE_BUILD)/cts/$(SLICE).odb,flow/route.tcl))
+
+# Picture of the routed slice (make image-route-slice ROUTE_IMAGE=runs/NAME.png)
+ROUTE_IMAGE ?= runs/$(SLICE)_route.png
+
+image-route-slice: $(SLICE_BUILD)/route/$(SLICE).def
+	IMAGE_DEF=$< IMAGE_FILE=$(ROUTE_IMAGE) IMAGE_RESOLUTION=0.2 $(IMAGE_RUN) flow/image.tcl \
+	  > $(SLICE_BUILD)/route/image.log 2>&1 || { tail -n 30 $(SLICE_BUILD)/route/image.log; exit 1; }
+
+# ---------------------------------------------------------------------------
 # Slice views and top layout
 # ---------------------------------------------------------------------------
 

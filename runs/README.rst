@@ -21,12 +21,17 @@ Run   Netlist                        Cells       Die (um)           WNS (ps)  TN
 002   Slice RTL, first bodies        35,643      147.690 x 220.590  -208.7    -699.3    3.4%   54.9%  002_slice_first_place.rst
 003   Top RTL, slices as boxes       13,238      no layout          n/a       n/a       1.3%   n/a    003_top_reset_constraints.rst
 004   Slice RTL, M2 to M6 set        27,462      142.830 x 213.300  -202.5    -513.8    4.2%   54.6%  004_slice_place.rst
-006   Top RTL, slices as views       19,627      948.240 x 474.120  -510.3    -7,379.5  14.3%  2.5%   006_top_place.rst
 005   Slice RTL, 8 cache columns     26,842      142.722 x 213.030  +15.0     0.0       7.2%   54.6%  005_slice_place.rst
+006   Top RTL, slices as views       19,627      948.240 x 474.120  -510.3    -7,379.5  14.3%  2.5%   006_top_place.rst
+007   Slice RTL, routed, 4 DRC       30,366      142.830 x 213.300  +24.4     0.0       n/a    55.8%  007_slice_route.rst
+008   Slice RTL, routed, clean       n/a         142.830 x 213.300  +20.2     0.0       n/a    n/a    008_slice_route.rst
 ===== ============================== =========== ================== ========= ========= ====== ====== ===============================
 
-Cells are placed cells without taps for a slice, and synthesized cells for
-the top. Utilization counts cells, taps and macros over the core.
+Cells are placed cells without taps, except for run 003, whose cells are the
+top's synthesized cells. Utilization counts cells, taps and macros over the
+core, and at the top the top's own cells over its rows outside the slices.
+Runs 007 and 008 are timed with the clock tree built, on global route
+estimates, and their cells leave out the fillers.
 
 2 Pictures
 ==========

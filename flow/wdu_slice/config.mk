@@ -15,6 +15,7 @@ export CORE_MARGIN          = 1.08
 # ---- Macros ---------------------------------------------------------------
 export PIN_CHANNEL          = 10.0
 export MACRO_HALO           = 1.0
+export RAW_COLUMN_GAP       = 0.48
 export MESH_MACRO_GAP       = 12.0
 export TAP_DISTANCE         = 25
 
@@ -44,3 +45,18 @@ export PLACE_SEED           = 1
 export MIN_ROUTING_LAYER    = M2
 export MAX_ROUTING_LAYER    = M6
 export MIN_CLOCK_LAYER      = M4
+
+# ---- Clock tree -----------------------------------------------------------
+export CTS_BUFFER           = BUFx16f_ASAP7_75t_R
+export CTS_ROOT_BUFFER      = BUFx24_ASAP7_75t_R
+export CTS_WIRE_LAYER       = M5
+export CTS_MAX_SKEW         = 25
+export CTS_LATENCY_TARGET   = 300
+export CTS_LATENCY_RANGE    = 30
+export HOLD_MARGIN          = 10
+
+# ---- Routing --------------------------------------------------------------
+export ROUTE_LAYER_ADJUST   = 0.15
+export ROUTE_TIME_LIMIT     = 1200
+export ROUTE_SEED           = 0
+export FILL_CELLS           = FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL

@@ -50,7 +50,9 @@ proc on_grid {value pitch {offset 0.0}} {
   expr {floor(($value - $offset) / $pitch + 1e-6) * $pitch + $offset}
 }
 set upper_y [on_grid [expr {$core_top - $raw_height}] 0.048]
-set lower_y [on_grid [expr {$upper_y - $raw_height - 0.024}] 0.048 0.024]
+# The two macros of a column keep a gap, since their M4 pin and obstruction
+# shapes break the M4 spacing rule when they abut.
+set lower_y [on_grid [expr {$upper_y - $raw_height - $env(RAW_COLUMN_GAP)}] 0.048 0.024]
 
 foreach column $columns {upper lower} $raw_macros {
   lassign $column x upper_orient lower_orient

@@ -1,0 +1,174 @@
+# ===========================================================================
+# route.tcl
+# Global and detailed routing, antenna check and fill
+# ===========================================================================
+
+source flow/common.tcl
+
+read_db $build/cts/$design.odb
+
+set block   [ord::get_db_block]
+set reports $build/route
+file mkdir $reports
+
+# ---------------------------------------------------------------------------
+# Corners
+# ---------------------------------------------------------------------------
+
+define_corners slow fast
+foreach {corner pvt} {slow SS fast FF} {
+  foreach vt {RVT LVT SLVT} {
+    read_liberty -corner $corner $libs/asap7sc7p5t_AO_${vt}_${pvt}_nldm_211120.lib.gz
+    read_liberty -corner $corner $libs/asap7sc7p5t_INVBUF_${vt}_${pvt}_nldm_220122.lib.gz
+    read_liberty -corner $corner $libs/asap7sc7p5t_OA_${vt}_${pvt}_nldm_211120.lib.gz
+    read_liberty -corner $corner $libs/asap7sc7p5t_SIMPLE_${vt}_${pvt}_nldm_211120.lib.gz
+    read_liberty -corner $corner $libs/asap7sc7p5t_SEQ_${vt}_${pvt}_nldm_220123.lib
+  }
+  read_liberty -corner $corner $libs/fakeram_256x128.lib
+  read_liberty -corner $corner $libs/fakeram_32x46.lib
+}
+
+# The timer reports the arcs that the fast libraries lack (STA-1122) when it
+# first links them, which must happen before the constraints are read.
+estimate_parasitics -placement
+
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer $env(CTS_WIRE_LAYER)
+
+proc markers {file} {
+  if {![file exists $file]} { return 0 }
+  set report [open $file]
+  set count [regexp -all -line {^\s*violation type:} [read $report]]
+  close $report
+  return $count
+}
+
+# A stage stopped here keeps its database beside the reports, since make
+# removes the targets of a failed stage.
+proc stop {message} {
+  global reports design
+  write_db  $reports/${design}_stopped.odb
+  write_def $reports/${design}_stopped.def
+  fail $message
+}
+
+proc timing_summary {stage} {
+  global reports
+  report_checks -path_delay max -scene slow -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/$stage.setup.rpt
+  report_checks -path_delay min -scene fast -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/$stage.hold.rpt
+  format "%s: setup WNS %.1f TNS %.1f ps at slow, hold WNS %.1f ps at fast, %.1f ps at slow" $stage \
+    [sta::worst_slack -max -scene slow] [sta::total_negative_slack -max] \
+    [sta::worst_slack -min -scene fast] [sta::worst_slack -min -scene slow]
+}
+
+# ---------------------------------------------------------------------------
+# Global route
+# ---------------------------------------------------------------------------
+
+set_routing_layers -signal $env(MIN_ROUTING_LAYER)-$env(MAX_ROUTING_LAYER) \
+  -clock $env(MIN_CLOCK_LAYER)-$env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $env(MIN_ROUTING_LAYER)-$env(MAX_ROUTING_LAYER) $env(ROUTE_LAYER_ADJUST)
+
+# An overflowed route is kept, with its congestion map, so that its cause can
+# be read before the stage stops. The map is written only where there is
+# overflow, so an old one would be read as new.
+file delete $reports/congestion.rpt $reports/congestion_repair.rpt
+global_route -allow_congestion -congestion_report_file $reports/congestion.rpt -verbose
+
+# The congestion report has one marker a congested gcell.
+set overflow [markers $reports/congestion.rpt]
+
+estimate_parasitics -global_routing
+set global_timing [timing_summary global]
+puts $global_timing
+
+if {$overflow} {
+  stop "global route overflows in $overflow gcells, see $reports/congestion.rpt"
+}
+
+# ---------------------------------------------------------------------------
+# Repair on global routes
+# ---------------------------------------------------------------------------
+
+repair_design
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin $env(HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+
+estimate_parasitics -global_routing
+set repaired_timing [timing_summary repaired]
+puts $repaired_timing
+
+# Detailed routing is worth its time only where the slice nearly meets.
+if {[sta::worst_slack -max -scene slow] < -50 || [sta::worst_slack -min -scene fast] < -20} {
+  stop "timing after global route is far off: $repaired_timing"
+}
+
+# ---------------------------------------------------------------------------
+# Detailed route
+# ---------------------------------------------------------------------------
+
+detailed_route -output_drc $reports/drc.rpt -droute_time_limit $env(ROUTE_TIME_LIMIT) \
+  -or_seed $env(ROUTE_SEED) -verbose 1
+set violations [markers $reports/drc.rpt]
+
+# ---------------------------------------------------------------------------
+# Antennas and fill
+# ---------------------------------------------------------------------------
+
+# ASAP7's technology LEF has no antenna rules, so this check can find nothing.
+set antennas [check_antennas -report_file $reports/antenna.rpt]
+
+filler_placement $env(FILL_CELLS)
+check_placement -verbose
+check_supplies
+
+# ---------------------------------------------------------------------------
+# Reports
+# ---------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+set routed_timing [timing_summary routed]
+puts $routed_timing
+
+report_clock_latency -scenes slow -digits 1 >  $reports/clock.rpt
+report_clock_latency -scenes fast -digits 1 >> $reports/clock.rpt
+report_clock_skew -scenes slow -digits 1    >> $reports/clock.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/drv.rpt
+
+set wire 0.0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  set wire [expr {$wire + [[$net getWire] getLength]}]
+}
+set wire_um [expr {$wire / [$block getDbUnitsPerMicron]}]
+
+set summary [open $reports/summary.rpt w]
+puts $summary [format "%-22s %s"   design           $design]
+puts $summary [format "%-22s %d"   cells            [llength [$block getInsts]]]
+puts $summary [format "%-22s %d"   overflow_gcells  $overflow]
+puts $summary [format "%-22s %s"   router_violations $violations]
+puts $summary [format "%-22s %s"   antenna_nets     $antennas]
+puts $summary [format "%-22s %.0f" wire_length_um   $wire_um]
+puts $summary $global_timing
+puts $summary $repaired_timing
+puts $summary $routed_timing
+close $summary
+
+set summary [open $reports/summary.rpt]
+puts [read $summary]
+close $summary
+
+save_stage route
+
+if {$violations == 0} {
+  file mkdir $build/final
+  write_db  $build/final/$design.odb
+  write_def $build/final/$design.def
+}
