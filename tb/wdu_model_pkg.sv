@@ -17,7 +17,7 @@ package wdu_model_pkg;
   localparam int STEP_MIN_32      = 26215;
   localparam int STEP_MAX_32      = 40960;
 
-  // ---- Integer helpers ----------------------------------------------------
+  // ---- Integer functions --------------------------------------------------
   function automatic int magnitude(int value);
     return (value < 0) ? -value : value;
   endfunction
