@@ -75,7 +75,7 @@
       "+test=lead",
       "+test=camstop",
       "+test=camstop +variant=drop",
-      "+test=camstop +variant=early",
+      "+test=camstop +variant=pause",
       "+test=resets",
       "+test=registers"
     ]

@@ -144,12 +144,12 @@ C3   Port delays had no stated clock  Serious  Every port delay counts from the 
                                                neighbour clock latency required
                                                at SS and FF.
 C4   A stopped camera could make the  Serious  An eye's watchdog pauses while   Top bench camstop runs
-     healthy eye's watchdog expire             the mesh stream waits for the    (stop, drop and early).
-     first, and the failed eye could           other eye's slices and runs      The early variant aborts
-     then stall the healthy one every          while it waits for the eye's     the stalled eye only; a
-     frame.                                    own idle slices. After an abort  run in which the healthy
-                                               the rest of the eye's mesh frame eye's watchdog is seen to
-                                               is discarded.                    pause is still to come.
+     healthy eye's watchdog expire             the mesh stream waits for the    (stop and drop) and the
+     first, and the failed eye could           other eye's slices and runs      pause variant, in which
+     then stall the healthy one every          while it waits for the eye's     the healthy eye waits
+     frame.                                    own idle slices. After an abort  longer than the watchdog
+                                               the rest of the eye's mesh frame on the held stream and is
+                                               is discarded.                    not aborted.
 C5   Reflection at the bottom edge    Serious  The oldest needed row is         Slice bench frames run
      read a row that the next frame            max(0, min(lo - 2, H - 4))       with back-to-back frames,
      may already have overwritten.             (specification, section 3.2).    a stalled output and the

@@ -156,7 +156,10 @@ Address   Name            Access Reset        Contents
 0x0020+4K CYCLES_K        RO     0            Cycles of slice K's last frame, first pixel to last
 ========= =============== ====== ============ =====================================================
 
-FRAME_ROWS must be written only while both cameras and the mesh are idle.
+FRAME_ROWS must be written only between the release of a core reset and the
+first camera frame start. The slices count their ring rows from it at every
+frame, and a change between frames would leave the writer and the reader of
+a ring counting with different heights.
 
 4 Port Timing
 =============

@@ -227,6 +227,8 @@ module wdu_top_tb;
   int  mesh_hole_percent   = 0;
   bit  mesh_shuffle        = 0;
   int  mesh_first_eye      = 0;
+  int  mesh_pause_column   = -1;
+  int  mesh_pause_cycles   = 0;
   int  drivers_running     = 0;
   int  camera_one_resume   = 0;
   longint cam_stop_cycle [2] = '{0, 0};
@@ -262,6 +264,9 @@ module wdu_top_tb;
   int     hold_stream               = -1;
   bit     hold_crossed              = 0;
   int     pixel_faults [STREAMS]    = '{default: 0};
+  longint eye_last_pixel [2]        = '{0, 0};
+  longint eye_gap_max [2]           = '{0, 0};
+  longint eye_gap_end [2]           = '{0, 0};
   int     fault_stream              = -1;
 
   // ==========================================================================
@@ -507,6 +512,12 @@ module wdu_top_tb;
       return;
     end
 
+    if (eye_last_pixel[eye] > 0 && cycle - eye_last_pixel[eye] > eye_gap_max[eye]) begin
+      eye_gap_max[eye] = cycle - eye_last_pixel[eye];
+      eye_gap_end[eye] = cycle;
+    end
+    eye_last_pixel[eye] = cycle;
+
     u = pos_u[k];
     v = pos_v[k];
     reference_pixel(k, frame_mesh[k], frame_cam[k], u, v, expected, range_error);
@@ -706,7 +717,14 @@ module wdu_top_tb;
       @(posedge clk);
   endtask
 
-  // Sends both eyes' points of every mesh row of frame f, two to a response
+  // Eye 0's point of mesh row 0 and column mesh_pause_column in frame 0
+  function automatic bit pause_slot(logic [63:0] slot);
+    return mesh_pause_column >= 0 && slot[62] == 1'b0 && slot[61:60] == 2'd0
+           && slot[59:53] == 7'd0 && int'(slot[52:46]) == mesh_pause_column;
+  endfunction
+
+  // Sends both eyes' points of every mesh row of frame f, two to a response.
+  // The stream pauses once ahead of the point that pause_slot picks.
   task automatic mesh_send(int f);
     int          rows;
     int          pick;
@@ -730,13 +748,18 @@ module wdu_top_tb;
           slots[pick] = slot;
         end
       while (slots.size() > 0 && !traffic_stop) begin
+        if (pause_slot(slots[0])) begin
+          mesh_idle(mesh_pause_cycles);
+          mesh_pause_column = -1;
+        end
+
         beat = '0;
         if (mesh_hole_percent > 0 && chance(mesh_hole_percent)) begin
           beat[127:64] = slots.pop_front();
         end
         else begin
           beat[63:0] = slots.pop_front();
-          if (slots.size() > 0 && !(mesh_hole_percent > 0 && chance(mesh_hole_percent)))
+          if (slots.size() > 0 && !pause_slot(slots[0]) && !(mesh_hole_percent > 0 && chance(mesh_hole_percent)))
             beat[127:64] = slots.pop_front();
         end
         if (r == 0 && mesh_started <= f)
@@ -1167,7 +1190,7 @@ module wdu_top_tb;
     watchdog = 8000;
 
     // ---- Eye 1 stops: camera 1 halts or drops a frame --------------------
-    if (variant != "early") begin
+    if (variant != "pause") begin
       frames = 2;
       configure(32, watchdog);
       for (int f = 0; f < frames; f++) begin
@@ -1222,44 +1245,66 @@ module wdu_top_tb;
           fail($sformatf("stream %0d left inside a frame at (%0d,%0d)", k, pos_u[k], pos_v[k]));
     end
 
-    // ---- Eye 0 stops while eye 1 reads rows 100 rows earlier -------------
-    // Eye 0 waits for camera rows from 98 on, so it holds its first three
-    // mesh rows while camera 0 stops at row 12.
+    // ---- Eye 1 holds the mesh stream and stops: eye 0's watchdog pauses ---
+    // Camera 1 starts its frame 0 eight thousand cycles after camera 0, so
+    // eye 1 still holds mesh rows 0 and 1 of frame 0 when mesh frame 1 goes
+    // out. Eye 1's points come first in every mesh row, so eye 1's slices,
+    // full with row 0 of frame 1, hold back the stream at row 1 and eye 0
+    // waits at the start of its frame 1. Camera 1 stops at row 30, after
+    // that wait has begun. The watchdog lies above eye 1's longest wait for
+    // its own camera rows, and eye 0's wait on the stream is longer than
+    // the watchdog, so eye 0 is aborted unless its count pauses.
+    //
+    // Eye 0 runs on into frame 2, whose mesh rows lie in the store's third
+    // pair of slots. In frame 0 the stream pauses ahead of eye 0's first
+    // point for strip 3, so camera 0's frame start reaches slice 3 before
+    // its mesh row 0 does.
     else begin
-      configure(128, watchdog);
-      mesh_table[0][0] = identity_mesh(0, 100 * 1024);
-      mesh_table[0][1] = identity_mesh(0, 0);
-      resync_eye[0]      = 1;
-      cut_allowed_eye[0] = 1;
-      cycle_limit        = cycle + 120_000;
+      frames = 3;
+      configure(32, watchdog);
+      for (int f = 0; f < frames; f++) begin
+        mesh_table[f][0] = identity_mesh(0, 0);
+        mesh_table[f][1] = identity_mesh(257, 129);
+      end
+      resync_eye[1]      = 1;
+      cut_allowed_eye[1] = 1;
+      mesh_first_eye     = 1;
+      mesh_pause_column  = 90;
+      mesh_pause_cycles  = 1200;
+      cycle_limit        = cycle + 100_000;
       cam_started        = '{0, 0};
       cam_done           = '{0, 0};
       mesh_started       = 0;
 
       fork
+        camera_run(0, frames);
+        mesh_paced(frames);
         begin
           drivers_running++;
-          camera_send(0, 12);
+          repeat (8000)
+            @(posedge clk);
+          camera_send(1, 30);
           drivers_running--;
         end
-        camera_run(1, 1);
-        mesh_run(0, 1);
       join_none
       #0;
 
-      wait_status_bit(16, 4 * watchdog + 30_000, seen);
-      if (!seen)
-        fail("STATUS bit 16 not set after camera 0 stopped (rule: watchdog abort of eye 0)");
-      else
-        $display("eye 0 aborted by the watchdog by cycle %0d", cycle);
-      while (minimum(minimum(rows_total[4], rows_total[5]), minimum(rows_total[6], rows_total[7])) < 16
-             && cycle < cycle_limit - 10_000)
+      while (eye_rows(0, 0) < 2 * frame_rows + 1 && cycle < cycle_limit - 10_000)
         @(posedge clk);
-      $display("eye 1 streams at rows %0d %0d %0d %0d, camera 0 stopped at cycle %0d",
-               rows_total[4], rows_total[5], rows_total[6], rows_total[7], cam_stop_cycle[0]);
-      if (rows_total[4] < 16 || rows_total[5] < 16 || rows_total[6] < 16 || rows_total[7] < 16)
-        fail("eye 1 stopped after camera 0 stopped");
-      check_status(32'h0001_0000 | expected_range_bits(), 32'h0000_0F00, "camera 0 stopped");
+      $display("eye 0 at rows %0d to %0d, camera 1 stopped at cycle %0d",
+               eye_rows(0, 0), eye_rows(0, 1), cam_stop_cycle[1]);
+      $display("longest wait of eye 0 for a pixel: %0d cycles, up to cycle %0d (watchdog %0d)",
+               eye_gap_max[0], eye_gap_end[0], watchdog);
+      if (eye_rows(0, 0) < 2 * frame_rows + 1)
+        fail("eye 0 did not reach frame 2 after camera 1 stopped (rule: the healthy eye runs on)");
+      if (eye_gap_max[0] <= watchdog)
+        fail($sformatf("eye 0 waited at most %0d cycles, not longer than the watchdog (test not run as planned)",
+                       eye_gap_max[0]));
+      if (eye_gap_end[0] <= cam_stop_cycle[1])
+        fail("eye 0's longest wait ended before camera 1 stopped (test not run as planned)");
+      check_status(32'h0002_0000 | expected_range_bits(), 32'h0,
+                   "eye 0 waited on the stream and camera 1 stopped (rule: only the stopped eye is aborted)");
+      check_frame_counters("after the camera stop");
     end
   endtask
 
