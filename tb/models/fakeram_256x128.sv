@@ -16,6 +16,7 @@ module fakeram_256x128 (
   logic         unknown;
   int           flip_write;
   int           writes;
+  int           idle_cycles;
 
   // ---- Start state --------------------------------------------------------
   // Contents start unknown. A two-state simulator cannot hold X, so there the
@@ -28,11 +29,21 @@ module fakeram_256x128 (
     if (!$value$plusargs("ram_flip_write=%d", flip_write))
       flip_write = -1;
     writes = 0;
+    idle_cycles = 0;
   end
 
   // ---- Port ---------------------------------------------------------------
   // +ram_flip_write=N flips data bit 5 of the N-th write (from 0) of every
-  // instance, for parity tests.
+  // instance, for parity tests. Writes count only after the macro has been
+  // idle for four cycles, which the reset gives, so that writes made from an
+  // unknown start state before the reset acts do not move the flipped one.
+  always @(posedge clk) begin
+    if (ce_in === 1'b0 && idle_cycles < 4)
+      idle_cycles <= idle_cycles + 1;
+    else if (ce_in !== 1'b0 && idle_cycles < 4)
+      idle_cycles <= 0;
+  end
+
   always @(posedge clk) begin
     if (ce_in === 1'bx) begin
       rd_out <= 'x;
@@ -44,8 +55,9 @@ module fakeram_256x128 (
         rd_out <= 'x;
       end
       else if (we_in) begin
-        memory[addr_in] <= (writes == flip_write) ? (wd_in ^ 128'd32) : wd_in;
-        writes <= writes + 1;
+        memory[addr_in] <= (idle_cycles >= 4 && writes == flip_write) ? (wd_in ^ 128'd32) : wd_in;
+        if (idle_cycles >= 4)
+          writes <= writes + 1;
       end
       else begin
         rd_out <= memory[addr_in];
