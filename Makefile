@@ -123,6 +123,26 @@ image-route-slice: $(SLICE_BUILD)/route/$(SLICE).def
 	  > $(SLICE_BUILD)/route/image.log 2>&1 || { tail -n 30 $(SLICE_BUILD)/route/image.log; exit 1; }
 
 # ---------------------------------------------------------------------------
+# Slice GDS
+# ---------------------------------------------------------------------------
+
+.PHONY: gds-slice
+
+SLICE_DEF := $(SLICE_BUILD)/final/$(SLICE).def
+SLICE_GDS := $(SLICE_BUILD)/final/$(SLICE).gds
+
+gds-slice: $(SLICE_GDS)
+
+# The routing stage writes the final DEF only when the router leaves no
+# violation. It is read as it stands, so that streaming never reroutes.
+$(SLICE_BUILD)/final/inputs.sha256: FORCE
+	@$(STAMP) $@ flow/gds.py $(SLICE_DEF)
+
+$(SLICE_GDS): $(SLICE_BUILD)/final/inputs.sha256
+	FLOW_DESIGN=$(SLICE) GDS_DEF=$(SLICE_DEF) GDS_OUT=$@ $(STREAM_RUN) flow/gds.py \
+	  > $(SLICE_BUILD)/final/gds.log 2>&1 || { tail -n 30 $(SLICE_BUILD)/final/gds.log; exit 1; }
+
+# ---------------------------------------------------------------------------
 # Slice views and top layout
 # ---------------------------------------------------------------------------
 
@@ -135,22 +155,28 @@ TOP_THREADS := 4
 SLICE_VIEWS := $(SLICE_BUILD)/views/$(SLICE).lef \
                $(foreach corner,slow typical fast,$(SLICE_BUILD)/views/$(SLICE)_$(corner).lib)
 
-views-slice: $(SLICE_VIEWS)
+SLICE_VIEW_GDS := $(SLICE_BUILD)/views/$(SLICE).gds
+
+views-slice: $(SLICE_VIEWS) $(SLICE_VIEW_GDS)
 
 VIEW_FLOW_ENV := FLOW_DESIGN=$(SLICE) FLOW_BUILD=$(SLICE_BUILD) FLOW_SDC=$(SLICE_SDC) FLOW_THREADS=$(TOP_THREADS)
 
+# The views are written from the final database as it stands, like the GDS.
 $(SLICE_BUILD)/views/inputs.sha256: private THREADS := $(TOP_THREADS)
-$(SLICE_BUILD)/views/inputs.sha256: FORCE | $(SLICE_BUILD)/place/$(SLICE).odb
-	@$(STAMP) $@ flow/$(SLICE)/abstract.tcl $(SLICE_FLOW_COMMON) $(SLICE_BUILD)/place/$(SLICE).odb \
+$(SLICE_BUILD)/views/inputs.sha256: FORCE
+	@$(STAMP) $@ flow/$(SLICE)/abstract.tcl $(SLICE_FLOW_COMMON) $(SLICE_BUILD)/final/$(SLICE).odb \
 	  -- "$(PNR_VERSION)" THREADS=$(THREADS)
 
 # Each corner's view is written in a session of its own.
 $(SLICE_VIEWS): private THREADS := $(TOP_THREADS)
-$(SLICE_VIEWS) &: $(SLICE_BUILD)/views/inputs.sha256 | $(SLICE_BUILD)/place/$(SLICE).odb
+$(SLICE_VIEWS) &: $(SLICE_BUILD)/views/inputs.sha256
 	for corner in slow typical fast; do \
 	  VIEW_CORNER=$$corner $(VIEW_FLOW_ENV) $(PNR_RUN) flow/$(SLICE)/abstract.tcl \
 	    > $(SLICE_BUILD)/views/$$corner.log 2>&1 || { tail -n 30 $(SLICE_BUILD)/views/$$corner.log; exit 1; }; \
 	done
+
+$(SLICE_VIEW_GDS): $(SLICE_GDS)
+	cp $< $@
 
 place-top: $(TOP_BUILD)/place/$(TOP).def
 

@@ -25,13 +25,15 @@ Run   Netlist                        Cells       Die (um)           WNS (ps)  TN
 006   Top RTL, slices as views       19,627      948.240 x 474.120  -510.3    -7,379.5  14.3%  2.5%   006_top_place.rst
 007   Slice RTL, routed, 4 DRC       30,366      142.830 x 213.300  +24.4     0.0       n/a    55.8%  007_slice_route.rst
 008   Slice RTL, routed, clean       n/a         142.830 x 213.300  +20.2     0.0       n/a    n/a    008_slice_route.rst
+009   Slice of run 008, sign-off     30,178      142.830 x 213.300  +39.3     0.0       n/a    55.5%  009_slice_signoff.rst
 ===== ============================== =========== ================== ========= ========= ====== ====== ===============================
 
 Cells are placed cells without taps, except for run 003, whose cells are the
 top's synthesized cells. Utilization counts cells, taps and macros over the
 core, and at the top the top's own cells over its rows outside the slices.
 Runs 007 and 008 are timed with the clock tree built, on global route
-estimates, and their cells leave out the fillers.
+estimates, and their cells leave out the fillers. Run 009 gives the figures
+of the whole sign-off run on the layout of run 008, with extracted wires.
 
 2 Pictures
 ==========
