@@ -29,3 +29,4 @@ SYNTH_RUN = $(SYNTH) tools/synth.tcl
 PNR_RUN   = $(PNR) -exit -no_splash -threads $(THREADS)
 EQUIV_RUN = tools/eqcheck/run.sh
 IMAGE_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -exit
+STREAM_RUN = klayout -zz -r
