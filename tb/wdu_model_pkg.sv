@@ -582,19 +582,11 @@ package wdu_model_pkg;
     return (red << 20) | (green << 10) | blue;
   endfunction
 
-  // ---- Clamped position and window rows ---------------------------------
-  // Gives the clamped position and the six window rows after reflection and
-  // the cap, and whether any clamp acted.
-  function automatic void pixel_place(wdu_mesh mesh, int strip, int u, int v,
-                                      output int x, output int y, output int rows[6],
-                                      output bit range_error);
-    int frame_rows;
-    int cap;
-    int y0;
-    frame_rows  = mesh.frame_rows;
-    range_error = 0;
-    interpolate(mesh, strip, u, v, x, y);
-
+  // ---- Position clamp ------------------------------------------------------
+  // Clamps a position to the strip's legal columns and the frame's rows, and
+  // sets range_error when a clamp acted.
+  function automatic void clamp_position(int strip, int frame_rows, inout int x, inout int y,
+                                         inout bit range_error);
     if (x < strip_xmin(strip) * ONE) begin
       x = strip_xmin(strip) * ONE;
       range_error = 1;
@@ -611,6 +603,21 @@ package wdu_model_pkg;
       y = frame_rows * ONE - 1;
       range_error = 1;
     end
+  endfunction
+
+  // ---- Clamped position and window rows ---------------------------------
+  // Gives the clamped position and the six window rows after reflection and
+  // the cap, and whether any clamp acted.
+  function automatic void pixel_place(wdu_mesh mesh, int strip, int u, int v,
+                                      output int x, output int y, output int rows[6],
+                                      output bit range_error);
+    int frame_rows;
+    int cap;
+    int y0;
+    frame_rows  = mesh.frame_rows;
+    range_error = 0;
+    interpolate(mesh, strip, u, v, x, y);
+    clamp_position(strip, frame_rows, x, y, range_error);
 
     cap = write_cap(mesh, strip, v);
     y0  = y >>> 10;

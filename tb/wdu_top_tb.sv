@@ -346,22 +346,7 @@ module wdu_top_tb;
     x = int'((row_cx[k][i] * (32 - a) + row_cx[k][i + 1] * a) >>> 10);
     y = int'((row_cy[k][i] * (32 - a) + row_cy[k][i + 1] * a) >>> 10);
 
-    if (x < strip_xmin(strip) * ONE) begin
-      x = strip_xmin(strip) * ONE;
-      range_error = 1;
-    end
-    if (x >= (strip_xmax(strip) + 1) * ONE) begin
-      x = (strip_xmax(strip) + 1) * ONE - 1;
-      range_error = 1;
-    end
-    if (y < 0) begin
-      y = 0;
-      range_error = 1;
-    end
-    if (y >= frame_rows * ONE) begin
-      y = frame_rows * ONE - 1;
-      range_error = 1;
-    end
+    clamp_position(strip, frame_rows, x, y, range_error);
 
     x0 = x >>> 10;
     y0 = y >>> 10;
