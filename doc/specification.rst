@@ -462,8 +462,8 @@ of either eye. After a watchdog abort, the distributor discards the rest of
 the aborted eye's mesh frame, up to the first point of row 0 that carries
 another frame number. Until the eye's camera starts a new frame
 (``camE_sof``), the eye's watchdog also runs while the stream waits on the
-eye's idle slices, so a camera that stays stopped is aborted again at each
-mesh frame and never holds back the other eye for longer than one watchdog
+eye's slices, so a camera that stays stopped is aborted again at each mesh
+frame and never holds back the other eye for longer than one watchdog
 period. The slices then resynchronize by frame number (section 6).
 
 10.4 Frame sequencer
@@ -477,10 +477,14 @@ finish, and CYCLES_K holds the length of slice K's last frame. A frame that
 an abort ends is not counted.
 
 Each eye has a watchdog. Its counter runs while a slice of the eye is busy
-(``sts_busy``), and it restarts whenever a slice of the eye sends a pixel or
-finishes a row. It pauses while the mesh
-distributor holds a point that waits for the other eye's slices, so that a
-stall of one eye is never charged to the other. When the count reaches a
+(``sts_busy``) or the mesh distributor holds a point that waits for the
+eye's own slices, and it restarts whenever a slice of the eye sends a pixel
+or finishes a row. It pauses while the mesh distributor holds a point that
+waits for the other eye's slices, so that a stall of one eye is never
+charged to the other. A camera that never starts, or stops between frames,
+therefore leads to an abort instead of holding the shared mesh stream, and
+WATCHDOG must exceed the longest wait of a working camera, its vertical
+blanking included. When the count reaches a
 non-zero WATCHDOG value, the sequencer holds ``ctl_abort`` of the eye's four
 slices for at least four cycles, sets the eye's abort bit in STATUS and
 makes the mesh distributor discard the eye's points (section 10.3).
