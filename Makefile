@@ -235,6 +235,15 @@ FLOORPLAN_CHECK_ARGS ?= --settings flow/$(SLICE)/config.mk
 floorplan-check: $(SLICE_BUILD)/place/$(SLICE).def
 	$(PYTHON) scripts/check_floorplan.py $< $(FLOORPLAN_CHECK_ARGS)
 
+# Scan shift through the slice's chains, on the placed netlist unless
+# SCAN_NETLIST names another, such as the routed one.
+SCAN_NETLIST ?= $(SLICE_BUILD)/place/$(SLICE).v
+
+.PHONY: scan-slice
+
+scan-slice: $(SLICE_BUILD)/place/$(SLICE).def
+	$(PYTHON) scripts/scan_shift.py $(SCAN_NETLIST) --out $(SLICE_BUILD)/scan_shift
+
 # The benches run first, then the slice layout and its checks, then the
 # top's constraints. The first failure ends the run.
 ci:
