@@ -72,13 +72,17 @@ report_cts -out_file $reports/cts.rpt
 # Macro clock pins on the register tree
 # ---------------------------------------------------------------------------
 
-# Each macro takes the leaf net of the free clock whose driver is nearest.
+# Each macro gets a leaf buffer of its own beside the nearest leaf driver,
+# on that driver's input. Hung on a register leaf, its 25 fF clock pin slowed
+# the leaf's edges past the slew limit.
 set leaf_nets {}
 foreach pin $free_registers {
   set net [$pin getNet]
   if {$net ni $leaf_nets} { lappend leaf_nets $net }
 }
 
+set macro_buffer [[ord::get_db] findMaster $env(CTS_BUFFER)]
+set macro_count 0
 foreach pin $macro_clocks {
   set box [$pin getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -96,10 +100,23 @@ foreach pin $macro_clocks {
     }
   }
   if {$nearest eq ""} { fail "no leaf net of the clock tree for [[$pin getInst] getName]" }
-  $pin connect $nearest
-  puts [format "macro clock %s on %s, driver %.1f um away" \
-    [[$pin getInst] getName] [$nearest getName] [expr {double($best) / [$block getDbUnitsPerMicron]}]]
+
+  set leaf_driver [[$nearest getFirstOutput] getInst]
+  set branch [[$leaf_driver findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $macro_buffer clock_macro_$macro_count]
+  set net    [odb::dbNet_create $block clock_macro_net_$macro_count]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $branch
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $buffer setLocation {*}[$leaf_driver getLocation]
+  $buffer setPlacementStatus PLACED
+  incr macro_count
+
+  puts [format "macro clock %s on %s beside %s, %.1f um away" [[$pin getInst] getName] \
+    [$buffer getName] [$leaf_driver getName] [expr {double($best) / [$block getDbUnitsPerMicron]}]]
 }
+global_connect
 
 # ---------------------------------------------------------------------------
 # Constraints with the tree built

@@ -27,6 +27,14 @@ global_placement -timing_driven -incremental \
   -density $env(PLACE_DENSITY) -random_seed $env(PLACE_SEED)
 
 # ---------------------------------------------------------------------------
+# Port buffers
+# ---------------------------------------------------------------------------
+
+# The clock and scan_en are passed over: the clock has the tree's root
+# buffer, and scan_en, held by case analysis, already meets only buffers.
+buffer_ports -inputs -outputs
+
+# ---------------------------------------------------------------------------
 # Repair and legalization
 # ---------------------------------------------------------------------------
 

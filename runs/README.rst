@@ -26,6 +26,7 @@ Run   Netlist                        Cells       Die (um)           WNS (ps)  TN
 007   Slice RTL, routed, 4 DRC       30,366      142.830 x 213.300  +24.4     0.0       n/a    55.8%  007_slice_route.rst
 008   Slice RTL, routed, clean       n/a         142.830 x 213.300  +20.2     0.0       n/a    n/a    008_slice_route.rst
 009   Slice of run 008, sign-off     30,178      142.830 x 213.300  +39.3     0.0       n/a    55.5%  009_slice_signoff.rst
+010   Slice RTL, routed, sign-off    30,028      142.830 x 213.300  +38.6     0.0       n/a    55.5%  010_slice_signoff.rst
 011   Slice placed, scan shift       27,066      n/a                n/a       n/a       n/a    n/a    011_slice_scan_shift.rst
 ===== ============================== =========== ================== ========= ========= ====== ====== ===============================
 
@@ -34,7 +35,8 @@ top's synthesized cells. Utilization counts cells, taps and macros over the
 core, and at the top the top's own cells over its rows outside the slices.
 Runs 007 and 008 are timed with the clock tree built, on global route
 estimates, and their cells leave out the fillers. Run 009 gives the figures
-of the whole sign-off run on the layout of run 008, with extracted wires.
+of the whole sign-off run on the layout of run 008, with extracted wires,
+and run 010 those of its second whole run, on its own final layout.
 Run 011 shifts the scan chains of a placed netlist in simulation and has no
 layout figures.
 

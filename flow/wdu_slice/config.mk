@@ -26,9 +26,12 @@ export PIN_LAYER            = M5
 export GRID_M5_WIDTH        = 0.12
 export GRID_M5_SPACING      = 0.072
 export GRID_M5_PITCH        = 5.4
-export GRID_M5_OFFSET       = 0.3
-export GRID_MACRO_M5_PITCH  = 2.7
-export GRID_MACRO_M5_OFFSET = 1.35
+export GRID_M5_OFFSET       = 1.72
+export GRID_RAW_M5_PITCH    = 2.7
+export GRID_RAW_M5_OFFSET   = 1.35
+export GRID_MESH_M5_WIDTH   = 0.216
+export GRID_MESH_M5_PITCH   = 1.35
+export GRID_MESH_M5_OFFSET  = 0.675
 export GRID_M6_WIDTH        = 0.288
 export GRID_M6_SPACING      = 0.096
 export GRID_M6_PITCH        = 5.4
@@ -39,7 +42,9 @@ export SCAN_CHAINS          = 4
 
 # ---- Placement ------------------------------------------------------------
 export PLACE_DENSITY        = 0.62
-export PLACE_SEED           = 1
+# Seeds 1 and 2 overflowed the global route by one track at the raw
+# columns' pin edges once the ports were buffered.
+export PLACE_SEED           = 3
 
 # ---- Routing layers -------------------------------------------------------
 export MIN_ROUTING_LAYER    = M2

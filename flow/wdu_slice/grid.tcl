@@ -21,7 +21,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ---------------------------------------------------------------------------
 
 # The rails are doubled on M2, as in the platform's grid, so that the via
-# stacks to M5 land on a rail on both cut layers.
+# stacks to M5 land on a rail on both cut layers. The M5 offset puts a strap
+# pair just outside the halo beside the east edges of the raw columns, since
+# the clock buffers in the channels there drew their current along the rails
+# from straps 3.5 um away.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe  -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe  -grid core -layer M2 -width 0.018 -followpins
@@ -38,12 +41,23 @@ add_pdn_connect -grid core -layers {M5 M6}
 # ---------------------------------------------------------------------------
 
 # The macros' supply stripes run east-west on M4, and M5 straps cross them.
-define_pdn_grid -name macros -macro -cells {fakeram_.*} -voltage_domains CORE -grid_over_pg_pins \
+define_pdn_grid -name raw_macros -macro -cells {fakeram_256x128} -voltage_domains CORE -grid_over_pg_pins \
   -halo [list $env(MACRO_HALO) $env(MACRO_HALO) $env(MACRO_HALO) $env(MACRO_HALO)]
-add_pdn_stripe  -grid macros -layer M5 -width $env(GRID_M5_WIDTH) -spacing $env(GRID_M5_SPACING) \
-  -pitch $env(GRID_MACRO_M5_PITCH) -offset $env(GRID_MACRO_M5_OFFSET)
-add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_stripe  -grid raw_macros -layer M5 -width $env(GRID_M5_WIDTH) -spacing $env(GRID_M5_SPACING) \
+  -pitch $env(GRID_RAW_M5_PITCH) -offset $env(GRID_RAW_M5_OFFSET)
+add_pdn_connect -grid raw_macros -layers {M4 M5}
+add_pdn_connect -grid raw_macros -layers {M5 M6}
+
+# A mesh macro draws about 4 mW on 6 by 11 um, all of it through the cuts
+# where its M5 straps cross its M4 stripes and the M6 straps, so its straps
+# are twice as dense as the raw macros' and wide enough for more cuts. The
+# raw macros spread their current over 84 um and keep the sparser straps.
+define_pdn_grid -name mesh_macros -macro -cells {fakeram_32x46} -voltage_domains CORE -grid_over_pg_pins \
+  -halo [list $env(MACRO_HALO) $env(MACRO_HALO) $env(MACRO_HALO) $env(MACRO_HALO)]
+add_pdn_stripe  -grid mesh_macros -layer M5 -width $env(GRID_MESH_M5_WIDTH) -spacing $env(GRID_M5_SPACING) \
+  -pitch $env(GRID_MESH_M5_PITCH) -offset $env(GRID_MESH_M5_OFFSET)
+add_pdn_connect -grid mesh_macros -layers {M4 M5}
+add_pdn_connect -grid mesh_macros -layers {M5 M6}
 
 pdngen
 
