@@ -12,7 +12,7 @@ SIGNOFF := signoff
 PYTHON  := python3
 
 # Runs repeat exactly only at a fixed thread count.
-THREADS := 8
+THREADS := 6
 
 # ---------------------------------------------------------------------------
 # Versions, part of every stage's input hash
