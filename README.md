@@ -9,9 +9,9 @@ The unit is built in ASAP7 at 1.0 GHz as two levels. Eight hardened slices
 (`wdu_slice`), four for each eye, each own a 960-column strip of the panel and
 hold eight 256x128 raw macros and three 32x46 mesh macros. The top
 (`wdu_top`) holds the raw and mesh distributors, the frame sequencer and the
-register port. Both levels are placed, and the slice is routed and has had
-its first whole sign-off run (run 009), which is not yet a pass. Neither
-level is signed off.
+register port. Both levels are placed, and the slice is routed. Its whole
+sign-off run (run 010) is SIGNOFF OPEN, with the static drop over its share
+as the one open design item. Neither level is signed off.
 
 ![Placed slice, run 005](runs/wdu_slice_place.png)
 
@@ -28,19 +28,19 @@ typical-only SRAM model are estimates.
 | Slice cells | 26,000 planned (locked size 52,000) | 25,076 synthesized | run 005, 7ed4fd0 |
 | Top cells of its own | 12,000 planned (locked size 24,000) | 13,274 synthesized | run 006, 519d15b |
 | Core clock at SS, placed slice | 1.0 ns, WNS no worse than -50 ps at placement | WNS +15.0 ps, ideal clocks | run 005, 7ed4fd0 |
-| Core clock, routed slice | 1.0 ns, setup at SS and hold at FF | setup +39.3 ps at SS, hold +8.0 ps at FF, extracted (macros by their typical view, estimate) | sign-off run 009, 8e32802 |
-| Slice DRC and LVS | no marker, every pin on its net | 0 markers, LVS clean, 0 router violations | sign-off run 009, 8e32802 |
-| Slice clock pin slew | at most 60 ps at TT | 92.65 ps on 151 of 6,507 pins (open) | sign-off run 009, 8e32802 |
+| Core clock, routed slice | 1.0 ns, setup at SS and hold at FF | setup +38.6 ps at SS, hold +10.8 ps at FF, extracted (macros by their typical view, estimate) | sign-off run 010, 7a4e9ec |
+| Slice DRC and LVS | no marker, every pin on its net | 0 markers on the 66 of 330 windows that the command samples, LVS clean, 0 router violations | sign-off run 010, 7a4e9ec |
+| Slice clock pin slew and skew | at most 60 ps at TT | 26.9 ps, clock skew 21.7 ps, port skew 6.9 ps | sign-off run 010, 7a4e9ec |
 | Core clock at SS, placed top | 1.0 ns | WNS -510.3 ps on scan and reset ports, no path between registers fails | run 006, 519d15b |
 | Slice outline | 52% starting utilization, height 1.5 times width | 142.7 x 213.0 um die, 52.0% at the floorplan, 54.6% placed | run 005, 7ed4fd0 |
 | Top outline | 2:1 L less 35% x 45%, channels at most 12 um | 948.2 x 474.1 um, notch 331.9 x 213.6 um, channels 11.9 um | run 006, 519d15b |
 | Routing layers | slice M1 to M6, top M7 signals, M8 and M9 power | slice signals on M2 to M6 | run 005, 7ed4fd0 |
 | SLVT cells | at most 25% | slice 7.2%, top 14.3% (placed) | runs 005 and 006 |
 | Scan chains | balanced within 10% | slice 1,626 to 1,627 flops (0.1%) | run 005, 7ed4fd0 |
-| Slice clock insertion | 300 ps at SS within 30 ps | mean 315.7 ps, spread 39.5 ps | run 008, d7115d1 |
-| Static IR drop | 0.5% in the slice, 2.5% at the top | slice 0.831% on VDD, 0.825% on VSS (open, estimate); top not measured | sign-off run 009, 8e32802 |
+| Slice clock insertion | 300 ps at SS within 30 ps | 292.2 ps at SS from extraction | sign-off run 010, 7a4e9ec |
+| Static IR drop | 0.5% in the slice, 2.5% at the top | slice 0.628% on VDD, 0.587% on VSS (open, estimate); top not measured | sign-off run 010, 7a4e9ec |
 | Equivalence, placed slice against RTL | proved | proved in 12 s | `make equiv-slice`, 58eb213 |
-| Mutants and coverage, slice | 85% and 70% of mutants, 90% of lines and branches | 29 of 30 and 19 of 20 caught, 98.1% of lines, 97.4% of branches | sign-off function checks, a4ef38c |
+| Mutants, coverage and gate-level runs, slice | 85% and 70% of mutants, 90% of lines and branches, every run on both netlists | 29 of 30 and 19 of 20 caught, 98.1% of lines, 97.4% of branches, 24 of 24 gate-level runs | sign-off run 010, 7a4e9ec |
 | Mutants, top | 85% and 70% of mutants | 26 of 30 and 17 of 20 caught | sign-off function checks, 4d14a8c |
 
 The locked cell counts of both levels are twice the sizes that the
