@@ -52,6 +52,24 @@ proc read_timing {} {
   read_liberty $libs/fakeram_32x46.lib
 }
 
+# Slow and fast corners for the stages after placement. The macros have a
+# typical view only, which both corners read.
+proc read_corner_timing {} {
+  global libs
+  define_corners slow fast
+  foreach {corner pvt} {slow SS fast FF} {
+    foreach vt {RVT LVT SLVT} {
+      read_liberty -corner $corner $libs/asap7sc7p5t_AO_${vt}_${pvt}_nldm_211120.lib.gz
+      read_liberty -corner $corner $libs/asap7sc7p5t_INVBUF_${vt}_${pvt}_nldm_220122.lib.gz
+      read_liberty -corner $corner $libs/asap7sc7p5t_OA_${vt}_${pvt}_nldm_211120.lib.gz
+      read_liberty -corner $corner $libs/asap7sc7p5t_SIMPLE_${vt}_${pvt}_nldm_211120.lib.gz
+      read_liberty -corner $corner $libs/asap7sc7p5t_SEQ_${vt}_${pvt}_nldm_220123.lib
+    }
+    read_liberty -corner $corner $libs/fakeram_256x128.lib
+    read_liberty -corner $corner $libs/fakeram_32x46.lib
+  }
+}
+
 # A name in the constraints that matches nothing is only a warning of the
 # timer, so every timer warning while they are read stops the flow.
 proc read_constraints {} {

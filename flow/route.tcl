@@ -15,18 +15,7 @@ file mkdir $reports
 # Corners
 # ---------------------------------------------------------------------------
 
-define_corners slow fast
-foreach {corner pvt} {slow SS fast FF} {
-  foreach vt {RVT LVT SLVT} {
-    read_liberty -corner $corner $libs/asap7sc7p5t_AO_${vt}_${pvt}_nldm_211120.lib.gz
-    read_liberty -corner $corner $libs/asap7sc7p5t_INVBUF_${vt}_${pvt}_nldm_220122.lib.gz
-    read_liberty -corner $corner $libs/asap7sc7p5t_OA_${vt}_${pvt}_nldm_211120.lib.gz
-    read_liberty -corner $corner $libs/asap7sc7p5t_SIMPLE_${vt}_${pvt}_nldm_211120.lib.gz
-    read_liberty -corner $corner $libs/asap7sc7p5t_SEQ_${vt}_${pvt}_nldm_220123.lib
-  }
-  read_liberty -corner $corner $libs/fakeram_256x128.lib
-  read_liberty -corner $corner $libs/fakeram_32x46.lib
-}
+read_corner_timing
 
 # The timer reports the arcs that the fast libraries lack (STA-1122) when it
 # first links them, which must happen before the constraints are read.
