@@ -115,6 +115,36 @@ proc fail {message} {
   exit 1
 }
 
+proc microns {length} {
+  global dbu
+  expr {double($length) / $dbu}
+}
+
+# Any warning of check_setup (an unconstrained endpoint, a port without a
+# delay, an unclocked register, a loop) stops the flow.
+proc report_paths {reports} {
+  with_output_to_variable setup_log { check_setup -verbose }
+  puts $setup_log
+  if {[regexp -line {^Warning: .*} $setup_log found]} { fail "check_setup: $found" }
+  report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/setup.rpt
+  report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/hold.rpt
+}
+
+# Extent of the slice rows at the top: the upper row stands in R0, the lower
+# one mirrored.
+proc slice_rows {} {
+  set rows [dict create west Inf east -Inf upper_low Inf upper_high -Inf lower_low Inf lower_high -Inf]
+  foreach inst [block_insts wdu_slice] {
+    set box [$inst getBBox]
+    dict set rows west [expr {min([dict get $rows west], [microns [$box xMin]])}]
+    dict set rows east [expr {max([dict get $rows east], [microns [$box xMax]])}]
+    set row [expr {[$inst getOrient] eq "R0" ? "upper" : "lower"}]
+    dict set rows ${row}_low  [expr {min([dict get $rows ${row}_low],  [microns [$box yMin]])}]
+    dict set rows ${row}_high [expr {max([dict get $rows ${row}_high], [microns [$box yMax]])}]
+  }
+  return $rows
+}
+
 proc block_insts {pattern} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {

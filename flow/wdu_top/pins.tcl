@@ -13,11 +13,6 @@ read_constraints
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-proc microns {length} {
-  global dbu
-  expr {double($length) / $dbu}
-}
-
 # ---------------------------------------------------------------------------
 # Outline from the placed slices
 # ---------------------------------------------------------------------------
@@ -39,20 +34,11 @@ foreach point [[$block getDieAreaPolygon] getPoints] {
 }
 if {$notch_x == $die_width} { fail "the die has no notch" }
 
-set row_west  $die_width
-set row_east  0.0
-set upper_low $die_height
-set lower_high 0.0
-foreach inst [block_insts wdu_slice] {
-  set box [$inst getBBox]
-  set row_west [expr {min($row_west, [microns [$box xMin]])}]
-  set row_east [expr {max($row_east, [microns [$box xMax]])}]
-  if {[$inst getOrient] eq "R0"} {
-    set upper_low [expr {min($upper_low, [microns [$box yMin]])}]
-  } else {
-    set lower_high [expr {max($lower_high, [microns [$box yMax]])}]
-  }
-}
+set rows       [slice_rows]
+set row_west   [dict get $rows west]
+set row_east   [dict get $rows east]
+set upper_low  [dict get $rows upper_low]
+set lower_high [dict get $rows lower_high]
 set channel_middle [expr {($upper_low + $lower_high) / 2}]
 set rows_middle    [expr {($row_west + $row_east) / 2}]
 

@@ -16,11 +16,6 @@ set_routing_layers -signal $env(MIN_ROUTING_LAYER)-$env(MAX_ROUTING_LAYER) \
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-proc microns {length} {
-  global dbu
-  expr {double($length) / $dbu}
-}
-
 proc to_dbu {length} {
   global dbu
   expr {round($length * $dbu)}
@@ -41,24 +36,13 @@ foreach point [[$block getDieAreaPolygon] getPoints] {
   }
 }
 
-set row_west   $die_width
-set row_east   0.0
-set upper_low  $die_height
-set upper_high 0.0
-set lower_low  $die_height
-set lower_high 0.0
-foreach inst [block_insts wdu_slice] {
-  set box [$inst getBBox]
-  set row_west [expr {min($row_west, [microns [$box xMin]])}]
-  set row_east [expr {max($row_east, [microns [$box xMax]])}]
-  if {[$inst getOrient] eq "R0"} {
-    set upper_low  [expr {min($upper_low, [microns [$box yMin]])}]
-    set upper_high [expr {max($upper_high, [microns [$box yMax]])}]
-  } else {
-    set lower_low  [expr {min($lower_low, [microns [$box yMin]])}]
-    set lower_high [expr {max($lower_high, [microns [$box yMax]])}]
-  }
-}
+set rows       [slice_rows]
+set row_west   [dict get $rows west]
+set row_east   [dict get $rows east]
+set upper_low  [dict get $rows upper_low]
+set upper_high [dict get $rows upper_high]
+set lower_low  [dict get $rows lower_low]
+set lower_high [dict get $rows lower_high]
 
 # ---------------------------------------------------------------------------
 # Regions

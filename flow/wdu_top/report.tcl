@@ -11,16 +11,7 @@ estimate_parasitics -placement
 # Constraint checks
 # ---------------------------------------------------------------------------
 
-with_output_to_variable setup_log { check_setup -verbose }
-puts $setup_log
-if {[regexp -line {^Warning: .*} $setup_log found]} { fail "check_setup: $found" }
-
-# ---------------------------------------------------------------------------
-# Paths
-# ---------------------------------------------------------------------------
-
-report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/setup.rpt
-report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/hold.rpt
+report_paths $reports
 
 # ---------------------------------------------------------------------------
 # Outline and channels
