@@ -122,10 +122,14 @@ proc microns {length} {
 
 # Any warning of check_setup (an unconstrained endpoint, a port without a
 # delay, an unclocked register, a loop) stops the flow.
-proc report_paths {reports} {
+proc check_constraints {} {
   with_output_to_variable setup_log { check_setup -verbose }
   puts $setup_log
   if {[regexp -line {^Warning: .*} $setup_log found]} { fail "check_setup: $found" }
+}
+
+proc report_paths {reports} {
+  check_constraints
   report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/setup.rpt
   report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/hold.rpt
 }

@@ -184,9 +184,7 @@ check_supplies
 
 estimate_parasitics -placement
 
-with_output_to_variable setup_log { check_setup -verbose }
-puts $setup_log
-if {[regexp -line {^Warning: .*} $setup_log found]} { fail "check_setup: $found" }
+check_constraints
 
 report_checks -path_delay max -scene slow -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/setup.rpt
 report_checks -path_delay min -scene fast -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/hold.rpt
