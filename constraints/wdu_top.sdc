@@ -102,18 +102,40 @@ set_output_delay {*}$config_outside -min 0    $top_out_register
 
 # ---- Scan, south edge -----------------------------------------------------
 
-set top_in_scan  [get_ports {scan_en scan_in*}]
-set top_out_scan [get_ports {scan_out*}]
+# Chains 0 to 16 shift on clk. Chain 17 holds the cfg_clk flops and is
+# timed on that clock.
+set top_in_scan  [list scan_en]
+set top_out_scan {}
+for {set chain 0} {$chain < 17} {incr chain} {
+  lappend top_in_scan  "scan_in\[$chain\]"
+  lappend top_out_scan "scan_out\[$chain\]"
+}
+set top_in_scan  [get_ports $top_in_scan]
+set top_out_scan [get_ports $top_out_scan]
 
 set_input_delay  {*}$core_outside -max $top_scan_budget $top_in_scan
 set_input_delay  {*}$core_outside -min 0                $top_in_scan
 set_output_delay {*}$core_outside -max $top_scan_budget $top_out_scan
 set_output_delay {*}$core_outside -min 0                $top_out_scan
 
+set_input_delay  {*}$config_outside -max $top_scan_budget [get_ports {scan_in[17]}]
+set_input_delay  {*}$config_outside -min 0                [get_ports {scan_in[17]}]
+set_output_delay {*}$config_outside -max $top_scan_budget [get_ports {scan_out[17]}]
+set_output_delay {*}$config_outside -min 0                [get_ports {scan_out[17]}]
+
 # ---- Resets, south edge ---------------------------------------------------
 
-set_input_delay {*}$core_outside   -max $top_reset_budget [get_ports rst_n]
-set_input_delay {*}$core_outside   -min 0                 [get_ports rst_n]
+# In func the core reset is asynchronous and bounded by its maximum delay
+# alone, so its delay counts from the clock's edge and not from the
+# registers' mean arrival, which the bound would otherwise take in.
+if {$top_reset_exceptions} {
+  set reset_outside [list -clock clk]
+} else {
+  set reset_outside $core_outside
+}
+
+set_input_delay {*}$reset_outside  -max $top_reset_budget [get_ports rst_n]
+set_input_delay {*}$reset_outside  -min 0                 [get_ports rst_n]
 set_input_delay {*}$config_outside -max $top_config_reset_budget [get_ports cfg_rst_n]
 set_input_delay {*}$config_outside -min 0                 [get_ports cfg_rst_n]
 
@@ -126,9 +148,8 @@ if {$top_reset_exceptions} {
   set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
   set_false_path -hold -from [get_ports rst_n]
 
-  # The configuration reset is bounded only into its synchronizer. Its path
-  # to the acknowledge stays a cfg_clk path with setup and hold, as the
-  # acknowledge has 4.5 ns outside and no bound of one core period holds there.
-  set_max_delay 1000 -ignore_clock_latency -from [get_ports cfg_rst_n] -to [all_registers]
+  # The configuration reset takes the register port's 4.5 ns outside, so its
+  # release is timed as a cfg_clk path into its synchronizer and to the
+  # acknowledge. Its assertion comes at any time, so it has no removal check.
   set_false_path -hold -from [get_ports cfg_rst_n] -to [all_registers]
 }

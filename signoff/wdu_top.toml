@@ -25,13 +25,14 @@ sdc  = ["constraints/wdu_top_shift.sdc"]
 
 # ---- Scan ports in functional mode -----------------------------------------
 
-# The chains are idle while scan_en is held low, and their south pins get the
-# same half-period budget as the slice boundary.
+# The chains are idle while scan_en is held low. Their south pins take a
+# quarter period outside, since a slice's chain output leaves it about
+# 300 ps after its registers' clock and runs 250 um to the south edge.
 [[timing.port]]
 name      = ["scan_in*", "scan_out*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.5]
-output_ns = [0.0, 0.5]
+input_ns  = [0.0, 0.25]
+output_ns = [0.0, 0.25]
 
 # ---- Configuration reset in functional mode --------------------------------
 
