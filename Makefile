@@ -146,7 +146,7 @@ $(SLICE_GDS): $(SLICE_BUILD)/final/inputs.sha256
 # Slice views and top layout
 # ---------------------------------------------------------------------------
 
-.PHONY: views-slice place-top image-top
+.PHONY: views-slice place-top cts-top route-top gds-top image-top image-route-top
 
 # These stages run on four threads, fixed so that their results repeat. The
 # count is private, so that a slice stage that they wait for keeps its own.
@@ -179,6 +179,8 @@ $(SLICE_VIEW_GDS): $(SLICE_GDS)
 	cp $< $@
 
 place-top: $(TOP_BUILD)/place/$(TOP).def
+cts-top:   $(TOP_BUILD)/cts/$(TOP).def
+route-top: $(TOP_BUILD)/route/$(TOP).def
 
 TOP_FLOW_ENV := FLOW_DESIGN=$(TOP) FLOW_BUILD=$(TOP_BUILD) FLOW_SDC=$(TOP_SDC) FLOW_THREADS=$(TOP_THREADS)
 TOP_FLOW_COMMON := flow/common.tcl flow/$(TOP)/config.mk constraints/$(TOP)*.sdc /opt/signoff/sdc.tcl \
@@ -199,7 +201,10 @@ endef
 $(eval $(call top_stage,floorplan,$(TOP_BUILD)/synth/$(TOP).v,flow/$(TOP)/floorplan.tcl))
 $(eval $(call top_stage,pins,$(TOP_BUILD)/floorplan/$(TOP).odb,flow/$(TOP)/pins.tcl))
 $(eval $(call top_stage,grid,$(TOP_BUILD)/pins/$(TOP).odb,flow/$(TOP)/grid.tcl))
-$(eval $(call top_stage,place,$(TOP_BUILD)/grid/$(TOP).odb,flow/$(TOP)/place.tcl flow/$(TOP)/report.tcl))
+$(eval $(call top_stage,scan,$(TOP_BUILD)/grid/$(TOP).odb,flow/scan_swap.tcl))
+$(eval $(call top_stage,place,$(TOP_BUILD)/scan/$(TOP).odb,flow/$(TOP)/place.tcl flow/$(TOP)/scan_stitch.tcl flow/$(TOP)/report.tcl))
+$(eval $(call top_stage,cts,$(TOP_BUILD)/place/$(TOP).odb,flow/$(TOP)/cts.tcl))
+$(eval $(call top_stage,route,$(TOP_BUILD)/cts/$(TOP).odb,flow/route.tcl))
 
 # Picture for a run record (make image-top TOP_IMAGE=runs/NAME.png)
 TOP_IMAGE ?= runs/$(TOP)_place.png
@@ -208,6 +213,31 @@ image-top: $(TOP_BUILD)/place/$(TOP).def
 	IMAGE_DEF=$< IMAGE_SLICE_LEF=$(SLICE_BUILD)/views/$(SLICE).lef IMAGE_FILE=$(TOP_IMAGE) IMAGE_RESOLUTION=0.2 \
 	  $(IMAGE_RUN) flow/$(TOP)/image.tcl > $(TOP_BUILD)/place/image.log 2>&1 \
 	  || { tail -n 30 $(TOP_BUILD)/place/image.log; exit 1; }
+
+# Picture of the routed top (make image-route-top TOP_ROUTE_IMAGE=runs/NAME.png)
+TOP_ROUTE_IMAGE ?= runs/$(TOP)_route.png
+
+image-route-top: $(TOP_BUILD)/route/$(TOP).def
+	IMAGE_DEF=$< IMAGE_SLICE_LEF=$(SLICE_BUILD)/views/$(SLICE).lef IMAGE_FILE=$(TOP_ROUTE_IMAGE) IMAGE_RESOLUTION=0.2 \
+	  $(IMAGE_RUN) flow/$(TOP)/image.tcl > $(TOP_BUILD)/route/image.log 2>&1 \
+	  || { tail -n 30 $(TOP_BUILD)/route/image.log; exit 1; }
+
+# ---------------------------------------------------------------------------
+# Top GDS
+# ---------------------------------------------------------------------------
+
+TOP_DEF := $(TOP_BUILD)/final/$(TOP).def
+TOP_GDS := $(TOP_BUILD)/final/$(TOP).gds
+
+gds-top: $(TOP_GDS)
+
+$(TOP_BUILD)/final/inputs.sha256: FORCE
+	@$(STAMP) $@ flow/gds.py $(TOP_DEF) $(SLICE_VIEW_GDS) $(SLICE_VIEWS)
+
+$(TOP_GDS): $(TOP_BUILD)/final/inputs.sha256
+	FLOW_DESIGN=$(TOP) GDS_DEF=$(TOP_DEF) GDS_OUT=$@ GDS_BLOCK_LEFS=$(SLICE_BUILD)/views/$(SLICE).lef \
+	GDS_BLOCK_LAYOUTS=$(SLICE_VIEW_GDS) $(STREAM_RUN) flow/gds.py \
+	  > $(TOP_BUILD)/final/gds.log 2>&1 || { tail -n 30 $(TOP_BUILD)/final/gds.log; exit 1; }
 
 # ---------------------------------------------------------------------------
 # Checks

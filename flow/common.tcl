@@ -50,6 +50,22 @@ proc read_timing {} {
   }
   read_liberty $libs/fakeram_256x128.lib
   read_liberty $libs/fakeram_32x46.lib
+  read_block_views slow
+}
+
+# Timing views of the hardened blocks that a level holds, one corner each.
+proc read_block_views {corner {scene ""}} {
+  global env
+  if {![info exists env(BLOCK_VIEWS)]} return
+  foreach block $env(BLOCK_NAMES) {
+    set view $env(BLOCK_VIEWS)/${block}_$corner.lib
+    if {![file exists $view]} { fail "no timing view $view" }
+    if {$scene eq ""} {
+      read_liberty $view
+    } else {
+      read_liberty -corner $scene $view
+    }
+  }
 }
 
 # Slow and fast corners for the stages after placement. The macros have a
@@ -67,6 +83,7 @@ proc read_corner_timing {} {
     }
     read_liberty -corner $corner $libs/fakeram_256x128.lib
     read_liberty -corner $corner $libs/fakeram_32x46.lib
+    read_block_views $corner $corner
   }
 }
 

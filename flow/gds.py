@@ -30,6 +30,13 @@ lef_files += [os.path.join(lef_folder, f"{macro}.lef") for macro in ("fakeram_25
 
 cell_gds = [os.path.join(platform, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds") for vt in ("R", "L", "SL")]
 
+# Hardened blocks come with a LEF and a layout each.
+block_lefs = os.environ.get("GDS_BLOCK_LEFS", "").split()
+block_layouts = os.environ.get("GDS_BLOCK_LAYOUTS", "").split()
+if len(block_lefs) != len(block_layouts):
+    fail("each block needs a LEF and a layout")
+lef_files += block_lefs
+
 # The fakeram macros ship a LEF and no layout, so they stay empty cells.
 empty_allowed = ("fakeram_",)
 
@@ -64,12 +71,39 @@ for path in cell_gds:
     library.read(path)
     masters.update(cell.name for cell in library.each_cell())
 
+blocks = {}
+for path in block_layouts:
+    if not os.path.isfile(path):
+        fail(f"no block layout {path}")
+    library = pya.Layout()
+    library.read(path)
+    names = [cell.name for cell in library.top_cells()]
+    if len(names) != 1:
+        fail(f"{path} has top cells {names}, not one")
+    blocks[names[0]] = path
+
 for cell in layout.each_cell():
-    if cell.cell_index() != top_index and (cell.name in masters or cell.name.startswith(empty_allowed)):
+    if cell.cell_index() != top_index and (
+        cell.name in masters or cell.name in blocks or cell.name.startswith(empty_allowed)
+    ):
         cell.clear()
 
 for path in cell_gds:
     layout.read(path)
+
+# A block's layout holds its own copies of the kit cells and of the vias that
+# both levels use. Those are emptied in a scratch copy, so that the block's
+# instances land on the cells already here.
+for name, path in blocks.items():
+    library = pya.Layout()
+    library.read(path)
+    for cell in library.each_cell():
+        if cell.name != name and layout.has_cell(cell.name):
+            cell.clear()
+    scratch = f"{gds_file}.{name}.gds"
+    library.write(scratch)
+    layout.read(scratch)
+    os.remove(scratch)
 
 # ---------------------------------------------------------------------------
 # Top cell alone

@@ -94,8 +94,9 @@ estimate_parasitics -global_routing
 set repaired_timing [timing_summary repaired]
 puts $repaired_timing
 
-# Detailed routing is worth its time only where the slice nearly meets.
-if {[sta::worst_slack -max -scene slow] < -50 || [sta::worst_slack -min -scene fast] < -20} {
+# Detailed routing is worth its time only where timing nearly meets.
+if {[sta::worst_slack -max -scene slow] < $env(ROUTE_SETUP_FLOOR) ||
+    [sta::worst_slack -min -scene fast] < $env(ROUTE_HOLD_FLOOR)} {
   stop "timing after global route is far off: $repaired_timing"
 }
 

@@ -8,6 +8,10 @@ export SYNTH_RESETS         = rst_n cfg_rst_n
 export SYNTH_BLACKBOXES     = wdu_slice
 export SYNTH_DONT_USE       =
 
+# ---- Hardened blocks -------------------------------------------------------
+export BLOCK_NAMES          = wdu_slice
+export BLOCK_VIEWS          = build/wdu_slice/views
+
 # ---- Floorplan ------------------------------------------------------------
 export ROW_CHANNEL          = 12.0
 export COLUMN_CHANNEL       = 12.0
@@ -49,8 +53,26 @@ export SOUTH_EAST_HEIGHT    = 60.0
 # ---- Placement ------------------------------------------------------------
 export PLACE_DENSITY        = 0.60
 export PLACE_SEED           = 1
+export SIGNAL_WIRE_LAYER    = M5
 
 # ---- Routing layers -------------------------------------------------------
 export MIN_ROUTING_LAYER    = M2
 export MAX_ROUTING_LAYER    = M7
 export MIN_CLOCK_LAYER      = M4
+
+# ---- Clock tree -----------------------------------------------------------
+export CTS_BUFFER           = BUFx16f_ASAP7_75t_R
+export CTS_ROOT_BUFFER      = BUFx24_ASAP7_75t_R
+export CTS_WIRE_LAYER       = M5
+export CTS_MAX_SKEW         = 25
+export HOLD_MARGIN          = 10
+
+# ---- Routing --------------------------------------------------------------
+export ROUTE_LAYER_ADJUST   = 0.15
+export ROUTE_TIME_LIMIT     = 1800
+export ROUTE_SEED           = 0
+# The first routed top is taken to GDS with its misses, so that every class
+# of violation shows at sign-off.
+export ROUTE_SETUP_FLOOR    = -300
+export ROUTE_HOLD_FLOOR     = -50
+export FILL_CELLS           = FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL

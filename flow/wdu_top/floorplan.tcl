@@ -5,12 +5,9 @@
 
 source flow/common.tcl
 
-set views_dir build/wdu_slice/views
-
 read_views
-read_lef $views_dir/wdu_slice.lef
+read_lef $env(BLOCK_VIEWS)/wdu_slice.lef
 read_timing
-read_liberty $views_dir/wdu_slice_slow.lib
 read_verilog $build/synth/$design.v
 link_design $design
 read_constraints
@@ -53,10 +50,13 @@ set die_width  [expr {2 * $die_height}]
 set notch_x [snap_up [expr {$die_width * (1 - $env(NOTCH_WIDTH_PCT) / 100.0)}] $site_width]
 set notch_y [snap_down [expr {$die_height * (1 - $env(NOTCH_HEIGHT_PCT) / 100.0)}] $row_height]
 
+# One column pitch for the row, snapped down, so that no channel grows past
+# its width by the snapping of its two sides.
+set column_pitch [snap_down [expr {$slice_width + $env(COLUMN_CHANNEL)}] $slice_pitch_x]
+set column_west  [snap_up $env(WEST_MARGIN) $slice_pitch_x]
 set columns {}
 for {set column 0} {$column < 4} {incr column} {
-  lappend columns [snap_down \
-    [expr {$env(WEST_MARGIN) + $column * ($slice_width + $env(COLUMN_CHANNEL))}] $slice_pitch_x]
+  lappend columns [expr {$column_west + $column * $column_pitch}]
 }
 set row_east [expr {[lindex $columns end] + $slice_width}]
 if {$row_east + $halo > $notch_x - $core_margin} {

@@ -7,7 +7,6 @@ source flow/common.tcl
 
 read_db $build/pins/$design.odb
 read_timing
-read_liberty build/wdu_slice/views/wdu_slice_slow.lib
 read_constraints
 
 # ---------------------------------------------------------------------------

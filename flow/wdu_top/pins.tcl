@@ -7,7 +7,6 @@ source flow/common.tcl
 
 read_db $build/floorplan/$design.odb
 read_timing
-read_liberty build/wdu_slice/views/wdu_slice_slow.lib
 read_constraints
 
 set block [ord::get_db_block]
@@ -104,29 +103,51 @@ set camera_high [expr {$channel_middle + $env(CAMERA_PIN_SPAN) / 2}]
 set clock_low   [expr {$clock_x - 10}]
 set clock_high  [expr {$clock_x + 10}]
 
+# The joined slice chains k and k + 4 of a column enter and leave below that
+# column, the top's core chain by the clock, and the cfg_clk chain beside the
+# register port.
+set column_low  {}
+set column_high {}
+foreach column {0 1 2 3} {
+  set box [[$block findInst u_slice$column] getBBox]
+  lappend column_low  [expr {[microns [$box xMin]] + 4}]
+  lappend column_high [expr {[microns [$box xMax]] - 4}]
+}
+
 set camera_pins {}
-set reset_pins  {}
+set clock_pins  {}
 set east_pins   {}
+set scan_pins   [dict create]
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} continue
-  switch -glob $name {
-    cam*    { lappend camera_pins $name }
-    rst_n   { lappend reset_pins $name }
-    cfg_*   -
-    mesh_*  -
-    reg_*   -
-    scan_*  { lappend east_pins $name }
-    pix*    -
-    clk     {}
-    default { fail "port $name matches no pin edge" }
+  switch -regexp -matchvar match -- $name {
+    {^cam}                    { lappend camera_pins $name }
+    {^(rst_n|scan_en)$}       { lappend clock_pins $name }
+    {^scan_(in|out)\[(\d+)\]$} {
+      set chain [lindex $match 2]
+      if {$chain < 16} {
+        dict lappend scan_pins [expr {$chain / 4}] $name
+      } elseif {$chain == 16} {
+        lappend clock_pins $name
+      } else {
+        lappend east_pins $name
+      }
+    }
+    {^(cfg_|mesh_|reg_)}      { lappend east_pins $name }
+    {^(pix|clk$)}             {}
+    default                   { fail "port $name matches no pin edge" }
   }
 }
-puts "pins: [llength $camera_pins] west, [llength $reset_pins] by the clock, [llength $east_pins] south-east"
+puts "pins: [llength $camera_pins] west, [llength $clock_pins] by the clock, [llength $east_pins] south-east"
 
 set_io_pin_constraint -pin_names $camera_pins -region left:$camera_low-$camera_high
-set_io_pin_constraint -pin_names $reset_pins  -region bottom:$clock_low-$clock_high
+set_io_pin_constraint -pin_names $clock_pins  -region bottom:$clock_low-$clock_high
 set_io_pin_constraint -pin_names $east_pins   -region bottom:$notch_x-$die_width
+dict for {column names} $scan_pins {
+  set_io_pin_constraint -pin_names $names \
+    -region bottom:[lindex $column_low $column]-[lindex $column_high $column]
+}
 
 place_pins -hor_layers $edge_layer -ver_layers $south_layer \
   -corner_avoidance 2.0 -min_distance 2 -min_distance_in_tracks
