@@ -28,6 +28,7 @@ Run   Netlist                        Cells       Die (um)           WNS (ps)  TN
 009   Slice of run 008, sign-off     30,178      142.830 x 213.300  +39.3     0.0       n/a    55.5%  009_slice_signoff.rst
 010   Slice RTL, routed, sign-off    30,028      142.830 x 213.300  +38.6     0.0       n/a    55.5%  010_slice_signoff.rst
 011   Slice placed, scan shift       27,066      n/a                n/a       n/a       n/a    n/a    011_slice_scan_shift.rst
+012   Slice RTL, mesh edge straps    30,090      142.830 x 213.300  +35.1     0.0       n/a    55.5%  012_slice_ir.rst
 ===== ============================== =========== ================== ========= ========= ====== ====== ===============================
 
 Cells are placed cells without taps, except for run 003, whose cells are the
@@ -38,7 +39,7 @@ estimates, and their cells leave out the fillers. Run 009 gives the figures
 of the whole sign-off run on the layout of run 008, with extracted wires,
 and run 010 those of its second whole run, on its own final layout.
 Run 011 shifts the scan chains of a placed netlist in simulation and has no
-layout figures.
+layout figures. Run 012 gives the figures of its whole sign-off run.
 
 2 Pictures
 ==========

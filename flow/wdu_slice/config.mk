@@ -36,6 +36,9 @@ export GRID_M6_WIDTH        = 0.288
 export GRID_M6_SPACING      = 0.096
 export GRID_M6_PITCH        = 5.4
 export GRID_M6_OFFSET       = 0.513
+export GRID_EDGE_CELLS      = fakeram_32x46
+export GRID_EDGE_GAP        = 0.2
+export GRID_EDGE_REACH      = 1.5
 
 # ---- Scan -----------------------------------------------------------------
 export SCAN_CHAINS          = 4
