@@ -30,3 +30,7 @@ PNR_RUN   = $(PNR) -exit -no_splash -threads $(THREADS)
 EQUIV_RUN = tools/eqcheck/run.sh
 IMAGE_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -exit
 STREAM_RUN = klayout -zz -r
+
+# $(call SIM_RUN,bench,file lists,files), in four states with the cells'
+# specify blocks off
+SIM_RUN = $(SIM) sim -nospecify --seed 1 --top $(1) $(addprefix -f ,$(2)) $(3)
