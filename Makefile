@@ -146,7 +146,7 @@ $(SLICE_GDS): $(SLICE_BUILD)/final/inputs.sha256
 # Slice views and top layout
 # ---------------------------------------------------------------------------
 
-.PHONY: views-slice place-top cts-top route-top gds-top image-top image-route-top
+.PHONY: views-slice place-top cts-top route-top gds-top image-top image-route-top bump-sources
 
 # These stages run on four threads, fixed so that their results repeat. The
 # count is private, so that a slice stage that they wait for keeps its own.
@@ -239,6 +239,11 @@ $(TOP_GDS): $(TOP_BUILD)/final/inputs.sha256
 	GDS_BLOCK_LAYOUTS=$(SLICE_VIEW_GDS) $(STREAM_RUN) flow/gds.py \
 	  > $(TOP_BUILD)/final/gds.log 2>&1 || { tail -n 30 $(TOP_BUILD)/final/gds.log; exit 1; }
 
+# Supply sources of the top's drop check, at its bump pads over its M9
+# straps (make bump-sources writes the committed file again)
+bump-sources: $(TOP_BUILD)/grid/$(TOP).def
+	$(PYTHON) scripts/bump_sources.py $< --out signoff/$(TOP).sources.toml
+
 # ---------------------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------------------
@@ -265,6 +270,17 @@ FLOORPLAN_CHECK_ARGS ?= --settings flow/$(SLICE)/config.mk
 floorplan-check: $(SLICE_BUILD)/place/$(SLICE).def
 	$(PYTHON) scripts/check_floorplan.py $< $(FLOORPLAN_CHECK_ARGS)
 
+# Floorplan of the top, on the placed DEF unless TOP_FLOORPLAN_DEF names
+# another, such as the routed one. The DEF is read as it stands, so that the
+# check never starts a layout stage, and a missing one fails it.
+TOP_FLOORPLAN_DEF        ?= $(TOP_BUILD)/place/$(TOP).def
+TOP_FLOORPLAN_CHECK_ARGS ?= --settings flow/$(TOP)/config.mk
+
+.PHONY: floorplan-check-top
+
+floorplan-check-top:
+	$(PYTHON) scripts/check_top_floorplan.py $(TOP_FLOORPLAN_DEF) $(TOP_FLOORPLAN_CHECK_ARGS)
+
 # Scan shift through the slice's chains, on the placed netlist unless
 # SCAN_NETLIST names another, such as the routed one.
 SCAN_NETLIST ?= $(SLICE_BUILD)/place/$(SLICE).v
@@ -273,6 +289,80 @@ SCAN_NETLIST ?= $(SLICE_BUILD)/place/$(SLICE).v
 
 scan-slice: $(SLICE_BUILD)/place/$(SLICE).def
 	$(PYTHON) scripts/scan_shift.py $(SCAN_NETLIST) --out $(SLICE_BUILD)/scan_shift
+
+# Scan chains of the top, traced through the slice netlist. The netlists are
+# read as they stand, so that the check never starts a layout stage, and a
+# missing one fails it.
+CHAINS_TOP_NETLIST   ?= $(TOP_BUILD)/place/$(TOP).v
+CHAINS_SLICE_NETLIST ?= $(SLICE_BUILD)/place/$(SLICE).v
+CHAINS_BUILD         ?= build/chains
+
+.PHONY: chains-top
+
+chains-top:
+	mkdir -p $(CHAINS_BUILD)
+	set -o pipefail; $(PYTHON) scripts/check_chains.py $(CHAINS_TOP_NETLIST) $(CHAINS_SLICE_NETLIST) \
+	  | tee $(CHAINS_BUILD)/chains.log
+
+# Scan shift through the top's chains, with the slice netlist for its eight
+# instances, read as they stand as above.
+SCAN_TOP_NETLIST       ?= $(TOP_BUILD)/place/$(TOP).v
+SCAN_TOP_SLICE_NETLIST ?= $(SLICE_BUILD)/place/$(SLICE).v
+
+.PHONY: scan-top
+
+scan-top:
+	$(PYTHON) scripts/scan_shift.py $(SCAN_TOP_NETLIST) $(SCAN_TOP_SLICE_NETLIST) --out build/scan_top/shift --timeout 1200
+
+# ---------------------------------------------------------------------------
+# Four-state reset runs
+# ---------------------------------------------------------------------------
+
+.PHONY: fourstate fourstate-top fourstate-slice fourstate-slice-netlist
+
+# The lists and the netlist can be replaced, such as by a copy with one
+# reset removed, and the logs then go to another folder.
+FOURSTATE_BUILD      ?= build/fourstate
+FOURSTATE_TOP_LIST   ?= tb/wdu_top.f
+FOURSTATE_SLICE_LIST ?= tb/wdu_slice.f
+FOURSTATE_NETLIST    ?= $(SLICE_BUILD)/synth/$(SLICE).v
+
+KIT_CELLS      := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KIT_LOGIC      := $(foreach group,AO INVBUF OA SIMPLE,$(KIT_CELLS)/asap7sc7p5t_$(group)_RVT_TT_201020.v)
+KIT_SEQUENTIAL := $(KIT_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+CELL_MODELS    := $(foreach vt,R L SL,$(FOURSTATE_BUILD)/cells/asap7_$(vt).v)
+
+fourstate: fourstate-top fourstate-slice fourstate-slice-netlist
+
+# $(call fourstate_run,log,bench,lists,files)
+# A run passes only when the simulator exits with 0 and the bench has
+# written its PASS line.
+define fourstate_run
+	mkdir -p $(FOURSTATE_BUILD)
+	$(call SIM_RUN,$(2),$(3),$(4)) > $(FOURSTATE_BUILD)/$(1).log 2>&1; status=$$?; \
+	grep FOURSTATE $(FOURSTATE_BUILD)/$(1).log || tail -n 30 $(FOURSTATE_BUILD)/$(1).log; \
+	[ $$status -eq 0 ] && grep -q '^FOURSTATE PASS' $(FOURSTATE_BUILD)/$(1).log
+endef
+
+fourstate-top:
+	$(call fourstate_run,top_rtl,wdu_top_reset_x_tb,$(FOURSTATE_TOP_LIST) tb/wdu_reset_x.f,tb/wdu_top_reset_x_tb.sv)
+
+fourstate-slice:
+	$(call fourstate_run,slice_rtl,wdu_slice_reset_x_tb,$(FOURSTATE_SLICE_LIST) tb/wdu_reset_x.f,tb/wdu_slice_reset_x_tb.sv)
+
+fourstate-slice-netlist: $(CELL_MODELS) $(FOURSTATE_NETLIST)
+	$(call fourstate_run,slice_netlist,wdu_slice_reset_x_tb,tb/wdu_slice_netlist.f tb/wdu_reset_x.f,$(CELL_MODELS) $(FOURSTATE_NETLIST) tb/wdu_slice_reset_x_tb.sv)
+
+# The kit models its RVT cells alone. The LVT and SLVT cells have the same
+# functions, so their models are renamed copies, and the kit's clock gate
+# is left out for the benches' model.
+$(CELL_MODELS) &: $(KIT_LOGIC) $(KIT_SEQUENTIAL)
+	mkdir -p $(FOURSTATE_BUILD)/cells
+	cat $(KIT_LOGIC) $(KIT_SEQUENTIAL) | sed '/^module ICGx1_ASAP7_75t_R /,/^endmodule/d' \
+	  > $(FOURSTATE_BUILD)/cells/asap7_R.v
+	for vt in L SL; do \
+	  cat $(KIT_LOGIC) | sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" > $(FOURSTATE_BUILD)/cells/asap7_$$vt.v; \
+	done
 
 # The benches run first, then the slice layout and its checks, then the
 # top's constraints. The first failure ends the run.

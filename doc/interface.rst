@@ -44,10 +44,12 @@ reg_ack            out    1       Register acknowledge (cfg_clk)
 reg_rdata          out    32      Read data, valid while reg_ack is high
 scan_en            in     1       Scan shift enable
 scan_in            in     18      Scan chain inputs
-scan_out           out    18      Scan chain outputs
+scan_out           out    18      Scan chain outputs, defined only while scan_en is high
 ================== ====== ======= ========================================================
 
-Pixel stream K serves eye K div 4 and strip K mod 4.
+Pixel stream K serves eye K div 4 and strip K mod 4. The RGB value, sof and
+eol of a stream are defined only in a cycle in which its valid is high, and
+they have no reset value.
 
 1.1 Camera stream
 -----------------
@@ -126,7 +128,7 @@ sts_frame_done     out    1       One-cycle event, the last pixel of a frame was
 sts_busy           out    1       High from the start of a frame to its last pixel
 scan_en            in     1       Scan shift enable
 scan_in            in     4       Scan chain inputs
-scan_out           out    4       Scan chain outputs
+scan_out           out    4       Scan chain outputs, defined only while scan_en is high
 ================== ====== ======= ========================================================
 
 The raw distributor sends a slice only the beats of its raw strip, in camera
@@ -136,6 +138,9 @@ column of the strip.
 
 The mesh distributor sends a slice only the points of its eye and its local
 columns 0 to 30. A point on a strip boundary goes to both slices.
+
+As at the top, ``pix_rgb``, ``pix_sof`` and ``pix_eol`` are defined only in a
+cycle in which ``pix_valid`` is high, and they have no reset value.
 
 3 Registers
 ===========

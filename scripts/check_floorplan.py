@@ -32,6 +32,8 @@ NORTH_PREFIXES       = ("pix_",)
 SCAN_CHAINS          = 4
 CHAIN_BALANCE        = 0.10
 SIGNAL_LAYERS        = ("M1", "M6")
+SLVT_SUFFIX          = "_ASAP7_75t_SL"
+SLVT_SHARE           = 0.25
 
 UPRIGHT = {"N", "S", "FN", "FS"}
 FLIPPED = {"S", "FS"}
@@ -328,6 +330,22 @@ def check_settings_utilization(settings, report):
         report.item("aspect setting", abs(float(aspect) - ASPECT) < 1e-3, f"aspect setting {aspect}, target {ASPECT}")
 
 
+def check_slvt(design, cells, report):
+    counted = slvt = 0
+    for component in design.components.values():
+        if cells[component.cell].kind.startswith(("BLOCK", "CORE WELLTAP", "CORE SPACER", "ENDCAP")):
+            continue
+        if re.match(r"(FILLER|DECAP|TAPCELL)", component.cell):
+            continue
+        counted += 1
+        slvt += component.cell.endswith(SLVT_SUFFIX)
+    if not counted:
+        raise ParseError("no standard cells to count for the SLVT share")
+    share = slvt / counted
+    report.item("SLVT share", share <= SLVT_SHARE,
+                f"{slvt} of {counted} standard cells, {share:.1%}, at most {SLVT_SHARE:.0%}")
+
+
 def check_raw_macros(design, cells, report, core):
     macros = [component for component in design.components.values() if component.cell == RAW_MACRO]
     report.item("raw macro count", len(macros) == RAW_MACROS, f"{len(macros)} of {RAW_MACRO}, target {RAW_MACROS}")
@@ -599,6 +617,7 @@ def main():
         core = core_box(design, cells)
         check_outline(design, cells, report, core)
         check_settings_utilization(settings, report)
+        check_slvt(design, cells, report)
         check_raw_macros(design, cells, report, core)
         check_mesh_macros(design, cells, report, core)
         check_keep_outs(design, cells, settings, report)

@@ -8,26 +8,24 @@ import argparse
 import os
 import re
 import shutil
+import signal
 import subprocess
 import sys
 import time
-from collections import defaultdict
+
+from check_chains import CheckError, cell_counts, read_design, scan_flops, trace_chains
 
 # ---- Design ----------------------------------------------------------------
 
 DESIGN        = "wdu_slice"
-CHAINS        = 4
-CLOCK         = "clk"
-RESET         = "rst_n"
+CLOCKS        = ("clk", "cfg_clk")
+RESETS        = ("rst_n", "cfg_rst_n")
 SCAN_ENABLE   = "scan_en"
 SCAN_IN       = "scan_in"
 SCAN_OUT      = "scan_out"
-SCAN_FLOP     = re.compile(r"^SDFH")
 CLOCK_GATE    = "ICGx1_ASAP7_75t_R"
 GATE_MODEL    = "tb/models/ICGx1_ASAP7_75t_R.sv"
 MACROS        = ("fakeram_256x128", "fakeram_32x46")
-BUFFERS       = re.compile(r"^(BUF|HB)")
-INVERTERS     = re.compile(r"^INV")
 THREADS       = 4
 
 # The flops start at random values, twice, so that a scan output that
@@ -59,200 +57,13 @@ flop to the next one's SI pin):
 The run must print FAIL lines that name both chains and their first wrong
 bits, and exit 1. Tying one flop's .SE pin to 1'b0 instead must fail too,
 though the trace still passes.
+
+The top is shifted with the netlist of its slices after its own, and every
+chain then runs through two slices:
+
+  python3 scripts/scan_shift.py build/wdu_top/place/wdu_top.v \
+    build/wdu_slice/place/wdu_slice.v --out build/scan_top
 """
-
-
-class CheckError(Exception):
-    pass
-
-
-# ---- Netlist ---------------------------------------------------------------
-
-TOKEN = re.compile(r"\\\S+|//[^\n]*|/\*.*?\*/|[A-Za-z_][A-Za-z0-9_$]*|\d*'[sS]?[bBhHdDoO][0-9a-fA-FxXzZ_]+|\d+|\S",
-                   re.DOTALL)
-
-
-class Netlist:
-    def __init__(self):
-        self.module = None
-        self.ports = []
-        self.instances = []
-        self.loads = defaultdict(list)
-        self.aliases = {}
-
-    def net(self, name):
-        while name in self.aliases:
-            name = self.aliases[name]
-        return name
-
-
-def tokens(text):
-    for match in TOKEN.finditer(text):
-        token = match.group(0)
-        if token.startswith("//") or token.startswith("/*"):
-            continue
-        yield token
-
-
-def statements(text):
-    statement = []
-    for token in tokens(text):
-        if token == "endmodule" and not statement:
-            yield ["endmodule"]
-        elif token == ";":
-            yield statement
-            statement = []
-        else:
-            statement.append(token)
-    if statement:
-        raise CheckError(f"netlist ends inside a statement: {' '.join(statement[:8])}")
-
-
-def identifier(token):
-    return token[1:] if token.startswith("\\") else token
-
-
-# Net of a one-bit expression, or None, and the index after it
-def expression(words, start):
-    depth = 0
-    index = start
-    while index < len(words):
-        word = words[index]
-        if word in ("(", "{", "["):
-            depth += 1
-        elif word in (")", "}", "]"):
-            if depth == 0:
-                break
-            depth -= 1
-        elif word == "," and depth == 0:
-            break
-        index += 1
-    part = words[start:index]
-    if len(part) == 1 and not part[0].startswith("{") and "'" not in part[0]:
-        return identifier(part[0]), index
-    if len(part) == 4 and part[1] == "[" and part[3] == "]":
-        return f"{identifier(part[0])}[{part[2]}]", index
-    return None, index
-
-
-def read_netlist(path):
-    if not os.path.isfile(path):
-        raise CheckError(f"no netlist {path}")
-    with open(path, errors="replace") as handle:
-        text = handle.read()
-
-    netlist = Netlist()
-    ended = False
-    for words in statements(text):
-        keyword = words[0]
-        if keyword == "module":
-            if netlist.module is not None:
-                raise CheckError(f"second module {words[1]}: the check takes a flat netlist")
-            netlist.module = identifier(words[1])
-        elif netlist.module is None or ended:
-            raise CheckError(f"statement outside the module: {' '.join(words[:8])}")
-        elif keyword == "endmodule":
-            ended = True
-        elif keyword in ("input", "output", "inout", "wire"):
-            width = (0, 0)
-            rest = words[1:]
-            if rest and rest[0] == "[":
-                width = (int(rest[1]), int(rest[3]))
-                rest = rest[5:]
-            if keyword != "wire":
-                for name in rest:
-                    if name != ",":
-                        netlist.ports.append((keyword, identifier(name), width))
-        elif keyword == "assign":
-            equals = words.index("=")
-            target, _ = expression(words, 1)
-            source, _ = expression(words, equals + 1)
-            constant = len(words) == equals + 2 and "'" in words[equals + 1]
-            if target is None or (source is None and not constant):
-                raise CheckError(f"assign of more than one bit: {' '.join(words[:12])}")
-            if source is not None:
-                netlist.aliases[target] = source
-        elif len(words) >= 4 and words[2] == "(":
-            cell, name = identifier(words[0]), identifier(words[1])
-            pins = {}
-            index = 3
-            while words[index] != ")":
-                if words[index] == ",":
-                    index += 1
-                    continue
-                if words[index] != "." or words[index + 2] != "(":
-                    raise CheckError(f"instance {name}: no named pin at '{' '.join(words[index:index + 4])}'")
-                pin = words[index + 1]
-                net, index = expression(words, index + 3)
-                if words[index] != ")":
-                    raise CheckError(f"instance {name}: pin {pin} is not closed")
-                pins[pin] = net
-                index += 1
-            netlist.instances.append((cell, name, pins))
-        else:
-            raise CheckError(f"unparsed statement: {' '.join(words[:8])}")
-    if netlist.module is None or not ended:
-        raise CheckError(f"no whole module in {path}")
-
-    for number, (cell, name, pins) in enumerate(netlist.instances):
-        for pin, net in pins.items():
-            if net is not None:
-                netlist.loads[netlist.net(net)].append((number, pin))
-    return netlist
-
-
-# ---- Chain trace -----------------------------------------------------------
-
-# Flops and scan outputs behind a net, through buffers and inverters
-def stage(netlist, net):
-    flops, ports = [], []
-    pending = [(net, 0)]
-    seen = set()
-    while pending:
-        net, inverters = pending.pop()
-        if net in seen:
-            continue
-        seen.add(net)
-        match = re.fullmatch(rf"{SCAN_OUT}\[(\d+)\]", net)
-        if match:
-            ports.append((int(match.group(1)), inverters))
-        for number, pin in netlist.loads[net]:
-            cell, _, pins = netlist.instances[number]
-            output = pins.get("Y")
-            if SCAN_FLOP.match(cell) and pin == "SI":
-                flops.append((number, inverters))
-            elif BUFFERS.match(cell) and pin == "A" and output:
-                pending.append((netlist.net(output), inverters))
-            elif INVERTERS.match(cell) and pin == "A" and output:
-                pending.append((netlist.net(output), inverters + 1))
-    return flops, ports
-
-
-def trace(netlist, chain):
-    net = netlist.net(f"{SCAN_IN}[{chain}]")
-    names, inverters, visited = [], 0, set()
-    while True:
-        flops, ports = stage(netlist, net)
-        if len(flops) > 1:
-            return names, inverters, f"forks after {len(names)} flops"
-        if flops and ports:
-            return names, inverters, f"reaches {SCAN_OUT}[{ports[0][0]}] and a flop after {len(names)} flops"
-        if not flops:
-            if len(ports) != 1:
-                return names, inverters, f"stops after {len(names)} flops at net {net}"
-            if ports[0][0] != chain:
-                return names, inverters, f"ends at {SCAN_OUT}[{ports[0][0]}] after {len(names)} flops"
-            return names, inverters + ports[0][1], None
-        number, path = flops[0]
-        if number in visited:
-            return names, inverters, f"loops back after {len(names)} flops"
-        visited.add(number)
-        _, name, pins = netlist.instances[number]
-        names.append(name)
-        inverters += path
-        if pins.get("QN") is None:
-            return names, inverters, f"flop {name} drives nothing"
-        net = netlist.net(pins["QN"])
 
 
 # ---- Models ----------------------------------------------------------------
@@ -300,7 +111,7 @@ def macro_stub(macro, pins):
     return "\n".join(lines)
 
 
-def write_models(netlist, platform, out, log):
+def write_models(modules, top, platform, out, log):
     libraries = [os.path.join(platform, "lib", "NLDM", name.format(vt=vt)) for vt in VTS for name in LIBERTIES]
     missing = [path for path in libraries if not os.path.isfile(path)]
     if missing:
@@ -314,12 +125,8 @@ def write_models(netlist, platform, out, log):
         modelled = set(re.findall(r"^module (\S+)\(", handle.read(), re.MULTILINE))
 
     # Physical cells have no function and no pins, and get empty modules.
-    used = defaultdict(int)
-    connected = set()
-    for cell, _, pins in netlist.instances:
-        used[cell] += 1
-        if pins:
-            connected.add(cell)
+    used = cell_counts(modules, top)
+    connected = {instance.cell for module in modules.values() for instance in module.instances if instance.pins}
     stubs = [f"// {'=' * 75}\n// stubs.sv\n// Macro stubs and empty physical cells\n// {'=' * 75}\n"]
     for cell in sorted(used):
         if cell in modelled or cell == CLOCK_GATE:
@@ -462,19 +269,23 @@ endmodule
 """
 
 
-def write_bench(netlist, out, limit):
-    named = {CLOCK: "clk", RESET: "reset_n", SCAN_ENABLE: "scan_enable", SCAN_IN: "scan_input",
-             SCAN_OUT: "scan_output"}
-    ports = {name: (direction, width) for direction, name, width in netlist.ports}
+def write_bench(top, chains, out, limit):
+    named = {SCAN_ENABLE: "scan_enable", SCAN_IN: "scan_input", SCAN_OUT: "scan_output"}
     for port in named:
-        if port not in ports:
-            raise CheckError(f"{netlist.module} has no port {port}")
+        if port not in top.ports:
+            raise CheckError(f"{top.name} has no port {port}")
     for port in (SCAN_IN, SCAN_OUT):
-        if ports[port][1] != (CHAINS - 1, 0):
-            raise CheckError(f"{port} is [{ports[port][1][0]}:{ports[port][1][1]}], not [{CHAINS - 1}:0]")
+        if top.widths.get(port) != (chains - 1, 0):
+            raise CheckError(f"{port} of {top.name} is not [{chains - 1}:0]")
+    named.update({clock: "clk" for clock in CLOCKS if clock in top.ports})
+    named.update({reset: "reset_n" for reset in RESETS if reset in top.ports})
+    if CLOCKS[0] not in top.ports:
+        raise CheckError(f"{top.name} has no port {CLOCKS[0]}")
 
+    # Both clocks shift together, as in the shift mode.
     connections = []
-    for direction, name, width in netlist.ports:
+    for name in top.header:
+        direction = top.ports[name]
         if name in named:
             value = named[name]
         elif direction == "input":
@@ -487,7 +298,7 @@ def write_bench(netlist, out, limit):
 
     # Reset stays released, so that the clock gates open on their test
     # enable alone.
-    text = BENCH.format(module=netlist.module, chains=CHAINS, limit=limit, reset_level=1,
+    text = BENCH.format(module=top.name, chains=chains, limit=limit, reset_level=1,
                         connections=",\n".join(connections), shown=5)
     path = os.path.join(out, "scan_shift_bench.sv")
     with open(path, "w") as handle:
@@ -501,18 +312,25 @@ def run(command, log, what, timeout=600):
     log.write(f"$ {' '.join(command[:6])}{' ...' if len(command) > 6 else ''}\n")
     log.flush()
     try:
-        result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
-                                timeout=timeout)
+        process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
+                                   start_new_session=True)
     except FileNotFoundError:
         raise CheckError(f"{what}: no program {command[0]}")
+
+    # The whole process group is stopped at the time limit, since Verilator
+    # leaves its compiler jobs running when only its driver is stopped.
+    try:
+        output, _ = process.communicate(timeout=timeout)
     except subprocess.TimeoutExpired:
+        os.killpg(process.pid, signal.SIGKILL)
+        process.communicate()
         raise CheckError(f"{what}: no end within {timeout} s")
-    log.write(result.stdout)
+    log.write(output)
     log.flush()
-    if result.returncode != 0:
-        tail = result.stdout.strip().splitlines()[-5:]
-        raise CheckError(f"{what}: exit code {result.returncode}: {' | '.join(tail)}")
-    return result.stdout
+    if process.returncode != 0:
+        tail = output.strip().splitlines()[-5:]
+        raise CheckError(f"{what}: exit code {process.returncode}: {' | '.join(tail)}")
+    return output
 
 
 def flush_text(result):
@@ -553,7 +371,9 @@ def main():
         description="Shifts a flush and a random pattern through every scan chain of a netlist "
                     "in Verilator, with cell models read from the ASAP7 Liberty files.",
         epilog=HELP_EPILOG, formatter_class=argparse.RawDescriptionHelpFormatter)
-    parser.add_argument("netlist", nargs="?", default=f"build/{DESIGN}/place/{DESIGN}.v")
+    parser.add_argument("netlists", nargs="*", default=[f"build/{DESIGN}/place/{DESIGN}.v"],
+                        help="the design's netlist, then those of its blocks")
+    parser.add_argument("--design", help="module to shift, by default the first of the first netlist")
     parser.add_argument("--out", default=f"build/{DESIGN}/scan_shift", help="work folder")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=300, help="simulation limit in seconds")
@@ -574,15 +394,17 @@ def main():
         log = open(os.path.join(arguments.out, "scan_shift.log"), "w")
 
         # Netlist and trace
-        netlist = read_netlist(arguments.netlist)
-        flops = sum(1 for cell, _, _ in netlist.instances if SCAN_FLOP.match(cell))
-        print(f"Scan shift of {arguments.netlist}: module {netlist.module}, "
-              f"{len(netlist.instances)} instances, {flops} scan flops")
+        modules, top = read_design(arguments.netlists, arguments.design)
+        flops = len(scan_flops(modules, top))
+        instances = sum(cell_counts(modules, top).values())
+        print(f"Scan shift of {' '.join(arguments.netlists)}: module {top.name}, "
+              f"{instances} instances, {flops} scan flops")
         if flops == 0:
             raise CheckError("no scan flops")
+        chains = len(top.bits(SCAN_IN))
         traces = {}
-        for chain in range(CHAINS):
-            names, inverters, reason = trace(netlist, chain)
+        for chain, (chain_flops, _, inverters, reason) in enumerate(trace_chains(modules, top)):
+            names = [name for name, _, _ in chain_flops]
             traces[chain] = (len(names), inverters, reason)
             if reason:
                 failures.append(f"chain {chain} trace {reason}")
@@ -594,15 +416,27 @@ def main():
             failures.append(f"the chains pass {traced} of {flops} scan flops")
 
         # Models and bench
-        sources, used = write_models(netlist, platform, arguments.out, log)
+        sources, used = write_models(modules, top, platform, arguments.out, log)
         if CLOCK_GATE in used:
             sources.append(GATE_MODEL)
-        bench = write_bench(netlist, arguments.out, flops + 2)
+        bench = write_bench(top, chains, arguments.out, flops + 2)
+
+        # Verilator would otherwise copy each block into every instance, which
+        # multiplies its time and memory by the number of slices.
+        blocks = sorted({instance.cell for module in modules.values() for instance in module.instances
+                         if instance.cell in modules})
+        if blocks:
+            settings = os.path.join(arguments.out, "blocks.vlt")
+            with open(settings, "w") as handle:
+                handle.write("`verilator_config\n")
+                handle.writelines(f'no_inline -module "{block}"\n' for block in blocks)
+            sources.append(settings)
+
         objects = os.path.join(arguments.out, "objects")
         shutil.rmtree(objects, ignore_errors=True)
         run(["verilator", "--binary", "--timing", "-j", str(THREADS), "--top-module", "scan_shift_bench",
              "--Mdir", objects, "-o", "scan_shift", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-             "--x-assign", "unique", "--x-initial", "unique", bench] + sources + [arguments.netlist],
+             "--x-assign", "unique", "--x-initial", "unique", bench] + sources + arguments.netlists,
             log, "build", arguments.timeout)
         built = time.time()
 
@@ -621,7 +455,7 @@ def main():
                 zip(START_STATES[1:], results[1:]):
             for failure in other_failures:
                 bench_failures.append(f"start state {start}: {failure}")
-            for chain in range(CHAINS):
+            for chain in range(chains):
                 if lengths.get(chain) != other_lengths.get(chain):
                     bench_failures.append(f"chain {chain}: scan_out[{chain}] is unknown after the flush, "
                                           f"which reads {flush_text(lengths.get(chain))} from one start "
@@ -630,7 +464,7 @@ def main():
         failures.extend(bench_failures)
         if done is None:
             failures.append("the simulation stopped before its end")
-        for chain in range(CHAINS):
+        for chain in range(chains):
             if chain not in lengths:
                 failures.append(f"chain {chain}: no length from the flush")
                 continue
@@ -658,7 +492,7 @@ def main():
 
     for failure in failures:
         print(f"FAIL {failure}")
-    print(f"Scan shift: {'FAIL' if failures else 'PASS'}, {CHAINS} chains")
+    print(f"Scan shift: {'FAIL' if failures else 'PASS'}, {chains} chains")
     return 1 if failures else 0
 
 

@@ -3,7 +3,7 @@
 # Sign-off configuration of the warp-demosaic unit top level
 # ============================================================================
 
-include = "signoff/wdu_top.limits.toml"
+include = ["signoff/wdu_top.limits.toml", "signoff/wdu_top.sources.toml"]
 design  = "design.json"
 
 # ---- Layout ----------------------------------------------------------------
