@@ -35,7 +35,7 @@ block_lefs = os.environ.get("GDS_BLOCK_LEFS", "").split()
 block_layouts = os.environ.get("GDS_BLOCK_LAYOUTS", "").split()
 if len(block_lefs) != len(block_layouts):
     fail("each block needs a LEF and a layout")
-lef_files += block_lefs
+lef_files += [os.path.abspath(lef) for lef in block_lefs]
 
 # The fakeram macros ship a LEF and no layout, so they stay empty cells.
 empty_allowed = ("fakeram_",)

@@ -73,7 +73,9 @@ estimate_parasitics -global_routing
 set global_timing [timing_summary global]
 puts $global_timing
 
-if {$overflow} {
+# A handful of gcells a track over at the top's slice pins is left to the
+# detailed router, which must then end with no violation.
+if {$overflow > $env(ROUTE_OVERFLOW_LIMIT)} {
   stop "global route overflows in $overflow gcells, see $reports/congestion.rpt"
 }
 

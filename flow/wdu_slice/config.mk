@@ -67,6 +67,7 @@ export HOLD_MARGIN          = 10
 export ROUTE_LAYER_ADJUST   = 0.15
 export ROUTE_TIME_LIMIT     = 1200
 export ROUTE_SEED           = 0
+export ROUTE_OVERFLOW_LIMIT = 0
 export ROUTE_SETUP_FLOOR    = -50
 export ROUTE_HOLD_FLOOR     = -20
 export FILL_CELLS           = FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL

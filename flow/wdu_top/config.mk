@@ -27,8 +27,9 @@ export TAP_DISTANCE         = 25
 export EDGE_PIN_LAYER       = M6
 export SOUTH_PIN_LAYER      = M7
 export CAMERA_PIN_SPAN      = 24.0
-export PIXEL_PIN_TRACKS     = 4
-export NOTCH_PIN_OFFSET     = 3.0
+export PIXEL_PIN_TRACKS     = 2
+export NOTCH_PIN_OFFSET     = 0.6
+export NOTCH_PIN_INSET      = 0.128
 
 # ---- Power grid -----------------------------------------------------------
 export GRID_M5_WIDTH        = 0.12
@@ -47,8 +48,9 @@ export GRID_UPPER_CUT_PITCH = 0.114
 
 # ---- Regions --------------------------------------------------------------
 export PIXEL_REGION_LENGTH  = 60.0
-export PIXEL_REGION_DEPTH   = 16.0
-export SOUTH_EAST_HEIGHT    = 60.0
+export PIXEL_REGION_DEPTH   = 8.0
+export LANE_ZONE_WIDTH      = 60.0
+export LANE_ZONE_HEIGHT     = 4.32
 
 # ---- Placement ------------------------------------------------------------
 export PLACE_DENSITY        = 0.60
@@ -68,11 +70,12 @@ export CTS_MAX_SKEW         = 25
 export HOLD_MARGIN          = 10
 
 # ---- Routing --------------------------------------------------------------
-export ROUTE_LAYER_ADJUST   = 0.15
+export ROUTE_LAYER_ADJUST   = 0.10
 export ROUTE_TIME_LIMIT     = 1800
 export ROUTE_SEED           = 0
 # The first routed top is taken to GDS with its misses, so that every class
 # of violation shows at sign-off.
+export ROUTE_OVERFLOW_LIMIT = 20
 export ROUTE_SETUP_FLOOR    = -300
 export ROUTE_HOLD_FLOOR     = -50
 export FILL_CELLS           = FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL

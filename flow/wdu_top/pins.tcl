@@ -63,15 +63,29 @@ set track       0.064
 set pin_pitch   [expr {$env(PIXEL_PIN_TRACKS) * $track}]
 set pin_depth   0.128
 
+# The router walls off the notch as an obstruction on every layer, and pins
+# that touched it were shorts with an end-of-line fault each, so the notch
+# pins stand two tracks inside the edge, past the spacing to wide metal.
+set inset $env(NOTCH_PIN_INSET)
+
 # The vertical edge runs south from near the north-east corner of the west
 # part, on the edge layer's tracks.
 set y [expr {floor(($die_height - $env(NOTCH_PIN_OFFSET) - 0.016) / $track) * $track + 0.016}]
 foreach stream {0 1 2 3} {
   foreach name [stream_pins $stream] {
     place_pin -pin_name $name -layer $edge_layer \
-      -location [list [expr {$notch_x - $pin_depth / 2}] $y] -pin_size [list $pin_depth 0.032]
+      -location [list [expr {$notch_x - $inset - $pin_depth / 2}] $y] -pin_size [list $pin_depth 0.032]
     set y [expr {$y - $pin_pitch}]
   }
+}
+
+# Wires to pins beside the upper row would have to run down the gap east of
+# slice 3, which overflowed, so every pin of the vertical edge faces the
+# north margin.
+set lowest_pin [expr {$y + $pin_pitch}]
+if {$lowest_pin < [dict get $rows upper_high]} {
+  fail [format "the notch pins reach down to %.3f um, below the north margin at %.3f um" \
+    $lowest_pin [dict get $rows upper_high]]
 }
 
 # The horizontal edge runs east from the notch's inner corner.
@@ -79,7 +93,7 @@ set x [expr {ceil(($notch_x + $env(NOTCH_PIN_OFFSET) - 0.016) / $track) * $track
 foreach stream {4 5 6 7} {
   foreach name [stream_pins $stream] {
     place_pin -pin_name $name -layer $south_layer \
-      -location [list $x [expr {$notch_y - $pin_depth / 2}]] -pin_size [list 0.032 $pin_depth]
+      -location [list $x [expr {$notch_y - $inset - $pin_depth / 2}]] -pin_size [list 0.032 $pin_depth]
     set x [expr {$x + $pin_pitch}]
   }
 }

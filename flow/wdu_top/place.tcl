@@ -49,9 +49,14 @@ set lower_high [dict get $rows lower_high]
 # Regions
 # ---------------------------------------------------------------------------
 
-# The units' registers are fenced by instance name. Their unnamed gates are
-# left free and follow the registers by their connections.
-proc fence {name patterns boxes {excluded {}}} {
+# The pixel stages and the distributors' lane stages are fenced by instance
+# name. Their unnamed gates are left free and follow the registers by their
+# connections. An instance stays in the first region that takes it. The
+# other units are left free, and their pins hold them in the channel and in
+# the region below the notch: exclusive regions there pushed their gates and
+# the repair buffers out against the regions' edges, where the routes
+# overflowed.
+proc fence {name patterns boxes} {
   set block  [ord::get_db_block]
   set region [odb::dbRegion_create $block $name]
   $region setRegionType EXCLUSIVE
@@ -62,7 +67,7 @@ proc fence {name patterns boxes {excluded {}}} {
   set group [odb::dbGroup_create $region $name]
   set members 0
   foreach inst [$block getInsts] {
-    if {[lsearch -glob $excluded [$inst getName]] >= 0} continue
+    if {[$inst getGroup] ne "NULL"} continue
     foreach pattern $patterns {
       if {[string match $pattern [$inst getName]]} {
         $group addInst $inst
@@ -91,19 +96,41 @@ foreach column {0 1 2} {
   }
 }
 
-fence pixels_north {u_pixel_stage[0-3].*} [list \
-  [list [expr {$notch_x - $length}] $upper_high $notch_x $die_height] \
-  [list $row_east [expr {$upper_high - $length}] $notch_x $upper_high]]
+# The stages' registers take a strip along the die edge beside their notch
+# pins, and their gates and port buffers the rows between the strip and the
+# slices. A region of the margin's full height pushed those down the gap
+# east of slice 3, which overflowed.
+fence pixels_north {u_pixel_stage[0-3].*} \
+  [list [list [expr {$notch_x - $length}] [expr {$die_height - $depth}] $notch_x $die_height]]
 
 fence pixels_south {u_pixel_stage[4-7].*} \
   [list [list $notch_x [expr {$notch_y - $depth}] [expr {$notch_x + $length}] $notch_y]]
 
-# The raw distributors and the mesh distributor's lane stages are left free,
-# so that their pins pull them into the channel. An exclusive region there
-# pushed their gates and the repair buffers out into the column channels
-# and the margins.
-fence south_east {u_mesh_distributor.* u_frame_sequencer.* u_register_port.* u_register_file.*} \
-  [list [list $notch_x 0 $die_width $env(SOUTH_EAST_HEIGHT)]] {u_mesh_distributor.g_lane*}
+# The registers of the lane stages of both distributors stand in a zone in
+# the middle of the channel, in front of the input pins of their column's
+# two slices. Left free, the mesh lanes of the western slices sat near the
+# distributor and sent 305 of their output bits west along the channel,
+# which overflowed it. A zone of the channel's full height pushed the lanes'
+# gates and repair buffers out to its ends, and the detours overflowed the
+# channel there, so the rows above and below a zone are left to them and to
+# the buses that pass.
+set zone_width  $env(LANE_ZONE_WIDTH)
+set zone_middle [expr {($lower_high + $upper_low) / 2}]
+set zone_low    [expr {$zone_middle - $env(LANE_ZONE_HEIGHT) / 2}]
+set zone_high   [expr {$zone_middle + $env(LANE_ZONE_HEIGHT) / 2}]
+foreach column {0 1 2 3} {
+  set pins {}
+  foreach pin {raw_valid mesh_valid} {
+    set box [[[$block findInst u_slice$column] findITerm $pin] getBBox]
+    lappend pins [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  }
+  set middle [expr {([lindex $pins 0] + [lindex $pins 1]) / 2}]
+  set lower_slice [expr {$column + 4}]
+  fence lanes_$column [list \
+    "u_raw_distributor0.g_lane*${column}*.u_lane.*" "u_raw_distributor1.g_lane*${column}*.u_lane.*" \
+    "u_mesh_distributor.g_lane*${column}*.u_lane.*" "u_mesh_distributor.g_lane*${lower_slice}*.u_lane.*"] \
+    [list [list [expr {$middle - $zone_width / 2}] $zone_low [expr {$middle + $zone_width / 2}] $zone_high]]
+}
 
 # ---------------------------------------------------------------------------
 # Global placement

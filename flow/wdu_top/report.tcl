@@ -87,9 +87,10 @@ foreach bterm [$block getBTerms] {
   set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
   set layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
   set entry [list [$bterm getName] [string tolower [$bterm getIoType]] $layer $x $y]
-  if {abs([microns [$box xMax]] - $notch_x) < 0.001} {
+  set inset $env(NOTCH_PIN_INSET)
+  if {abs([microns [$box xMax]] + $inset - $notch_x) < 0.001} {
     lappend vertical $entry
-  } elseif {abs([microns [$box yMax]] - $notch_y) < 0.001} {
+  } elseif {abs([microns [$box yMax]] + $inset - $notch_y) < 0.001} {
     lappend horizontal $entry
   } else {
     fail "pixel pin [$bterm getName] is on no notch edge"
