@@ -586,10 +586,13 @@ module wdu_mesh_interp
   // Assertions
   // =========================================================================
 
+  // Each check judges the cycle after the one in which it starts, so that a
+  // gate-level run from a random start is not judged at the first edge,
+  // before the registered reset has acted.
   a_step_in_time : assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    !(column_valid && !column_kind[0] && load && segment_end));
+    1'b1 |=> (!(column_valid && !column_kind[0] && load && segment_end)));
 
   a_bound_consumed : assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    !(finish_step[2] && bound_ready));
+    1'b1 |=> (!(finish_step[2] && bound_ready)));
 
 endmodule

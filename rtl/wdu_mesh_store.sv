@@ -259,10 +259,13 @@ module wdu_mesh_store
   // Assertions
   // =========================================================================
 
+  // Each check judges the cycle after the one in which it starts, so that a
+  // gate-level run from a random start is not judged at the first edge,
+  // before the registered reset has acted.
   a_no_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    !(row_done && (rows_complete == 2'd3) && (retire_count == 2'd0)));
+    1'b1 |=> (!(row_done && (rows_complete == 2'd3) && (retire_count == 2'd0))));
 
   a_write_read_apart : assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    (macro_write & macro_read) == 3'b000);
+    1'b1 |=> ((macro_write & macro_read) == 3'b000));
 
 endmodule

@@ -129,7 +129,10 @@ module wdu_pixel_output
   // Assertions
   // =========================================================================
 
+  // Each check judges the cycle after the one in which it starts, so that a
+  // gate-level run from a random start is not judged at the first edge,
+  // before the registered reset has acted.
   a_no_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    !(pixel_valid && ((write_pointer - read_pointer) == (POINTER_BITS+1)'(OUTPUT_DEPTH))));
+    1'b1 |=> (!(pixel_valid && ((write_pointer - read_pointer) == (POINTER_BITS+1)'(OUTPUT_DEPTH)))));
 
 endmodule
