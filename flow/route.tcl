@@ -134,6 +134,36 @@ report_clock_latency -scenes fast -digits 1 >> $reports/clock.rpt
 report_clock_skew -scenes slow -digits 1    >> $reports/clock.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/drv.rpt
 
+# The SRAM address pins close the bank scheduler's path of the cycle in
+# which a gather arrives, so their routed nets and slack are listed.
+set macro_pins [open $reports/macro_pins.rpt w]
+puts $macro_pins [format "%-56s %5s %14s %14s" macro pins "longest_net_um" "worst_slack_ps"]
+foreach inst [block_insts fakeram*] {
+  set longest 0.0
+  set worst Inf
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if {![string match addr_in* $name]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} { fail "[$inst getName]/$name has no routed net" }
+    set length  [expr {[[$net getWire] getLength] / double([$block getDbUnitsPerMicron])}]
+    set longest [expr {max($longest, $length)}]
+    set worst [expr {min($worst, [get_property [get_pins "[$inst getName]/$name"] slack_max])}]
+    incr count
+  }
+  puts $macro_pins [format "%-56s %5d %14.1f %14.1f" [$inst getName] $count $longest $worst]
+}
+close $macro_pins
+
+# The worst path from the raw SRAMs' read data, with their derated arcs.
+set raw_reads {}
+foreach inst [block_insts fakeram_256x128] { lappend raw_reads {*}[get_pins "[$inst getName]/rd_out*"] }
+if {[llength $raw_reads]} {
+  report_checks -path_delay max -scene slow -through $raw_reads -fields {slew cap fanout} -digits 1 \
+    > $reports/macro_read.rpt
+}
+
 set wire 0.0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} continue

@@ -67,6 +67,8 @@ export CTS_BUFFER           = BUFx16f_ASAP7_75t_R
 export CTS_ROOT_BUFFER      = BUFx24_ASAP7_75t_R
 export CTS_WIRE_LAYER       = M5
 export CTS_MAX_SKEW         = 25
+export CTS_SLICE_INSERTION  = 300
+export CTS_SLICE_TOLERANCE  = 10
 export HOLD_MARGIN          = 10
 
 # ---- Routing --------------------------------------------------------------

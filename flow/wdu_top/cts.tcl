@@ -62,18 +62,45 @@ proc top_arrivals {corner} {
     [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [llength $times]
 }
 
-proc slice_arrivals {corner} {
-  set times {}
-  foreach inst [block_insts wdu_slice] {
-    set pin [get_pins [$inst getName]/clk]
-    with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
-    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-      fail "no clock arrival at [$inst getName]/clk"
-    }
-    lappend times [expr {($early + $late) / 2}]
+proc slice_pin_arrival {name corner} {
+  with_output_to_variable text { report_arrival -scene $corner -digits 3 [get_pins $name/clk] }
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    fail "no clock arrival at $name/clk"
   }
+  expr {($early + $late) / 2}
+}
+
+proc slice_arrivals {corner} {
+  set times [lmap inst [block_insts wdu_slice] { slice_pin_arrival [$inst getName] $corner }]
   list [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
     [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]
+}
+
+# ---------------------------------------------------------------------------
+# Slice clock pins
+# ---------------------------------------------------------------------------
+
+# The views carry the latest register clock of a slice with the late derate
+# as its clock tree path, about 40 ps over the mean, so the tree left the
+# slice registers 37 ps ahead of the top's in flat timing. Each slice clock
+# pin now gets buffers until its arrival plus the slice's insertion target
+# at SS lies within the tolerance of the top registers' mean arrival.
+set slice_insertion $env(CTS_SLICE_INSERTION)
+set slice_tolerance $env(CTS_SLICE_TOLERANCE)
+set delay_buffers 0
+foreach inst [block_insts wdu_slice] {
+  set name [$inst getName]
+  for {set added 0} {1} {incr added} {
+    set top_mean [lindex [top_arrivals slow] 0]
+    set gap [expr {$top_mean - [slice_pin_arrival $name slow] - $slice_insertion}]
+    if {$gap <= $slice_tolerance} break
+    if {$added >= 8} { fail [format "%s/clk still %.1f ps ahead after 8 buffers" $name $gap] }
+    insert_buffer -buffer_cell $env(CTS_BUFFER) -load_pins [get_pins $name/clk] \
+      -buffer_name clock_delay -net_name clock_delay
+    incr delay_buffers
+    estimate_parasitics -placement
+  }
+  puts [format "slice clock %s: %d buffers, %.1f ps from the top registers" $name $added $gap]
 }
 
 # ---------------------------------------------------------------------------
@@ -119,6 +146,7 @@ set summary [open $reports/summary.rpt w]
 puts $summary [format "%-24s %s"   design                   $design]
 puts $summary [format "%-24s %d"   cells                    [llength [$block getInsts]]]
 puts $summary [format "%-24s %d"   hold_buffers             $hold_buffers]
+puts $summary [format "%-24s %d"   slice_delay_buffers      $delay_buffers]
 puts $summary [format "%-24s %d"   top_registers            $top_sinks]
 puts $summary [format "%-24s %.1f" top_slow_mean_ps         $top_mean]
 puts $summary [format "%-24s %.1f" top_slow_spread_ps       [expr {$top_late - $top_early}]]
