@@ -1,0 +1,14 @@
+name,figure,value
+wdu_slice,bench_sustained_pixels_per_kcycle,817
+wdu_slice,cell_area_um2,4903.28
+wdu_slice,core_area_um2,29701.1
+wdu_slice,die_area_um2,30465.6
+wdu_slice,excepted_endpoints,0
+wdu_slice,exceptions,1
+wdu_slice,hold_slack_ns,0.011251
+wdu_slice,period_ns,1
+wdu_slice,power_mw,80.7344
+wdu_slice,setup_slack_ns,0.035121
+wdu_slice,synth_cells,25324
+wdu_slice,timed_endpoints,28608
+wdu_slice,wire_length_um,250142
