@@ -8,7 +8,7 @@ include tools/tools.mk
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: FORCE all ci synth-slice place-slice synth-top equiv-slice \
-        bench-slice bench-top early-slice early-top floorplan-check image-slice clean
+        bench-slice bench-top early-slice early-top floorplan-check image-slice flat-timing clean
 
 STAMP := scripts/stamp.sh
 
@@ -250,11 +250,18 @@ bump-sources: $(TOP_BUILD)/grid/$(TOP).def
 
 SIGNOFF_OUT := build/signoff
 
+# Function checks of each level. SIGNOFF_JOBS caps the cores of each run,
+# and left empty it takes the sign-off command's default.
+FUNCTION_CHECKS := lock,design,bench,mutants,coverage
+SIGNOFF_JOBS    ?=
+
 bench-slice:
-	$(SIGNOFF) run signoff/$(SLICE).toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/$(SLICE).bench
+	$(SIGNOFF) run signoff/$(SLICE).toml $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) --only $(FUNCTION_CHECKS) \
+	  --out $(SIGNOFF_OUT)/$(SLICE).bench
 
 bench-top:
-	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/$(TOP).bench
+	$(SIGNOFF) run signoff/$(TOP).toml $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) --only $(FUNCTION_CHECKS) \
+	  --out $(SIGNOFF_OUT)/$(TOP).bench
 
 equiv-slice: $(SLICE_BUILD)/place/$(SLICE).def
 	$(EQUIV_RUN) $(SLICE)
@@ -364,16 +371,75 @@ $(CELL_MODELS) &: $(KIT_LOGIC) $(KIT_SEQUENTIAL)
 	  cat $(KIT_LOGIC) | sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" > $(FOURSTATE_BUILD)/cells/asap7_$$vt.v; \
 	done
 
-# The benches run first, then the slice layout and its checks, then the
-# top's constraints. The first failure ends the run.
+# ---------------------------------------------------------------------------
+# Flat timing
+# ---------------------------------------------------------------------------
+
+# The top and its eight slices from the sign-off command's whole runs, with
+# the slice parasitics read for each instance. Each corner is timed in a
+# session of its own. An empty FLAT_TOP_PARASITICS times a top that is not
+# routed yet without wires, and the run then fails on its unannotated nets.
+FLAT_SLICE_RUN        ?= $(SIGNOFF_OUT)/$(SLICE)
+FLAT_TOP_RUN          ?= $(SIGNOFF_OUT)/$(TOP)
+FLAT_TOP_NETLIST      ?= $(FLAT_TOP_RUN)/layout/final.v
+FLAT_TOP_PARASITICS   ?= $(FLAT_TOP_RUN)/parasitics
+FLAT_SLICE_NETLIST    ?= $(FLAT_SLICE_RUN)/layout/final.v
+FLAT_SLICE_PARASITICS ?= $(FLAT_SLICE_RUN)/parasitics
+FLAT_DESIGN           ?= $(TOP)
+FLAT_SDC              ?= $(TOP_SDC)
+FLAT_SLICES           ?= $(foreach index,0 1 2 3 4 5 6 7,u_slice$(index))
+FLAT_OUT              ?= build/flat_timing
+
+FLAT_ENV = FLAT_DESIGN=$(FLAT_DESIGN) FLAT_SDC=$(FLAT_SDC) FLAT_SLICES="$(FLAT_SLICES)" FLAT_OUT=$(FLAT_OUT) \
+           FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_PARASITICS=$(FLAT_TOP_PARASITICS) \
+           FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_SLICE_PARASITICS=$(FLAT_SLICE_PARASITICS)
+
+flat-timing: private THREADS := $(TOP_THREADS)
+flat-timing:
+	rm -rf $(FLAT_OUT)/SS $(FLAT_OUT)/FF $(FLAT_OUT)/summary.rpt
+	mkdir -p $(FLAT_OUT)
+	status=0; \
+	for corner in SS FF; do \
+	  FLAT_CORNER=$$corner $(FLAT_ENV) $(PNR_RUN) scripts/flat_timing.tcl > $(FLAT_OUT)/$$corner.log 2>&1 \
+	    || { tail -n 5 $(FLAT_OUT)/$$corner.log; status=1; }; \
+	done; \
+	$(PYTHON) scripts/flat_summary.py $(FLAT_OUT) --slices "$(FLAT_SLICES)" && exit $$status
+
+# The function checks of both levels run first, side by side, then the
+# slice layout and its checks, then the top's constraints. A failure ends
+# the run once the checks already started have finished.
 ci:
-	$(MAKE) bench-slice
-	$(MAKE) bench-top
+	$(MAKE) -j 2 --output-sync=target bench-slice bench-top
 	$(MAKE) place-slice
 	$(MAKE) equiv-slice
 	$(MAKE) early-slice
 	$(MAKE) early-top
 	$(MAKE) floorplan-check
+
+# ---------------------------------------------------------------------------
+# Release run
+# ---------------------------------------------------------------------------
+
+# Both levels to GDS, the sign-off command on each, then the project's own
+# checks. Every step runs even after a miss, so that one run lists them
+# all, and the target fails if any step did.
+SIGNOFF_STEPS := signoff-slice signoff-top flat-timing floorplan-check floorplan-check-top \
+                 chains-top scan-slice scan-top fourstate
+
+.PHONY: signoff signoff-slice signoff-top
+
+signoff-slice: route-slice gds-slice views-slice
+	$(SIGNOFF) run signoff/$(SLICE).toml $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) --out $(SIGNOFF_OUT)/$(SLICE)
+
+signoff-top: route-top gds-top
+	$(SIGNOFF) run signoff/$(TOP).toml $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) --out $(SIGNOFF_OUT)/$(TOP)
+
+signoff:
+	status=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) $$step || { echo "==== $$step missed"; status=1; }; \
+	done; \
+	exit $$status
 
 clean:
 	rm -rf $(SLICE_BUILD) $(TOP_BUILD) $(SIGNOFF_OUT)

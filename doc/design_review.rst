@@ -54,15 +54,24 @@ R3   Strip 0's first beat lands in    Serious  First and last valid columns     
      running, and output row 0 at              column.
      source y 0.3 reads unwritten
      ring slots.
-R4   At a vertical step of 0.5 with   Serious  Legal meshes bound the vertical  Top bench lead run at the
-     source rows falling 8 rows per            step to at least 0.8 and the eye mesh bounds and mirrored.
-     strip, strip 0 moves only while           span to 36 rows, which keeps the Top bench camstop run
-     strip 3 is 42 rows ahead, so the          lead at 31.25 output rows, under (camera 1 stops at row
-     in-order mesh stream stops and            one mesh row. A watchdog for     2000, and drops a frame).
-     all eight slices stop. A camera           each eye aborts a stalled eye,
-     that stops at row 2000 also               releases its mesh rows and
-     stops the other eye at output             discards its points, with a
-     row 2048.                                 sticky status bit.
+R4   At a vertical step of 0.5 with   Serious  Legal meshes bound the vertical  Top bench lead run,
+     source rows falling 8 rows per            step to at least 0.8 and the eye step 0.8 with source rows
+     strip, strip 0 moves only while           span to 36 rows, which keeps the falling 8 rows per strip,
+     strip 3 is 42 rows ahead, so the          lead at 31.25 output rows, under and its mirror image. Top
+     in-order mesh stream stops and            one mesh row. A watchdog for     bench camstop run:
+     all eight slices stop. A camera           each eye aborts a stalled eye,   camera 1 stops at row 16
+     that stops at row 2000 also               releases its mesh rows and       of a 32-row frame, and
+     stops the other eye at output             discards its points, with a      eye 1 is aborted and
+     row 2048.                                 sticky status bit.               finishes camera 1's next
+                                                                                frame. Its drop variant:
+                                                                                camera 1 sends no frame 0
+                                                                                while the mesh stream
+                                                                                waits on eye 1, and eye 1
+                                                                                is aborted. In both, each
+                                                                                frame of eye 0 ends within
+                                                                                one frame and one watchdog
+                                                                                period of its camera
+                                                                                start.
 R5   An illegal mesh whose            Serious  The reader waits only up to the  Slice bench span12 run.
      strip-2 rows span 100.0 to 111.5          cap. Window rows above it are
      needs rows 98 to 114, but the             clamped and set the range-error
@@ -72,26 +81,27 @@ R5   An illegal mesh whose            Serious  The reader waits only up to the  
      the other eye, with clean
      status.
 R6   An idle unit keeps its clock     Serious  Reset is ORed into every gate    Slice bench reset run
-     gate closed through reset, so             enable and lasts at least four   (four-state start,
-     the flops behind it keep stale            cycles.                          four-cycle reset, first
-     valid bits. Four-state                                                     32 rows checked).
-     simulation shows X on pix_valid,
-     and silicon would send extra
-     pixels ahead of pixel 0.
+     gate closed through reset, so             enable and lasts at least four   (four-state start, four-
+     the flops behind it keep stale            cycles.                          cycle reset, first 32 rows
+     valid bits. Four-state                                                     checked). Four-state reset
+     simulation shows X on pix_valid,                                           runs of both levels, with
+     and silicon would send extra                                               a checker on every clock
+     pixels ahead of pixel 0.                                                   gate enable (run 015).
 R7   At about 1.6 W/mm2 with one      Serious  Each bump is a 16 um pad with a  Drop check with the bump
      source point per bump on a 50 um          source point on every M9 strap   pads on the slice and the
      grid, the top's drop scales to            under it, and the limit is split top, each slice at its
      2.5 to 3.5% against its share of          0.5% for the slice and 2.5% for  workload power (planned).
      2.0%.                                     the top.
 R8   With the top balanced to the     Serious  A slice clock insertion target   Flat timing across both
-     slice clock pins, slice                   of 300 ps at SS within 30 ps,    levels at SS and FF with
-     registers lag by 250 to 350 ps            carried in the slice's timing    extracted parasitics,
-     at SS. At FF about 1,000                  views, with the top balanced to  register arrivals within
-     boundary bits need 110 to 160 ps          the slice registers.             30 ps and the boundary
-     of hold padding each, 8,000 to                                             hold-buffer count
-     12,000 cells, and at SS the                                                (planned).
-     lower row's pixel path loses
-     355 ps.
+     slice clock pins, slice                   of 300 ps at SS within 30 ps,    levels with extracted
+     registers lag by 250 to 350 ps            carried in the slice's timing    parasitics (run 013):
+     at SS. At FF about 1,000                  views, with the top balanced to  setup +30.6 ps at SS, hold
+     boundary bits need 110 to 160 ps          the slice registers.             +29.8 ps at SS and +11.3
+     of hold padding each, 8,000 to                                             ps at FF, slice register
+     12,000 cells, and at SS the                                                clocks 8.5 ps (SS) and 3.2
+     lower row's pixel path loses                                               ps (FF) ahead of the
+     355 ps.                                                                    top's, 45 hold buffers on
+                                                                                boundary paths.
 R9   Ready flops clear only at the    Minor    Every ready and output valid is  Slice bench reset run and
      next edge, so a port accepts a            gated by the asynchronously      top bench resets run, each
      beat in the cycle in which its            asserted reset.                  reset asserted 0.1, 0.5
@@ -103,23 +113,31 @@ R10  A register read across a core    Minor    The read-data hold register has  
      clears while the configuration            an access across either reset.   cut every 10 ns, and an
      side captures it.                                                          access in the first cycle
                                                                                 after each reset).
-R11  The configuration-clock chain    Minor    It is a short chain of its own,  Chain-length check and
-     holds about 100 flops against             outside the balance rule.        scan shift simulation
-     about 2,500 in a joined slice                                              through every chain
-     chain, and filling it with core                                            (planned).
-     flops would shift across
-     asynchronous clocks.
-R12  The plan used the macro's read   Minor    The plan carries 240 ps with the Sign-off run of the slice,
-     time before derating, 218 ps.             10% derate and 55 ps of setup    path report at SS with the
-                                               and hold, as estimates.          derated macro arcs
-                                                                                (planned).
-R13  With read pins at mid-height,    Minor    The gather request register is   Sign-off run of the slice:
-     the address pins of a column are          copied at each column end, the   hold-buffer count after
+R11  The configuration-clock chain    Minor    It is a short chain of its own,  Chain trace of the top
+     holds about 100 flops against             outside the balance rule.        through the slices (run
+     about 2,500 in a joined slice                                              014): 3,252 to 3,554 flops
+     chain, and filling it with core                                            in chains 0 to 16, 101 in
+     flops would shift across                                                   the cfg_clk chain. Scan
+     asynchronous clocks.                                                       shift simulation of the
+                                                                                slice (run 011) and of the
+                                                                                top with eight slices (run
+                                                                                014).
+R12  The plan used the macro's read   Minor    The plan carries 240 ps with the Path report of the routing
+     time before derating, 218 ps.             10% derate and 55 ps of setup    stage at SS
+                                               and hold, as estimates.          (macro_read.rpt) on the
+                                                                                layout of run 012: the raw
+                                                                                SRAM's read arc is 239.8
+                                                                                ps with the 10% derate.
+
+
+R13  With read pins at mid-height,    Minor    The gather request register is   Routed slice of run 012:
+     the address pins of a column are          copied at each column end, the   1,396 hold buffers after
      160 um apart, the outer macros'           outer pin channels are about     the clock tree, address
-     pins were 21.7 um from any row,           10 um wide with rows, and the    wire lengths and setup
-     and about five hold buffers per           write data is one shared bus     slack at the address pins
-     macro input could add up to               with its hold delay on the       at SS (planned).
-     6,300 cells.                              trunk.
+     pins were 21.7 um from any row,           10 um wide with rows, and the    nets at the SRAM pins at
+     and about five hold buffers per           write data is one shared bus     most 31.5 um, worst setup
+     macro input could add up to               with its hold delay on the       slack at the address pins
+     6,300 cells.                              trunk.                           +167.5 ps at SS (global-
+                                                                                route estimates).
 C1   A legal tilted mesh at vertical  Serious  The specification requires that  Top bench lead run with
      step 0.8 makes strip 0 deliver            no pixel ready depends on        independent readies, which
      32 output rows before strip 3             another stream, and that a       records the lead.
@@ -143,13 +161,19 @@ C3   Port delays had no stated clock  Serious  Every port delay counts from the 
                                                integration notes give the
                                                neighbour clock latency required
                                                at SS and FF.
-C4   A stopped camera could make the  Serious  An eye's watchdog pauses while   Top bench camstop runs
-     healthy eye's watchdog expire             the mesh stream waits for the    (stop and drop) and the
-     first, and the failed eye could           other eye's slices and runs      pause variant, in which
-     then stall the healthy one every          while it waits for the eye's     the healthy eye waits
-     frame.                                    own idle slices. After an abort  longer than the watchdog
-                                               the rest of the eye's mesh frame on the held stream and is
-                                               is discarded.                    not aborted.
+C4   A stopped camera could make the  Serious  An eye's watchdog pauses while   Top bench camstop runs.
+     healthy eye's watchdog expire             the mesh stream waits for the    Stop: camera 1 stops in
+     first, and the failed eye could           other eye's slices and runs      frame 0, and only eye 1 is
+     then stall the healthy one every          while it waits for the eye's     aborted. Drop: camera 1
+     frame.                                    own idle slices. After an abort  sends no frame 0, the mesh
+                                               the rest of the eye's mesh frame stream waits on eye 1's
+                                               is discarded.                    idle slices until eye 1 is
+                                                                                aborted, and eye 0
+                                                                                finishes its frame 1 on
+                                                                                time. Pause: the healthy
+                                                                                eye waits longer than the
+                                                                                watchdog on the held
+                                                                                stream and is not aborted.
 C5   Reflection at the bottom edge    Serious  The oldest needed row is         Slice bench frames run
      read a row that the next frame            max(0, min(lo - 2, H - 4))       with back-to-back frames,
      may already have overwritten.             (specification, section 3.2).    a stalled output and the

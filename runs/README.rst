@@ -29,9 +29,11 @@ Run   Netlist                        Cells       Die (um)           WNS (ps)  TN
 010   Slice RTL, routed, sign-off    30,028      142.830 x 213.300  +38.6     0.0       n/a    55.5%  010_slice_signoff.rst
 011   Slice placed, scan shift       27,066      n/a                n/a       n/a       n/a    n/a    011_slice_scan_shift.rst
 012   Slice RTL, mesh edge straps    30,090      142.830 x 213.300  +35.1     0.0       n/a    55.5%  012_slice_ir.rst
+013   Top and slices, flat timing    261,340     n/a                +30.6     0.0       n/a    n/a    013_flat_timing.rst
 014   Top placed, scan chains        n/a         n/a                n/a       n/a       n/a    n/a    014_chains.rst
 015   Both levels, four-state reset  n/a         n/a                n/a       n/a       n/a    n/a    015_fourstate.rst
 016   Top placed, floorplan check    n/a         n/a                n/a       n/a       n/a    n/a    016_top_floorplan_check.rst
+017   Top RTL, routed, 0 DRC         20,280      949.320 x 474.660  -3.2      -3.2      14.5%  n/a    017_top_route.rst
 ===== ============================== =========== ================== ========= ========= ====== ====== ===============================
 
 Cells are placed cells without taps, except for run 003, whose cells are the
@@ -44,6 +46,9 @@ and run 010 those of its second whole run, on its own final layout.
 Run 011 shifts the scan chains of a placed netlist in simulation and has no
 layout figures. Run 012 gives the figures of its whole sign-off run. Runs
 014 to 016 are runs of the project's own checks and have no layout figures.
+Run 013 gives the flat figures at SS, with extracted wires, and its cells
+count both levels. Run 017 is timed with the slices by their views, on global route
+estimates, and its cells leave out taps and fillers.
 
 2 Pictures
 ==========

@@ -50,13 +50,17 @@ requirements plan. The measured figures meet both.
 
 The tests run from a clean clone with one command, which is also the one that
 continuous integration runs. It runs the sign-off command's lock, design,
-bench and mutant checks at both levels, the slice flow through global
-placement, the equivalence check of the placed slice, the early sign-off of
-both levels and the floorplan and scan check.
+bench, mutant and coverage checks at both levels, the two levels side by
+side, and then the slice flow through global placement, the equivalence
+check of the placed slice, the early sign-off of both levels and the
+floorplan and scan check.
 
 ```
 make ci
 ```
+
+Each of the two function check runs takes the sign-off command's default
+number of cores, and `make ci SIGNOFF_JOBS=4` caps each at four.
 
 ## 3 Required Tools
 
