@@ -307,6 +307,13 @@ An abort (``ctl_abort`` held for at least four cycles) acts on the slice as a
 reset does, except that it leaves the status events alone. The watchdog of
 the frame sequencer raises it for the four slices of an eye.
 
+The frame numbers count frame starts, so a camera that skips a whole frame
+and then runs on keeps numbers one behind those of the mesh. Its eye then
+discards each camera frame as older, is aborted again at each mesh frame
+and sends no pixel until a core reset, while the other eye runs on. A
+camera that stops within a frame and starts the next one keeps its
+numbering and resynchronizes.
+
 7 Throughput and Latency
 ========================
 
@@ -460,11 +467,11 @@ A point leaves when every slice that takes it is ready. Points leave in
 arrival order, so a point that waits also holds back the points behind it,
 of either eye. After a watchdog abort, the distributor discards the rest of
 the aborted eye's mesh frame, up to the first point of row 0 that carries
-another frame number. Until the eye's camera starts a new frame
-(``camE_sof``), the eye's watchdog also runs while the stream waits on the
-eye's slices, so a camera that stays stopped is aborted again at each mesh
-frame and never holds back the other eye for longer than one watchdog
-period. The slices then resynchronize by frame number (section 6).
+another frame number. The eye's watchdog also runs while the stream waits
+on the eye's own slices (section 10.4), so a camera that stays stopped is
+aborted again at each mesh frame and never holds back the other eye for
+longer than one watchdog period. The slices then resynchronize by frame
+number (section 6).
 
 10.4 Frame sequencer
 --------------------

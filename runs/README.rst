@@ -34,6 +34,7 @@ Run   Netlist                        Cells       Die (um)           WNS (ps)  TN
 015   Both levels, four-state reset  n/a         n/a                n/a       n/a       n/a    n/a    015_fourstate.rst
 016   Top placed, floorplan check    n/a         n/a                n/a       n/a       n/a    n/a    016_top_floorplan_check.rst
 017   Top RTL, routed, 0 DRC         20,280      949.320 x 474.660  -3.2      -3.2      14.5%  n/a    017_top_route.rst
+019   Top bench, camera stop runs    n/a         n/a                n/a       n/a       n/a    n/a    019_camstop.rst
 ===== ============================== =========== ================== ========= ========= ====== ====== ===============================
 
 Cells are placed cells without taps, except for run 003, whose cells are the
@@ -45,7 +46,8 @@ of the whole sign-off run on the layout of run 008, with extracted wires,
 and run 010 those of its second whole run, on its own final layout.
 Run 011 shifts the scan chains of a placed netlist in simulation and has no
 layout figures. Run 012 gives the figures of its whole sign-off run. Runs
-014 to 016 are runs of the project's own checks and have no layout figures.
+014 to 016 are runs of the project's own checks and run 019 a bench run, and
+they have no layout figures.
 Run 013 gives the flat figures at SS, with extracted wires, and its cells
 count both levels. Run 017 is timed with the slices by their views, on global route
 estimates, and its cells leave out taps and fillers.

@@ -231,6 +231,7 @@ module wdu_top_tb;
   int  mesh_pause_cycles   = 0;
   int  drivers_running     = 0;
   int  camera_one_resume   = 0;
+  longint camera_one_end     = 0;
   longint cam_stop_cycle [2] = '{0, 0};
   longint cam_sof_cycle [2][MAX_FRAMES];
 
@@ -253,6 +254,7 @@ module wdu_top_tb;
   longint frame_first [STREAMS]     = '{default: 0};
   longint frame_cycles [STREAMS]    = '{default: 0};
   longint frame_end_cycle [STREAMS] = '{default: 0};
+  longint frame_ends [STREAMS][MAX_FRAMES];
   longint row_first [STREAMS][MAX_ROWS];
   longint row_last [STREAMS][MAX_ROWS];
   int     ready_mode [STREAMS]      = '{default: READY_ALWAYS};
@@ -538,6 +540,8 @@ module wdu_top_tb;
         frames_done[k]++;
         frame_cycles[k]    = cycle - frame_first[k];
         frame_end_cycle[k] = cycle;
+        if (frames_done[k] <= MAX_FRAMES)
+          frame_ends[k][frames_done[k] - 1] = cycle;
         if (k == hold_stream && frames_done[k] == 1) begin
           ready_mode[k] = READY_ALWAYS;
           hold_crossed  = cam_started[eye] >= 2;
@@ -1137,33 +1141,57 @@ module wdu_top_tb;
   endtask
 
   // Camera 1 stops halfway through frame 0 and returns with camera 0's next
-  // frame after the abort, or it drops frame 0 and starts with camera 0's
-  // frame 1.
+  // frame after the abort
   task automatic camera_one_stops(int frames);
     drivers_running++;
-    if (variant == "drop") begin
-      camera_follow(1, frames - 1);
-    end
-    else begin
-      camera_send(1, frame_rows / 2);
-      wait (camera_one_resume > 0 || traffic_stop);
-      camera_follow(camera_one_resume, frames - 1);
-    end
+    camera_send(1, frame_rows / 2);
+    wait (camera_one_resume > 0 || traffic_stop);
+    camera_follow(camera_one_resume, frames - 1);
     cam_done[1] = 1;
     drivers_running--;
   endtask
 
-  // Each mesh frame goes out when camera 0 starts that frame, so that no
-  // slice holds rows of a frame whose camera frame is far off.
-  task automatic mesh_paced(int frames);
+  // Camera 1 sends no frame 0 and starts with camera 0's frame 1
+  task automatic camera_one_drops();
     drivers_running++;
-    for (int f = 0; f < frames && !traffic_stop; f++) begin
-      wait (cam_started[0] > f || traffic_stop);
-      mesh_send(f);
-    end
-    mesh_idle(0);
+    camera_follow(1, 1);
+    camera_one_end = cycle;
+    cam_done[1]    = 1;
     drivers_running--;
   endtask
+
+  // Mesh frame f goes out once camera 0 has started frame f - lead, so that
+  // no slice holds rows of a frame whose camera frame is far off. The
+  // stream goes idle after each frame, since a beat left valid through the
+  // wait would be taken again.
+  task automatic mesh_paced(int frames, int lead);
+    drivers_running++;
+    for (int f = 0; f < frames && !traffic_stop; f++) begin
+      wait (cam_started[0] > f - lead || traffic_stop);
+      mesh_send(f);
+      mesh_idle(0);
+    end
+    drivers_running--;
+  endtask
+
+  // Each frame of the eye ends within frame_limit cycles of its camera
+  // frame start
+  function automatic void check_frame_times(int eye, int frames, longint frame_limit);
+    longint last;
+    longint span;
+    for (int f = 0; f < frames && f < eye_frames(eye); f++) begin
+      last = 0;
+      for (int strip = 0; strip < 4; strip++)
+        if (frame_ends[4 * eye + strip][f] > last)
+          last = frame_ends[4 * eye + strip][f];
+      span = last - cam_sof_cycle[eye][f];
+      $display("eye %0d frame %0d: camera start at cycle %0d, last pixel at cycle %0d, %0d cycles (limit %0d)",
+               eye, f, cam_sof_cycle[eye][f], last, span, frame_limit);
+      if (span > frame_limit)
+        fail($sformatf("eye %0d frame %0d took %0d cycles from its camera start, over %0d (rule: the running eye keeps its frame time)",
+                       eye, f, span, frame_limit));
+    end
+  endfunction
 
   task automatic test_camstop();
     int     frames;
@@ -1174,8 +1202,8 @@ module wdu_top_tb;
     power_up();
     watchdog = 8000;
 
-    // ---- Eye 1 stops: camera 1 halts or drops a frame --------------------
-    if (variant != "pause") begin
+    // ---- Eye 1 stops: camera 1 halts in frame 0 ---------------------------
+    if (variant != "pause" && variant != "drop") begin
       frames = 2;
       configure(32, watchdog);
       for (int f = 0; f < frames; f++) begin
@@ -1192,23 +1220,22 @@ module wdu_top_tb;
 
       fork
         camera_run(0, frames);
-        mesh_paced(frames);
+        mesh_paced(frames, 0);
         camera_one_stops(frames);
       join_none
       #0;
 
-      if (variant != "drop") begin
-        wait (cam_started[1] == 1);
-        wait_status_bit(17, 4 * watchdog + 20_000, seen);
-        if (!seen)
-          fail("STATUS bit 17 not set after camera 1 stopped (rule: watchdog abort of eye 1)");
-        else
-          $display("eye 1 aborted by the watchdog by cycle %0d", cycle);
-        camera_one_resume = maximum(cam_started[0], 1);
-      end
+      wait (cam_started[1] == 1);
+      wait_status_bit(17, 4 * watchdog + 20_000, seen);
+      if (!seen)
+        fail("STATUS bit 17 not set after camera 1 stopped (rule: watchdog abort of eye 1)");
+      else
+        $display("eye 1 aborted by the watchdog by cycle %0d", cycle);
+      camera_one_resume = maximum(cam_started[0], 1);
 
       wait_eye_frames(0, frames, limit, "eye 0 within the cycle limit");
       $display("eye 0 finished %0d frames by cycle %0d", eye_frames(0), cycle);
+      check_frame_times(0, frames, longint'(frame_rows) * ROW_BEATS + watchdog);
       while (cam_done[1] == 0 && cycle < cycle_limit - 30_000)
         @(posedge clk);
       repeat (200)
@@ -1216,18 +1243,67 @@ module wdu_top_tb;
       while ((in_frame[4] || in_frame[5] || in_frame[6] || in_frame[7]) && cycle < cycle_limit - 10_000)
         @(posedge clk);
       $display("eye 1 finished %0d frames and cut %0d", eye_frames(1), frames_cut[4]);
-      if (variant == "drop") begin
-        check_status(32'h0, 32'h0002_0000, "camera 1 dropped a frame");
-      end
-      else begin
-        if (eye_frames(1) < 1)
-          fail("eye 1 finished no frame after camera 1 returned");
-        check_status(32'h0002_0000, 32'h0, "camera 1 stopped");
-      end
+      if (eye_frames(1) < 1)
+        fail("eye 1 finished no frame after camera 1 returned");
+      check_status(32'h0002_0000, 32'h0, "camera 1 stopped");
       check_frame_counters("after the camera stop");
       for (int k = 0; k < STREAMS; k++)
         if (in_frame[k])
           fail($sformatf("stream %0d left inside a frame at (%0d,%0d)", k, pos_u[k], pos_v[k]));
+    end
+
+    // ---- Eye 1 drops a frame: camera 1 sends no frame 0 -------------------
+    // Each mesh frame goes out one frame ahead of camera 0, and eye 1's
+    // points come first in every mesh row. Eye 1's slices take mesh rows 0
+    // and 1 of frame 0 and row 0 of frame 1, and the stream then waits on
+    // them with row 1 of mesh frame 1, which eye 0 needs for its frame 1.
+    // Eye 1's watchdog runs while the stream waits, and the abort discards
+    // the rest of eye 1's mesh frame 1. Camera 1 starts with camera 0's
+    // frame 1, which the raw distributor numbers 0. Eye 1 next receives mesh
+    // frame 2, which is newer, so eye 1 discards the camera frame, takes its
+    // beats at the camera's rate and sends no pixel.
+    else if (variant == "drop") begin
+      frames = 2;
+      configure(32, watchdog);
+      for (int f = 0; f <= frames; f++) begin
+        mesh_table[f][0] = identity_mesh(0, 0);
+        mesh_table[f][1] = identity_mesh(257, 129);
+      end
+      resync_eye[1]  = 1;
+      mesh_first_eye = 1;
+      limit          = longint'(frame_rows) * ROW_BEATS + watchdog;
+      cycle_limit    = cycle + 100_000;
+      cam_started    = '{0, 0};
+      cam_done       = '{0, 0};
+      mesh_started   = 0;
+
+      fork
+        camera_run(0, frames);
+        mesh_paced(frames + 1, 1);
+        camera_one_drops();
+      join_none
+      #0;
+
+      wait_status_bit(17, 3 * watchdog, seen);
+      $display("eye 1 aborted by cycle %0d, camera 1 frames started %0d", cycle, cam_started[1]);
+      if (!seen)
+        fail("STATUS bit 17 not set while the stream waited on eye 1 (rule: watchdog abort of an eye whose camera never starts)");
+      else if (cam_started[1] > 0)
+        fail("eye 1 aborted only after camera 1 started (rule: watchdog abort of an eye whose camera never starts)");
+
+      wait_eye_frames(0, frames, 2 * limit, "eye 0 with camera 1 dropping frame 0");
+      $display("eye 0 finished %0d frames by cycle %0d", eye_frames(0), cycle);
+      check_frame_times(0, frames, limit);
+      while (cam_done[1] == 0 && cycle < cycle_limit - 10_000)
+        @(posedge clk);
+      $display("camera 1 sent its frame 0 from cycle %0d to cycle %0d", cam_sof_cycle[1][0], camera_one_end);
+      if (cam_done[1] == 0 || camera_one_end - cam_sof_cycle[1][0] > limit)
+        fail("camera 1's frame was held (rule: the camera frame older than the mesh frame is discarded)");
+      for (int k = 4; k < STREAMS; k++)
+        if (pixels_seen[k] != 0)
+          fail($sformatf("stream %0d sent %0d pixels (rule: camera frame 0 is older than mesh frame 2)", k, pixels_seen[k]));
+      check_status(32'h0002_0000 | expected_range_bits(), 32'h0, "camera 1 dropped frame 0");
+      check_frame_counters("after the dropped frame");
     end
 
     // ---- Eye 1 holds the mesh stream and stops: eye 0's watchdog pauses ---
@@ -1263,7 +1339,7 @@ module wdu_top_tb;
 
       fork
         camera_run(0, frames);
-        mesh_paced(frames);
+        mesh_paced(frames, 0);
         begin
           drivers_running++;
           repeat (8000)
@@ -1466,7 +1542,7 @@ module wdu_top_tb;
     offsets  = '{0.1, 0.5, 0.9};
     watchdog = 32'h5a5a_a5a5;
     power_up();
-    cycle_limit = cycle + 600_000;
+    cycle_limit = cycle + 120_000;
 
     // ---- Core reset in mid-traffic at three offsets ------------------------
     for (int i = 0; i < 3; i++) begin
@@ -1481,20 +1557,6 @@ module wdu_top_tb;
         @(posedge clk);
     end
 
-    // ---- Configuration resets while the core runs a frame ------------------
-    configure(32, watchdog);
-    start_traffic(1);
-    for (int i = 0; i < 3; i++) begin
-      reg_expect(ADDR_FRAME_ROWS, 32, "register traffic before a configuration reset");
-      config_reset(offsets[i], i != 1, watchdog, 32'h0f0f_f0f0 + i);
-    end
-    for (int e = 0; e < 2; e++)
-      wait_eye_frames(e, 1, 100_000, "frame after the resets");
-    reg_expect(ADDR_FRAME_ROWS, 32, "after configuration resets");
-    check_status(expected_range_bits(), 32'h0, "after the resets");
-    check_frame_counters("after the resets");
-    check_idle_streams();
-
     // ---- Core reset swept through register accesses -------------------------
     register_reset_sweep();
   endtask
@@ -1504,11 +1566,13 @@ module wdu_top_tb;
   // ==========================================================================
   task automatic test_registers();
     logic [15:0] unlisted [6];
+    real         offsets [3];
     logic [31:0] status;
     logic [31:0] data;
     int          lowest;
 
     unlisted = '{16'h0018, 16'h001C, 16'h0040, 16'hFFFC, 16'h0002, 16'h0005};
+    offsets  = '{0.1, 0.5, 0.9};
     power_up();
     cycle_limit = cycle + 200_000;
 
@@ -1554,16 +1618,23 @@ module wdu_top_tb;
     foreach (unlisted[i])
       reg_expect(unlisted[i], 32'h0, "unlisted address after writes");
 
-    // ---- Range errors in some slices, then write-one-to-clear --------------
+    // ---- Range errors and configuration resets in one frame ----------------
     // Eye 0 is clamped at the bottom edge. Eye 1 is clamped at the west edge
-    // in strip 0 and at the top edge in its first output rows.
+    // in strip 0 and at the top edge in its first output rows. The
+    // configuration resets fall in the first rows of the frame, and the
+    // counters and status read afterwards show that the core ran on.
     configure(32, WATCHDOG_RESET);
     mesh_table[0][0] = identity_mesh(0, 8 * 1024);
     mesh_table[0][1] = identity_mesh(-40 * 1024, -3 * 1024);
     cam_gap_percent  = 3;
     start_traffic(1);
+    for (int i = 0; i < 3; i++) begin
+      reg_expect(ADDR_FRAME_ROWS, 32, "register traffic before a configuration reset");
+      config_reset(offsets[i], i != 1, WATCHDOG_RESET, 32'h0f0f_f0f0 + i);
+    end
     for (int e = 0; e < 2; e++)
       wait_eye_frames(e, 1, 120_000, "frame with range errors");
+    reg_expect(ADDR_FRAME_ROWS, 32, "after configuration resets");
     check_status(expected_range_bits(), 32'h0, "range errors");
     check_frame_counters("after one frame");
     check_cycle_counters();
