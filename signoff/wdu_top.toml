@@ -93,6 +93,11 @@ from   = ["u_register_port.link_request", "u_register_port.request_toggle",
 reason = "Link levels and request and done toggles of the register port, each through a two-flop synchronizer."
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_reset_sync.rst_sync_n"]
+reason = "The core's synchronized reset reaches the register port as a level, through a two-flop synchronizer on cfg_clk, which tells the port whether the core is running."
+
+[[crossing]]
 scheme = "qualified"
 from   = ["u_register_port.access_write", "u_register_port.access_address*",
           "u_register_port.access_write_data*", "u_register_file.read_data*"]
