@@ -214,11 +214,14 @@ image-top: $(TOP_BUILD)/place/$(TOP).def
 	  $(IMAGE_RUN) flow/$(TOP)/image.tcl > $(TOP_BUILD)/place/image.log 2>&1 \
 	  || { tail -n 30 $(TOP_BUILD)/place/image.log; exit 1; }
 
-# Picture of the routed top (make image-route-top TOP_ROUTE_IMAGE=runs/NAME.png)
-TOP_ROUTE_IMAGE ?= runs/$(TOP)_route.png
+# Picture of the routed top (make image-route-top TOP_ROUTE_IMAGE=runs/NAME.png).
+# The README's small picture is made at 0.8 um a pixel.
+TOP_ROUTE_IMAGE            ?= runs/$(TOP)_route.png
+TOP_ROUTE_IMAGE_RESOLUTION ?= 0.2
 
 image-route-top: $(TOP_BUILD)/route/$(TOP).def
-	IMAGE_DEF=$< IMAGE_SLICE_LEF=$(SLICE_BUILD)/views/$(SLICE).lef IMAGE_FILE=$(TOP_ROUTE_IMAGE) IMAGE_RESOLUTION=0.2 \
+	IMAGE_DEF=$< IMAGE_SLICE_LEF=$(SLICE_BUILD)/views/$(SLICE).lef IMAGE_FILE=$(TOP_ROUTE_IMAGE) \
+	IMAGE_RESOLUTION=$(TOP_ROUTE_IMAGE_RESOLUTION) \
 	  $(IMAGE_RUN) flow/$(TOP)/image.tcl > $(TOP_BUILD)/route/image.log 2>&1 \
 	  || { tail -n 30 $(TOP_BUILD)/route/image.log; exit 1; }
 

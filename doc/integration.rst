@@ -95,9 +95,20 @@ Every port delay counts from the mean clock arrival at the unit's port
 registers, which see ``clk`` 300 ps or more after the clock pin at SS. The
 registers of the neighbouring logic that launch into or capture from the
 unit's ports must therefore see their clock with the same latency, or their
-budget loses the difference. The latency to present at each port group, at
-SS and FF, will be taken from the first routed run of the top. That run has
-not been made yet, so no figure is given here.
+budget loses the difference. The figures of the routed top of run 017, from
+flat timing with extracted parasitics (run 013), are given below. The
+top's sign-off clock check holds the registers on port paths near that
+mean, so one figure serves every port group.
+
+======== ===================== =====================
+Corner   Mean register clock   Range of the top's
+                               registers
+======== ===================== =====================
+SS       625.7 ps              601.9 to 635.8 ps
+FF       372.2 ps              361.3 to 382.9 ps
+======== ===================== =====================
+
+These figures rest on the SRAMs' typical-only data and are estimates.
 
 6 Resets, Scan and Streams
 ==========================

@@ -34,7 +34,11 @@ which took about 25 minutes. Its verdict was:
    record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
 Both drop items passed. The ir check failed only on its pending row, under
-which nothing fails any more, so that row must be removed.
+which nothing fails any more, so that row must be removed. With the row
+removed, a later whole run on the same layout gave SIGNOFF PASS, and its
+figures are recorded in runs/signoff.csv. The picture
+``012_slice_route.png`` shows the routed slice, written by ``make
+image-route-slice``.
 
 2 Cause and Fix
 ===============

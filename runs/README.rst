@@ -55,6 +55,10 @@ estimates, and its cells leave out taps and fillers.
 2 Pictures
 ==========
 
-Each record's picture is written from its placed DEF by
-``make image-slice IMAGE=runs/NAME.png``. ``wdu_slice_place.png`` is the
-picture of the latest slice run, at present run 005.
+The pictures of placed layouts are written from the placed DEF by ``make
+image-slice IMAGE=runs/NAME.png`` or ``make image-top``, and those of routed
+layouts from the routed DEF by ``make image-route-slice`` and ``make
+image-route-top``. ``012_slice_route.png`` and ``017_top_route.png`` show
+the routed slice and top of the latest runs. ``wdu_top_route.png`` is the
+README's small picture of run 017, at 0.8 um a pixel, and
+``wdu_slice_place.png`` the placed slice of run 005.

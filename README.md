@@ -9,11 +9,15 @@ The unit is built in ASAP7 at 1.0 GHz as two levels. Eight hardened slices
 (`wdu_slice`), four for each eye, each own a 960-column strip of the panel and
 hold eight 256x128 raw macros and three 32x46 mesh macros. The top
 (`wdu_top`) holds the raw and mesh distributors, the frame sequencer and the
-register port. Both levels are placed, and the slice is routed. Its whole
-sign-off run (run 010) is SIGNOFF OPEN, with the static drop over its share
-as the one open design item. Neither level is signed off.
+register port. Both levels are routed to GDS. The slice is signed off: its
+whole sign-off run gives SIGNOFF PASS (run 012's layout, recorded in
+runs/signoff.csv). The top's whole run is described in run 018, and flat
+timing across both levels passes (run 013).
 
-![Placed slice, run 005](runs/wdu_slice_place.png)
+![Routed top with its eight slices, run 017](runs/wdu_top_route.png)
+
+The RTL is frozen at commit 7f7eb27. Later changes to rtl/ need a reason
+from a report, a review or a failing test.
 
 ## 1 Targets and Results
 
@@ -23,25 +27,26 @@ typical-only SRAM model are estimates.
 
 | Target | Bar | Measured | Run, commit |
 |---|---|---|---|
-| Sustained rate, worst-case legal mesh | at least 750 pixels per kcycle | slice bench 817, top bench 784 (lowest of eight slices) | bench workload runs, ffeb120 |
+| Sustained rate, worst-case legal mesh | at least 750 pixels per kcycle | slice bench 817, top bench 784 (lowest of eight slices) | bench workload runs, 64c9522 |
 | Latency, coordinate to RGB | at most 16 cycles | 16 cycles from the last needed input to the first pixel of a frame | slice bench workload run, ffeb120 |
-| Slice cells | 26,000 planned (locked size 52,000) | 25,076 synthesized | run 005, 7ed4fd0 |
-| Top cells of its own | 12,000 planned (locked size 24,000) | 13,274 synthesized | run 006, 519d15b |
-| Core clock at SS, placed slice | 1.0 ns, WNS no worse than -50 ps at placement | WNS +15.0 ps, ideal clocks | run 005, 7ed4fd0 |
-| Core clock, routed slice | 1.0 ns, setup at SS and hold at FF | setup +38.6 ps at SS, hold +10.8 ps at FF, extracted (macros by their typical view, estimate) | sign-off run 010, 7a4e9ec |
-| Slice DRC and LVS | no marker, every pin on its net | 0 markers on the 66 of 330 windows that the command samples, LVS clean, 0 router violations | sign-off run 010, 7a4e9ec |
-| Slice clock pin slew and skew | at most 60 ps at TT | 26.9 ps, clock skew 21.7 ps, port skew 6.9 ps | sign-off run 010, 7a4e9ec |
-| Core clock at SS, placed top | 1.0 ns | WNS -510.3 ps on scan and reset ports, no path between registers fails | run 006, 519d15b |
-| Slice outline | 52% starting utilization, height 1.5 times width | 142.7 x 213.0 um die, 52.0% at the floorplan, 54.6% placed | run 005, 7ed4fd0 |
-| Top outline | 2:1 L less 35% x 45%, channels at most 12 um | 948.2 x 474.1 um, notch 331.9 x 213.6 um, channels 11.9 um | run 006, 519d15b |
-| Routing layers | slice M1 to M6, top M7 signals, M8 and M9 power | slice signals on M2 to M6 | run 005, 7ed4fd0 |
-| SLVT cells | at most 25% | slice 7.2%, top 14.3% (placed) | runs 005 and 006 |
-| Scan chains | balanced within 10% | slice 1,626 to 1,627 flops (0.1%) | run 005, 7ed4fd0 |
-| Slice clock insertion | 300 ps at SS within 30 ps | 292.2 ps at SS from extraction | sign-off run 010, 7a4e9ec |
-| Static IR drop | 0.5% in the slice, 2.5% at the top | slice 0.628% on VDD, 0.587% on VSS (open, estimate); top not measured | sign-off run 010, 7a4e9ec |
-| Equivalence, placed slice against RTL | proved | proved in 12 s | `make equiv-slice`, 58eb213 |
-| Mutants, coverage and gate-level runs, slice | 85% and 70% of mutants, 90% of lines and branches, every run on both netlists | 29 of 30 and 19 of 20 caught, 98.1% of lines, 97.4% of branches, 24 of 24 gate-level runs | sign-off run 010, 7a4e9ec |
-| Mutants, top | 85% and 70% of mutants | 26 of 30 and 17 of 20 caught | sign-off function checks, 4d14a8c |
+| Slice cells | 26,000 planned (locked size 52,000) | 25,324 synthesized, 30,090 placed | sign-off of run 012, ce2e56b |
+| Top cells of its own | 12,000 planned (locked size 24,000) | 13,269 synthesized, 20,280 routed without taps and fillers | run 017, 1c21c53 |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | sign-off of run 012, ce2e56b |
+| Core clock, routed slice | 1.0 ns, setup at SS and hold at FF | setup +35.1 ps at SS, hold +11.3 ps at FF, extracted (estimate) | sign-off of run 012, ce2e56b |
+| Flat timing, both levels | setup at SS, hold at SS and FF, register arrivals within 30 ps | setup +30.6 ps at SS, hold +29.8 ps at SS and +11.3 ps at FF, slice registers 8.5 ps ahead of the top's at SS, 45 boundary hold buffers (estimate) | run 013, e0421e2 |
+| Slice DRC and LVS | no marker, every pin on its net | 0 markers on the windows that the command samples, LVS clean, 0 router violations | sign-off of run 012, ce2e56b |
+| Top routing | no violation | 0 router violations, 5 gcells a track over at global route | run 017, 1c21c53 |
+| Slice clock pin slew and skew | at most 60 ps at TT | 26.8 ps, clock skew 20.4 ps, port skew 7.1 ps | sign-off of run 012, ce2e56b |
+| Slice clock insertion | 300 ps at SS within 30 ps | 292.3 ps at SS from extraction | sign-off of run 012, ce2e56b |
+| Slice outline | 52% starting utilization, height 1.5 times width | 142.83 x 213.30 um die, 52.0% at the floorplan | runs 005 and 012 |
+| Top outline | 2:1 L less 35% x 45%, channels at most 12 um | 949.32 x 474.66 um, notch 332.26 x 213.84 um, channels 11.88 and 11.83 um | runs 016 and 017, 1c21c53 |
+| Routing layers | slice M1 to M6, top M7 signals, M8 and M9 power | slice signals on M2 to M6, top signals on M2 to M7, top straps on M8 and M9 | runs 016 and 017 |
+| SLVT cells | at most 25% | slice 8.4%, top 14.5% | runs 016 and 017 |
+| Scan chains | balanced within 10%, the configuration chain apart | 3,252 to 3,554 flops in chains 0 to 16 (9.3%), 101 in the cfg_clk chain, every chain shifted in simulation | run 014, ea8e295 |
+| Static IR drop | 0.5% in the slice, 2.5% at the top | slice 0.321% on VDD, 0.358% on VSS (estimate); top in run 018 | sign-off of run 012, ce2e56b |
+| Four-state reset | no control output unknown after reset | 8 slice and 12 top control outputs and every clock gate enable known from reset | run 015, ea8e295 |
+| Mutants, coverage and gate-level runs, slice | 85% and 70% of mutants, 90% of lines and branches, every run on both netlists | 29 of 30 and 19 of 20 caught, 98.1% of lines, 97.4% of branches, every gate-level run passes | sign-off of run 012, ce2e56b |
+| Mutants and coverage, top | 85% and 70% of mutants, 90% of lines and branches | 26 of 30 and 17 of 20 caught, 99.1% of lines, 98.2% of branches | run 019 and CI, 64c9522 |
 
 The locked cell counts of both levels are twice the sizes that the
 requirements plan. The measured figures meet both.
