@@ -21,9 +21,10 @@ has a fix.
 2 Findings
 ==========
 
-The findings are listed below with the test or run that is to show each
-fix. Bench runs are named by testbench and run. The layout and sign-off
-runs are still to come and are marked as planned.
+The findings are listed below with the test or run that shows each fix.
+Bench runs are named by testbench and run, and layout and sign-off runs by
+their record in runs/. One fix is not met yet: the top's static drop
+(R7), which the sign-off pending list carries.
 
 ==== ================================ ======== ================================ ==========================
 ID   Failing case                     Severity Fix                              Covered by
@@ -87,11 +88,15 @@ R6   An idle unit keeps its clock     Serious  Reset is ORed into every gate    
      simulation shows X on pix_valid,                                           runs of both levels, with
      and silicon would send extra                                               a checker on every clock
      pixels ahead of pixel 0.                                                   gate enable (run 015).
-R7   At about 1.6 W/mm2 with one      Serious  Each bump is a 16 um pad with a  Drop check with the bump
-     source point per bump on a 50 um          source point on every M9 strap   pads on the slice and the
-     grid, the top's drop scales to            under it, and the limit is split top, each slice at its
-     2.5 to 3.5% against its share of          0.5% for the slice and 2.5% for  workload power (planned).
-     2.0%.                                     the top.
+R7   At about 1.6 W/mm2 with one      Serious  Each bump is a 16 um pad with a  Drop check of the slice at
+     source point per bump on a 50 um          source point on every M9 strap   its own workload power:
+     grid, the top's drop scales to            under it, and the limit is split 0.321% on VDD and 0.358%
+     2.5 to 3.5% against its share of          0.5% for the slice and 2.5% for  on VSS (run 012). Drop
+     2.0%.                                     the top.                         check of the top at its
+                                                                                bump pads, each slice at
+                                                                                its own run's power: 7.78%
+                                                                                and 8.25% against 2.5%,
+                                                                                not met (run 018, open).
 R8   With the top balanced to the     Serious  A slice clock insertion target   Flat timing across both
      slice clock pins, slice                   of 300 ps at SS within 30 ps,    levels with extracted
      registers lag by 250 to 350 ps            carried in the slice's timing    parasitics (run 013):
@@ -155,12 +160,12 @@ C2   After an abort, an eye restarts  Serious  A frame number in the mesh tags  
                                                a mesh row 0 of the same number,
                                                and discards the older stream.
 C3   Port delays had no stated clock  Serious  Every port delay counts from the Clock and slack checks of
-     reference, while the port                 mean clock arrival at the port   the top's sign-off run
-     registers sit 300 ps or more              registers, the reference of the  (planned).
-     after the clock pin.                      sign-off constraints, and the
-                                               integration notes give the
-                                               neighbour clock latency required
-                                               at SS and FF.
+     reference, while the port                 mean clock arrival at the port   the top's sign-off run 018
+     registers sit 300 ps or more              registers, the reference of the  (pass). The integration
+     after the clock pin.                      sign-off constraints, and the    notes give the top
+                                               integration notes give the       registers' latency, 625.7
+                                               neighbour clock latency required ps at SS and 372.2 ps at
+                                               at SS and FF.                    FF (run 013).
 C4   A stopped camera could make the  Serious  An eye's watchdog pauses while   Top bench camstop runs.
      healthy eye's watchdog expire             the mesh stream waits for the    Stop: camera 1 stops in
      first, and the failed eye could           other eye's slices and runs      frame 0, and only eye 1 is

@@ -34,6 +34,7 @@ Run   Netlist                        Cells       Die (um)           WNS (ps)  TN
 015   Both levels, four-state reset  n/a         n/a                n/a       n/a       n/a    n/a    015_fourstate.rst
 016   Top placed, floorplan check    n/a         n/a                n/a       n/a       n/a    n/a    016_top_floorplan_check.rst
 017   Top RTL, routed, 0 DRC         20,280      949.320 x 474.660  -3.2      -3.2      14.5%  n/a    017_top_route.rst
+018   Top of run 017, sign-off       20,280      949.320 x 474.660  +25.1     0.0       14.5%  n/a    018_top_signoff.rst
 019   Top bench, camera stop runs    n/a         n/a                n/a       n/a       n/a    n/a    019_camstop.rst
 ===== ============================== =========== ================== ========= ========= ====== ====== ===============================
 
@@ -49,7 +50,8 @@ layout figures. Run 012 gives the figures of its whole sign-off run. Runs
 014 to 016 are runs of the project's own checks and run 019 a bench run, and
 they have no layout figures.
 Run 013 gives the flat figures at SS, with extracted wires, and its cells
-count both levels. Run 017 is timed with the slices by their views, on global route
+count both levels. Run 018 gives the figures of the top's whole sign-off
+run, with the slices by their views. Run 017 is timed with the slices by their views, on global route
 estimates, and its cells leave out taps and fillers.
 
 2 Pictures

@@ -11,7 +11,10 @@ hold eight 256x128 raw macros and three 32x46 mesh macros. The top
 (`wdu_top`) holds the raw and mesh distributors, the frame sequencer and the
 register port. Both levels are routed to GDS. The slice is signed off: its
 whole sign-off run gives SIGNOFF PASS (run 012's layout, recorded in
-runs/signoff.csv). The top's whole run is described in run 018, and flat
+runs/signoff.csv). The top is not signed off: its whole run (run 018)
+passes timing, LVS and the function checks, but misses on the slew of its
+scan enable net, on DRC in its power grid's via stacks and on static drop
+(7.78% and 8.25% against its 2.5% share), as signoff/pending lists. Flat
 timing across both levels passes (run 013).
 
 ![Routed top with its eight slices, run 017](runs/wdu_top_route.png)
@@ -36,6 +39,8 @@ typical-only SRAM model are estimates.
 | Flat timing, both levels | setup at SS, hold at SS and FF, register arrivals within 30 ps | setup +30.6 ps at SS, hold +29.8 ps at SS and +11.3 ps at FF, slice registers 8.5 ps ahead of the top's at SS, 45 boundary hold buffers (estimate) | run 013, e0421e2 |
 | Slice DRC and LVS | no marker, every pin on its net | 0 markers on the windows that the command samples, LVS clean, 0 router violations | sign-off of run 012, ce2e56b |
 | Top routing | no violation | 0 router violations, 5 gcells a track over at global route | run 017, 1c21c53 |
+| Top sign-off | SIGNOFF PASS | not met: every check passes but electrical (82 scan enable pins at 0.382 ns against 0.32 ns), drc (power grid via stacks) and ir | run 018, 03a2a8d |
+| Core clock, routed top | 1.0 ns, setup at SS and hold at FF | setup +25.1 ps at SS, hold +11.5 ps at FF, extracted, slices by their views (estimate) | run 018, 03a2a8d |
 | Slice clock pin slew and skew | at most 60 ps at TT | 26.8 ps, clock skew 20.4 ps, port skew 7.1 ps | sign-off of run 012, ce2e56b |
 | Slice clock insertion | 300 ps at SS within 30 ps | 292.3 ps at SS from extraction | sign-off of run 012, ce2e56b |
 | Slice outline | 52% starting utilization, height 1.5 times width | 142.83 x 213.30 um die, 52.0% at the floorplan | runs 005 and 012 |
@@ -43,7 +48,7 @@ typical-only SRAM model are estimates.
 | Routing layers | slice M1 to M6, top M7 signals, M8 and M9 power | slice signals on M2 to M6, top signals on M2 to M7, top straps on M8 and M9 | runs 016 and 017 |
 | SLVT cells | at most 25% | slice 8.4%, top 14.5% | runs 016 and 017 |
 | Scan chains | balanced within 10%, the configuration chain apart | 3,252 to 3,554 flops in chains 0 to 16 (9.3%), 101 in the cfg_clk chain, every chain shifted in simulation | run 014, ea8e295 |
-| Static IR drop | 0.5% in the slice, 2.5% at the top | slice 0.321% on VDD, 0.358% on VSS (estimate); top in run 018 | sign-off of run 012, ce2e56b |
+| Static IR drop | 0.5% in the slice, 2.5% at the top | slice 0.321% on VDD, 0.358% on VSS; top 7.78% on VDD, 8.25% on VSS at its bump pads, not met (estimates) | sign-off of run 012, ce2e56b; run 018, 03a2a8d |
 | Four-state reset | no control output unknown after reset | 8 slice and 12 top control outputs and every clock gate enable known from reset | run 015, ea8e295 |
 | Mutants, coverage and gate-level runs, slice | 85% and 70% of mutants, 90% of lines and branches, every run on both netlists | 29 of 30 and 19 of 20 caught, 98.1% of lines, 97.4% of branches, every gate-level run passes | sign-off of run 012, ce2e56b |
 | Mutants and coverage, top | 85% and 70% of mutants, 90% of lines and branches | 26 of 30 and 17 of 20 caught, 99.1% of lines, 98.2% of branches | run 019 and CI, 64c9522 |
