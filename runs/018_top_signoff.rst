@@ -34,7 +34,17 @@ slice clock pins were given their delay buffers (run 017).
 2 Results
 =========
 
-The checks that the run reached are listed below with their results.
+The run ended with the verdict below, in about 1 hour 50 minutes on a
+loaded machine. Its misses were not on the pending list when it started;
+they are now, with their figures.
+
+.. code-block:: text
+
+   SIGNOFF FAIL wdu_top (not signed off): 26 passed; failed: ir, drc, electrical;
+   not applicable: frozen, antenna, rebuilt, faults, record
+
+The results of each check are listed below. The record check wrote the
+run's 15 main figures to runs/signoff.csv.
 
 =================================== ======== ====================================================
 Check                               Result   Figure
@@ -50,6 +60,9 @@ slack                               pass     setup +25.1 ps at SS, hold +11.5 ps
 clocks, sdc, constrained            pass
 exceptions                          pass
 lvs                                 pass     7 of 7
+routing                             pass     6 of 6
+levels                              pass     the slice's whole run says PASS
+goals                               pass     784 pixels per kcycle
 electrical                          fail     82 scan enable pins over the slew limit at SS
 drc                                 fail     four rules of the power grid's via stacks
 ir                                  fail     7.78% on VDD, 8.25% on VSS (at most 2.5%)

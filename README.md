@@ -39,7 +39,7 @@ typical-only SRAM model are estimates.
 | Flat timing, both levels | setup at SS, hold at SS and FF, register arrivals within 30 ps | setup +30.6 ps at SS, hold +29.8 ps at SS and +11.3 ps at FF, slice registers 8.5 ps ahead of the top's at SS, 45 boundary hold buffers (estimate) | run 013, e0421e2 |
 | Slice DRC and LVS | no marker, every pin on its net | 0 markers on the windows that the command samples, LVS clean, 0 router violations | sign-off of run 012, ce2e56b |
 | Top routing | no violation | 0 router violations, 5 gcells a track over at global route | run 017, 1c21c53 |
-| Top sign-off | SIGNOFF PASS | not met: every check passes but electrical (82 scan enable pins at 0.382 ns against 0.32 ns), drc (power grid via stacks) and ir | run 018, 03a2a8d |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 checks passed; failed electrical (82 scan enable pins at 0.382 ns against 0.32 ns), drc (power grid via stacks) and ir, each now in signoff/pending | run 018, 03a2a8d |
 | Core clock, routed top | 1.0 ns, setup at SS and hold at FF | setup +25.1 ps at SS, hold +11.5 ps at FF, extracted, slices by their views (estimate) | run 018, 03a2a8d |
 | Slice clock pin slew and skew | at most 60 ps at TT | 26.8 ps, clock skew 20.4 ps, port skew 7.1 ps | sign-off of run 012, ce2e56b |
 | Slice clock insertion | 300 ps at SS within 30 ps | 292.3 ps at SS from extraction | sign-off of run 012, ce2e56b |
