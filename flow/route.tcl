@@ -8,6 +8,7 @@ source flow/common.tcl
 read_db $build/cts/$design.odb
 
 set block   [ord::get_db_block]
+set dbu     [$block getDbUnitsPerMicron]
 set reports $build/route
 file mkdir $reports
 
@@ -147,8 +148,7 @@ foreach inst [block_insts fakeram*] {
     if {![string match addr_in* $name]} continue
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getWire] eq "NULL"} { fail "[$inst getName]/$name has no routed net" }
-    set length  [expr {[[$net getWire] getLength] / double([$block getDbUnitsPerMicron])}]
-    set longest [expr {max($longest, $length)}]
+    set longest [expr {max($longest, [microns [[$net getWire] getLength]])}]
     set worst [expr {min($worst, [get_property [get_pins "[$inst getName]/$name"] slack_max])}]
     incr count
   }

@@ -78,6 +78,7 @@ foreach row [$block getRows] {
 
 # The list runs along each notch edge in placed order, north to south on the
 # vertical edge and west to east on the horizontal one.
+set inset      $env(NOTCH_PIN_INSET)
 set vertical   {}
 set horizontal {}
 foreach bterm [$block getBTerms] {
@@ -87,7 +88,6 @@ foreach bterm [$block getBTerms] {
   set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
   set layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
   set entry [list [$bterm getName] [string tolower [$bterm getIoType]] $layer $x $y]
-  set inset $env(NOTCH_PIN_INSET)
   if {abs([microns [$box xMax]] + $inset - $notch_x) < 0.001} {
     lappend vertical $entry
   } elseif {abs([microns [$box yMax]] + $inset - $notch_y) < 0.001} {
