@@ -41,3 +41,11 @@ uncertainty_ns = [0.008, 0.030]
 [[goal]]
 figure = "bench_sustained_pixels_per_kcycle"
 min    = 750
+
+# ---- Outline at RTL freeze -------------------------------------------------
+
+# 142.830 x 213.300 um, the die that 52% starting utilization gives
+[[goal]]
+figure = "die_area_um2"
+min    = 30460
+max    = 30470

@@ -97,3 +97,11 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_sustained_pixels_per_kcycle"
 min    = 750
+
+# ---- Outline at RTL freeze -------------------------------------------------
+
+# Bounding box of the L, 949.320 x 474.660 um, notch 332.262 x 213.840 um
+[[goal]]
+figure = "die_area_um2"
+min    = 450600
+max    = 450610
