@@ -445,4 +445,10 @@ signoff:
 	exit $$status
 
 clean:
-	rm -rf $(SLICE_BUILD) $(TOP_BUILD) $(SIGNOFF_OUT)
+	rm -rf $(SLICE_BUILD) $(TOP_BUILD) $(SIGNOFF_OUT) build/handoff
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+
+include handoff.mk

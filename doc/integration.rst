@@ -11,28 +11,58 @@ Warp-Demosaic Unit: Integration Notes
 ======
 
 The unit is delivered as the hardened top ``wdu_top``, which contains its
-eight ``wdu_slice`` instances. Its outline is an L of 950 x 475 um whose
-north-east notch, 332.5 x 213.75 um, holds the display-link controller
-(Warp-Demosaic Unit: Specification, section 14.2). The ports, registers and
-port budgets are given in the interface document (Warp-Demosaic Unit:
-Ports).
+eight ``wdu_slice`` instances. Its outline is an L whose north-east notch
+holds the display-link controller (Warp-Demosaic Unit: Specification,
+section 14.2). The ports, registers and port budgets are given in the
+interface document (Warp-Demosaic Unit: Ports).
+
+The outline figures of the routed layouts are listed below. Coordinates
+count from the south-west corner of the die.
+
+============= ============================= ==================================================
+Figure        Value                         Source
+============= ============================= ==================================================
+Top die       949.320 x 474.660 um          Run 017, build/wdu_top/final/wdu_top.def
+Top notch     332.262 x 213.840 um, from    Run 017, build/wdu_top/final/wdu_top.def
+              (617.058, 260.820) to
+              (949.320, 474.660)
+Top area      0.380 mm2                     Run 017, the die less the notch
+Slice die     142.830 x 213.300 um          Run 012, build/wdu_slice/final/wdu_slice.def
+============= ============================= ==================================================
 
 2 Hand-off Views
 ================
 
-The Makefile builds the hand-off views from a clean checkout. They are
-listed below and are not kept in the repository.
+The hand-off views are built by ``make handoff`` into build/handoff/, one
+folder for each level, from the routed databases in the folders that
+``HANDOFF_SOURCE_wdu_slice`` and ``HANDOFF_SOURCE_wdu_top`` name, by default
+the final folders of both levels. They are not kept in the repository. The
+views of each level are listed below, with L the level's module name.
 
-========= ====================================================================
-View      Content
-========= ====================================================================
-GDS       Layout of the unit, the top merged with the eight slices
-LEF       Outline, pins and routing blockages of the top
-Liberty   Timing model of the top, one file for each corner (SS and FF)
-Netlist   Routed Verilog netlists of the top and the slice
-SPEF      Extracted parasitics of the top and the slice, for each corner
-SDC       Constraints of the top for the func and shift modes
-========= ====================================================================
+======== ================== =================================================================
+View     Files              Content
+======== ================== =================================================================
+GDS      L.gds              The slice streamed from its routed DEF, and the top merged with
+                            that slice layout
+LEF      L.lef              Abstract with the pins and every layer in use blocked over the
+                            die. The top's blockages follow its L, so the notch is free on
+                            every layer, while its SIZE is the bounding box.
+Liberty  L_slow.lib,        Timing model at SS, TT and FF, each written in a session of its
+         L_typical.lib,     own from the func constraints without port drivers
+         L_fast.lib
+Netlist  L.v                Routed gate netlist without taps, fillers and decaps. The top's
+                            netlist instantiates ``wdu_slice``.
+SPEF     L_slow.spef,       Parasitics from the layout tool's extraction. The kit has one
+         L_typical.spef,    set of extraction rules, so the three hold the same extraction.
+         L_fast.spef
+SDC      L_func_slow.sdc,   Constraints of the func and shift modes at SS and FF, which
+         L_func_fast.sdc,   stand alone (section 5)
+         L_shift_slow.sdc,
+         L_shift_fast.sdc
+======== ================== =================================================================
+
+The top's folder also holds its pin order table (section 4), and
+build/handoff/views.sha256 lists the SHA-256 sum of every view.
 
 3 Ports and Edges
 =================
@@ -84,31 +114,110 @@ Position  Output
 3 to 32   pixK_rgb[29] to pixK_rgb[0]
 ========= ==================================
 
-The placed order, with its direction along each edge and the pin
-coordinates, is given by the top's pin script and by the pin list generated
-from the routed layout.
+Each stream's ``pixK_ready`` follows its ``pixK_rgb[0]`` at position 33.
+In the routed top the pins stand at a pitch of 0.128 um, on M6 along the
+vertical edge from north to south and on M7 along the horizontal edge from
+west to east. Every pin with its coordinates is listed in "Warp-Demosaic
+Unit: Pixel Pin Order", which is generated from the routed DEF.
 
-5 Clock Latency
-===============
+5 Port Budgets and Clock Latency
+================================
 
-Every port delay counts from the mean clock arrival at the unit's port
-registers, which see ``clk`` 300 ps or more after the clock pin at SS. The
-registers of the neighbouring logic that launch into or capture from the
-unit's ports must therefore see their clock with the same latency, or their
-budget loses the difference. The figures of the routed top of run 017, from
-flat timing with extracted parasitics (run 013), are given below. The
-top's sign-off clock check holds the registers on port paths near that
-mean, so one figure serves every port group.
+5.1 Port budgets
+----------------
 
-======== ===================== =====================
-Corner   Mean register clock   Range of the top's
-                               registers
-======== ===================== =====================
-SS       625.7 ps              601.9 to 635.8 ps
-FF       372.2 ps              361.3 to 382.9 ps
-======== ===================== =====================
+Every port delay counts from the clock arrival at one register inside the
+level, which the project's constraints choose nearest the mean arrival of
+the level's registers. The hand-off SDCs keep the budgets and time each port
+against a virtual copy of its clock, ``clk_virtual`` or ``cfg_clk_virtual``,
+whose latency is that register's clock arrival, early and late, measured on
+the routed database at the SDC's corner. The clock exceptions name each
+virtual clock beside its clock, so that port paths keep their exceptions.
 
-These figures rest on the SRAMs' typical-only data and are estimates.
+The budgets of the top are listed below in ps. Each is the input delay of
+the group's inputs and the output delay of its outputs, and every minimum
+delay is 0.
+
+=================== ================================== ======== ======= =======
+Group               Ports                              Clock    func    shift
+=================== ================================== ======== ======= =======
+Cameras             cam0_*, cam1_*                     clk      450     4000
+Pixel streams       pix0_* to pix7_*                   clk      400     4000
+Mesh responses      mesh_*                             clk      550     4000
+Register port       reg_*                              cfg_clk  4500    4500
+Scan chains 0 to 16 scan_en, scan_in[16:0],            clk      250     4000
+                    scan_out[16:0]
+Scan chain 17       scan_in[17], scan_out[17]          cfg_clk  250     4000
+Configuration reset cfg_rst_n                          cfg_clk  4500    4000
+Core reset          rst_n                              clk      0       4000
+=================== ================================== ======== ======= =======
+
+In func the core reset's delay counts from the edge of ``clk`` at the clock
+pin, not from the virtual clock, and its paths are bounded by a maximum
+delay of 1000 ps with no hold check.
+
+The budgets of the slice are listed below in ps, every one against the
+slice's ``clk`` and every minimum delay 0.
+
+================================= ============================================ ======= =======
+Group                             Ports                                        func    shift
+================================= ============================================ ======= =======
+Reset, raw beats and mesh points  rst_n, raw_*, mesh_*                         500     4000
+Pixels                            pix_*                                        500     4000
+Straps, control and status        ctl_*, sts_*                                 500     4000
+Scan                              scan_*                                       500     4000
+================================= ============================================ ======= =======
+
+5.2 Clock latency
+-----------------
+
+The latency of each virtual clock is listed below in ps, with the mean and
+range of the level's register clock arrivals, each midway between early and
+late, the registers behind clock gates included. The registers of the
+neighbouring logic that launch into or capture from the unit's ports must
+see their clock with the latency of ``clk_virtual`` or ``cfg_clk_virtual``,
+or their budget loses the difference. The figures come from the hand-off
+views of the top database of run 017 and the slice database of run 012,
+with the layout tool's extraction.
+
+====== ======== ====== ============== ============== ============== ===================
+Level  Clock    Corner Latency, early Latency, late  Register mean  Register range
+====== ======== ====== ============== ============== ============== ===================
+Top    clk      SS     565.8          656.1          611.0          583.6 to 626.0
+Top    clk      FF     333.5          388.1          360.8          350.6 to 367.3
+Top    cfg_clk  SS     188.8          217.8          203.3          201.1 to 205.5
+Top    cfg_clk  FF     114.3          131.9          123.1          121.9 to 124.8
+Slice  clk      SS     269.7          320.3          295.0          287.4 to 338.2
+Slice  clk      FF     157.3          183.9          170.6          161.0 to 211.1
+====== ======== ====== ============== ============== ============== ===================
+
+With the parasitics of the sign-off command's extraction, the mean of the
+top's registers on ``clk`` is 625.7 ps at SS and 372.2 ps at FF (flat timing
+of run 013), 14.7 and 11.4 ps later than above.
+
+5.3 Slack with the hand-off constraints
+---------------------------------------
+
+Each hand-off SDC is read alone on its routed database and compared with the
+project's constraints there. Both give the same slack within 1 ps between
+registers, and at every port with the clock pessimism removal off. With
+the removal on, the project's constraints credit the clock path that a
+port's register shares with their reference register, up to 90.3 ps of
+setup at SS (``pix6_rgb[27]``) and 39.0 ps of hold at FF (``pix4_eol``) at
+the top. The logic outside shares no such path, so the hand-off SDCs give
+none. The top's worst slack in func is listed below in ps.
+
+=========== =============== ============================= ===============
+Check       Corner          Hand-off SDC                  Project's
+                                                          constraints
+=========== =============== ============================= ===============
+Setup       SS              +20.9 (mesh_data[105])        +20.9
+Hold        SS              +41.0 (between registers)     +41.0
+Hold        FF              +5.6 (pix4_valid)             +12.2
+=========== =============== ============================= ===============
+
+These slack figures take the slices by their views, rest on the SRAMs'
+typical-only data and are estimates.
 
 6 Resets, Scan and Streams
 ==========================
