@@ -403,11 +403,15 @@ camera rows per output row, 1,200 cycles for 960 pixels. That is 0.8 pixel
 per cycle.
 
 The window cache sets the read load. At a horizontal step s, one gather
-serves (WINDOW_COLUMNS - 6) / s pixels and takes two macro cycles. With
-WINDOW_COLUMNS at 12 and s at 1.25, a gather serves 4.8 pixels, so gathers
-take 0.42 macro cycles per pixel, plus the gathers that a change of y0
-forces. At the full camera rate the packer writes two words in every five
-cycles, one into each macro of the bank being filled.
+serves its own pixel and the (WINDOW_COLUMNS - 6) / s pixels after it, and
+it takes two macro cycles. With WINDOW_COLUMNS at 8 and s at 1.25, a gather
+serves 2.6 pixels, so gathers take 0.77 macro cycles per pixel, plus the
+gathers that a change of y0 forces. At the full camera rate the packer
+writes two words in every five cycles, one into each macro of the bank
+being filled. The slice testbench's workload run sustains 817 pixels per
+kcycle on the worst-case legal mesh, which by this estimate keeps the
+macros busy with gathers in 0.63 of the cycles. The reads therefore leave
+room for the writes, and the rate stays bound by the camera.
 
 10 Top Units
 ============
@@ -855,13 +859,215 @@ Slice pixel output to notch pins Elastic stage next to the pins, one full cycle
 
 At most 25% of the cells may be SLVT. Flops and clock buffers are RVT.
 
-17 ECO Provision
-================
+17 Address Parity
+=================
 
-An ECO is planned that folds each word's row and word address into its
-parity, checked on every read. It is taken on the routed slice, keeps the
-outline, pins and macros, and changes at most 3% of the slice's instances.
-To keep the change small, the write address is present at the parity
-generator and the read address travels with each read word to the parity
-check from the first RTL (section 4.4), so that the ECO needs to change only
-the parity generator and the parity checks.
+17.1 Fold
+---------
+
+An ECO adds the address of each raw word to its parity, so that a macro that
+returns a word from the wrong row or the wrong word raises the parity-error
+event. The address of word w of ring row R is its bank ``R mod 4``, its slot
+``(R >> 2) mod 4`` (section 4.2) and w, eleven bits in all. Parity bit 120+k
+becomes the XOR of data bits 15k+14 to 15k and of the address bits listed
+for it in the table below.
+
+========== ============ ===================================
+Parity bit Data bits    Address bits
+========== ============ ===================================
+120        14 to 0      w[1], bank[0]
+121        29 to 15     w[2], w[0], bank[0]
+122        44 to 30     w[3], w[0], bank[0]
+123        59 to 45     w[4], bank[0], bank[1]
+124        74 to 60     w[5], w[0], bank[0], bank[1]
+125        89 to 75     w[6], bank[1]
+126        104 to 90    slot[0], w[0], bank[1]
+127        119 to 105   slot[1], w[0], bank[1]
+========== ============ ===================================
+
+The macro address ``{slot, w[6:1]}`` goes one to one into the eight parity
+bits, so two words in the same macro never share a fold. The bits that
+select the macro, bank[1:0] and w[0], go into five parity bits each. Every
+address bit therefore changes at least one parity bit, and two rows at the
+same word or two words of the same row always differ in their fold. Two
+addresses with the same fold lie in different macros and differ in at least
+six address bits. A single flipped data or parity bit is still caught in its
+group, as without the fold.
+
+17.2 Generator
+--------------
+
+The parity generator (``u_write_packer.u_parity``) folds the address that a
+word holds at the head of the write buffer. Its slot and bank are bits 3 to
+0 of the row index R, which enter the buffer with the samples. Its word is
+the first word of the row (6 in strip 0, 0 in the other strips) when the
+word starts a row, and one more than the word written last (``next_word``)
+otherwise. The same values (``head_slot``, ``head_bank`` and ``head_word``)
+feed the bank scheduler's write address and write select. They come from
+flops, so the fold does not pass through the grant or the address mux.
+
+A fault between the buffer head and the macro pins stores the word at a
+wrong address or in a wrong macro, with the fold of its intended address.
+The word raises the event when it is read there, unless a later write has
+replaced it. A fault in the packer's row index or word count, up to the
+outputs of the buffer head, is not detected (section 17.5).
+
+Words wait in the buffer without parity and receive it as they leave. The
+buffer has no bypass to the reader, because a gather reads only the macros.
+A row counts as written in the cycle in which its last word leaves the
+buffer and is written to its macro (section 4.3). A gather therefore never
+needs a word that is still in the buffer.
+
+17.3 Checks
+-----------
+
+Each of the eight checks (``u_check`` in the window cache) folds the address
+at which its macro was read two cycles earlier. Bank and w[0] are fixed at
+each check by the macro that it serves. Slot, word and read enable travel in
+the registers listed below.
+
+======================================= ==== ================================
+Register                                Bits Content
+======================================= ==== ================================
+``u_bank_scheduler.read_valid``         4    Read enable of each bank
+``u_bank_scheduler.read_slot``          8    Slot of each bank
+``u_bank_scheduler.read_even_word``     6    Word address of the even macros
+``u_bank_scheduler.read_odd_word``      6    Word address of the odd macros
+``u_cache.capture_valid``               4    Check enable of each bank
+``u_cache.capture_slot``                8    Slot of each bank
+``u_cache.capture_even_word``           6    Word address of the even macros
+``u_cache.capture_odd_word``            6    Word address of the odd macros
+======================================= ==== ================================
+
+These registers load on every clock without an enable, as the capture
+registers of the read data do, and nothing between the macro pins and the
+checks stalls. Address, enable and data therefore stay in step. A check is
+enabled only by its bank's read enable, delayed by the same two registers. A
+write sets no enable, because a macro is written only in a cycle in which
+its bank is not read (section 4.5). Both macros of a bank are read together,
+since the two copies of the gather request register load the same read bits.
+
+The even-word checks take their word from the even copy of the request
+register (``u_request_even``) and the odd-word checks from the odd copy
+(``u_request_odd``). These are the registers that drive the macro pins. All
+eight checks take their slot from the even copy. A slot that differs between
+the copies therefore fails at the odd-word check of that bank. A failing
+word raises the parity-error event of section 4.4, one event for each bad
+word, with unchanged timing.
+
+17.4 Reset, abort and scan
+--------------------------
+
+The read bits of the request registers, the read enable and check enable
+registers, the held failures and the count of waiting events have a
+synchronous reset. The address registers have none, and the event is still
+known from reset, because they are used only while the check enable is set.
+
+A core reset or an abort resets the slice's raw ring. Reads in flight and
+events still waiting in the count are dropped without an event, and the
+words in the write buffer are dropped without being written. The macros keep
+their words, each with the fold of its own address, and the reader reaches
+only rows written after the reset (section 4.3). An event already raised
+sets the slice's bit in STATUS, which an abort leaves alone and which stays
+set until it is written clear or the core is reset. A reset of the
+configuration domain alone leaves the checks, the event and STATUS running
+(section 12.1).
+
+Scan shift can write the macros, because their enables are not gated by
+``scan_en``. A core reset must follow scan before operation, and the reader
+then reaches only rows written since.
+
+17.5 Scope
+----------
+
+The fold covers the raw words. The three mesh macros carry no parity and are
+outside its scope. The read address registers branch from the outputs of the
+request register copies. A fault ahead of that branch makes the macro read a
+wrong word, which is checked against the same wrong address. The arithmetic
+that chooses an address is not checked either, because the generator and the
+checks take their address from it. The faults and whether the fold detects
+them are listed below.
+
+===================================================== =========================
+Fault                                                 Detected
+===================================================== =========================
+Flipped data or parity bit                            Yes
+Write address wrong after the buffer head             Yes, when the word is
+                                                      read before it is
+                                                      overwritten
+Read address wrong between the branch and the pins    Yes
+Slot wrong in one request register copy               Yes, at the odd-word
+                                                      check of the bank
+Fault in the read address or capture registers        Yes
+Read words swapped between macros of a gather         Yes
+Word wrong in a request register copy                 No
+Row index or word count wrong in the packer           No
+Window rows, words or reflection wrong in a gather    No
+Write lost at the array                               No (section 17.6)
+Word left from an earlier lap                         No (section 17.6)
+===================================================== =========================
+
+A macro output stuck at one pattern of data and parity passes its check at
+the one address of that macro whose fold matches the pattern (an all-zero
+word at word 0 of slot 0 in bank 0's even-word macro) and fails at the
+others.
+
+Every word that a gather reads holds a valid column and has been written for
+its row. The pair of words starts at ``min(cb div 10, wl - 1)`` (section
+4.4) and in strip 0 at word 6 or above, so no read reaches a word beyond
+``wl`` or below the first valid column, and no check is suppressed at the
+strip edges. The partial words at the first and last valid columns fold
+their address as every other word does, and their zero samples are covered
+as data. Every write stores a whole word, and a macro's output after a write
+is not checked.
+
+A reflected or capped window row is read at the ring position of the row
+after reflection and the cap (sections 3.3 and 3.4), and its check uses that
+position. A row that reflection repeats within one macro cycle is read and
+checked once, and a hit in the window cache reads no word.
+
+17.6 Earlier laps
+-----------------
+
+A word left from an earlier lap of the ring, an older row at the same ring
+position, has the same address and passes its check. Such a read follows
+from a write lost at the array (a write select stuck inactive, or a word
+steered to another address or macro) or from a fault in the flow control of
+section 4.3. Neither is detected.
+
+Detecting it would need a lap bit, one more address bit that changes at each
+pass of the ring, carried from the write buffer through the window issue
+stage, the request registers and the read address registers to the checks.
+That adds about 28 flops and changes the RTL of the write packer, the window
+issue stage and the bank scheduler, which the ECO keeps as frozen. The lap
+bit is therefore left out. The camera team asked for each word's row address
+in its parity, and the fold holds the row's position in the ring but not its
+lap. This is a deviation from the request, and the camera team has to accept
+it.
+
+17.7 Change
+-----------
+
+The fold is taken as an ECO on the routed slice. In the RTL it changes only
+the body of ``wdu_parity``, which the generator and the eight checks share.
+The outline, pins and macros are kept, and at most 3% of the slice's
+instances may change.
+
+The slot and word registers of section 17.3 are in the RTL, but the frozen
+netlist holds none of them, because nothing loaded them before the fold and
+synthesis removed them. The ECO therefore adds them back as 40 scan flops,
+which join the slice's clock tree and scan chains. The expected added cells
+are listed below, before timing repair.
+
+============================ ==================================
+Part                         Cells
+============================ ==================================
+Read address registers       40 flops
+Generator                    About 20 XOR gates
+Checks                       8 XOR or XNOR gates each, 64 in all
+Total                        About 124
+============================ ==================================
+
+This is about 0.4% of the slice's 30,090 placed cells (sign-off of run 012),
+against the limit of 3%. Until the ECO is taken, the word format of section
+4.1 applies without the fold.
