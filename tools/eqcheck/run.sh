@@ -15,7 +15,7 @@ cd "${root}"
 
 # eqcheck refuses any path through a symbolic link, and build/ may be one.
 build=$(realpath build)
-design=designs/${level}.json
+design=${DESIGN:-designs/${level}.json}
 [ -f "${design}" ] || design=design.json
 netlist=${NETLIST:-${build}/${level}/place/${level}.v}
 placed=${PLACED_DEF:-${build}/${level}/place/${level}.def}
