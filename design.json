@@ -71,11 +71,13 @@
     "data": null,
     "plusargs": [
       "+test=workload",
-      "+test=frames +ram_flip_write=0",
+      "+test=frames +ram_flip_write=0 +frames=4",
       "+test=lead",
       "+test=camstop",
       "+test=camstop +variant=drop",
       "+test=camstop +variant=pause",
+      "+test=camstop +variant=skip",
+      "+test=camstop +variant=skip +skips=2 +rows=96",
       "+test=resets",
       "+test=registers"
     ]

@@ -15,8 +15,22 @@ and clocking) was reviewed by reviewers who had no part in it and were given
 only the requirements and the plan. They worked concrete cases through it,
 recomputed its budgets and reported only faults that they could show with a
 failing case. The plan was then fixed. Findings R1 to R13 come from that
-review, and C1 to C5 from a second reading of the fixed plan. Every finding
-has a fix.
+review, and C1 to C5 from a second reading of the fixed plan. Each of these
+findings has a fix.
+
+Section 17 of the specification, the address-parity ECO, was reviewed in the
+same way by a reviewer who was given only the requirements and that section.
+Findings E1 to E11 come from that review, and section 17 was then revised.
+E2, E3 and E10 are not fixed, for the reasons that section 17 gives.
+
+The recovery rule of section 6 of the specification, by which an eye
+resynchronizes after its camera skips a frame, was reviewed in the same way
+by a reviewer who was given only the requirements and that section with the
+parts of sections 10 and 12 that it uses. Findings F1 to F11 come from that
+review. The raw distributor was changed to count a skipped frame, and
+sections 6, 10 and 12 were revised. The findings that would need a change
+of the signed-off slice or of the mesh stream are not fixed, and section 6
+states each of them as a limit.
 
 2 Findings
 ==========
@@ -184,4 +198,188 @@ C5   Reflection at the bottom edge    Serious  The oldest needed row is         
      may already have overwritten.             (specification, section 3.2).    a stalled output and the
                                                                                 last row's source y at
                                                                                 H-0.5.
+==== ================================ ======== ================================ ==========================
+
+The findings of the review of section 17 are listed below. The runs named for
+them are runs of the ECO's patched bench, which applies the ECO's RTL, bench
+and macro model patches to a copy of the design. Their results are not
+recorded yet.
+
+==== ================================ ======== ================================ ==========================
+ID   Failing case                     Severity Fix                              Covered by
+==== ================================ ======== ================================ ==========================
+E1   With the generator folding the   Serious  The generator folds the ring     Write-side fold check in
+     address at the macro pins, a              position and word held at the    the macro model on every
+     stuck-at-0 on the write input of          buffer head, which also feed the write. No run forces a
+     the address mux of bank 1's even          write address and write select   fault on the write
+     macro (w[2]) stores row 41 word           (section 17.2). Word 4 then      address.
+     4 at word 0 with word 0's fold.           keeps its own fold, and its read
+     In the reviewer's model of the            at word 0 fails.
+     ring, rows 40 to 95 give 4,374
+     wrong words and no event.
+E2   Section 17 counted the write     Serious  Not taken: a lap bit changes the None; stated in section
+     select pins as covered, but a             RTL of the packer, the window    17.6.
+     write select of bank 1's even             issue stage and the bank
+     macro stuck inactive from row 40          scheduler and adds about 28
+     leaves row 25's words, which              flops. The claim is removed, and
+     pass with valid folds (model:             the deviation, which the camera
+     4,455 wrong words in rows 41 to           team has to accept, is stated in
+     95, no event).                            section 17.6.
+E3   Bit w[2] of the even word stuck  Moderate Not taken: a duplicate address   None; stated in section
+     at 0 at the request register's            register changes RTL outside     17.5.
+     output makes row 41 word 4 read           wdu_parity. Sections 17.3 and
+     word 0, and the check expects             17.5 state that the checks take
+     word 0's fold (model: 2,268               their word from the copies that
+     wrong words, no event).                   drive the pins and that the slot
+                                               is checked across the copies on
+                                               every read of a bank.
+E4   If the check enable and the      Moderate None needed in the RTL. Section  Slice bench read address
+     address alignment were loose, a           17.3 states the enable (the      fault run (exact event
+     capture register held in a                bank's read enable, delayed with counts) and
+     stall, or a check enabled by a            the data) and that nothing from  flipped-data-bit runs. No
+     write, would raise a false                the pins to the checks stalls,   reset during a gather is
+     event, and unreset valid flops            and section 17.4 the reset of    run.
+     would leave the event unknown             the valid flops.
+     after reset.
+E5   Section 17 said that only the    Moderate Section 17.7 names the           None; stated in section
+     parity function changes, yet the          registers. Synthesis removed     17.7.
+     checks need the read address two          their 40 flops from the frozen
+     cycles late. Without those                netlist, because nothing loaded
+     registers in the frozen netlist           them, so the ECO adds them with
+     the ECO adds at least 40 flops.           about 84 gates, about 0.4% of
+                                               the slice's cells.
+E6   A bypass of the write buffer     Minor    Section 17.2 states that the     None; stated in section
+     would serve words without                 buffer has no bypass and that a  17.2.
+     parity, and a row counted as              row counts as written when its
+     written when its words enter the          last word leaves the buffer into
+     buffer would let the reader take          its macro.
+     an earlier lap's words.
+E7   A gather that always read words  Minor    Section 17.5 states that a pair  Slice bench identity run
+     w and w+1 would read the                  of words starts no later than    for every strip with
+     unwritten word 109 for a window           word wl - 1, and in strip 0 no   unknown macro contents, on
+     in word 108, and its power-up             earlier than word 6, so every    the patched design.
+     contents would raise a false or           word read has been written and
+     unknown event.                            no check is suppressed.
+E8   It was undefined whether an      Minor    Section 17.4 states that a core  None; stated in section
+     abort drains or drops the                 reset or abort drops buffered    17.4.
+     buffered words, and what a                words, reads in flight and
+     configuration-domain reset alone          waiting events, that raised
+     does to the event and its sticky          events stay in STATUS, and that
+     bit.                                      a configuration-domain reset
+                                               alone leaves both running.
+E9   Reflected, capped and repeated   Note     None needed. Section 17.5 states Slice bench frames run on
+     rows hold by construction, since          it.                              the patched design
+     each check uses the position of                                            (windows over both frame
+     the row read. The arithmetic of                                            edges).
+     reflection and the cap is not
+     checked.
+E10  A macro output stuck at one      Note     Not taken: it follows from any   None; stated in section
+     pattern passes at one address of          parity fold. Stated in section   17.5.
+     each macro (an all-zero word at           17.5.
+     word 0 of slot 0 in bank 0's
+     even macro), and a wrong address
+     bit and a flipped data bit raise
+     the same event.
+E11  The scope was undefined: the     Note     Sections 17.3 to 17.5 state that None; stated in section
+     mesh macros, whether both macros          both macros of a bank are read   17.5.
+     of a bank are always read,                together, the core reset after
+     masked writes, macro outputs              scan, whole-word writes, no
+     during a write and writes during          check after a write and the mesh
+     scan shift.                               macros out of scope.
+==== ================================ ======== ================================ ==========================
+
+The findings of the review of the recovery rule are listed below. The runs
+named for them are the top bench's camstop skip runs: one skipped camera
+frame in the middle of a stream on one eye, and two in a row, with every
+later pixel checked and the other eye's pixels unchanged. Their results are
+not recorded yet.
+
+==== ================================ ======== ================================ ==========================
+ID   Failing case                     Severity Fix                              Covered by
+==== ================================ ======== ================================ ==========================
+F1   If an eye's counter pauses while Serious  Section 10.4 bounds WATCHDOG by  None; stated in sections 6
+     the other eye's point waits,              2W < T - D - L, which covers     and 10.4.
+     both eyes skipping one frame at           both cases, and checks the reset
+     WATCHDOG 6.0 M put the second             value against it and against 4W
+     abort at 11.9 M cycles after the          for both cameras stopping at
+     frame start, after the next               once. Comparing the number at
+     camera frame. A camera that               every raw_sof was not taken,
+     stops in its last row and misses          since it changes the signed-off
+     a frame does the same. The skip           slice. The result beyond the
+     is not counted, and the eye               bound is stated in section 6.
+     pairs each camera frame with the
+     mesh frame before its own.
+F2   A frame of fewer than H rows     Serious  Not taken: ending a frame at a   None; stated in section 6.
+     followed by a frame start on              raw_sof within it needs the
+     time, or a pause longer than              slices to act on it, which
+     WATCHDOG within a frame followed          changes the signed-off slice.
+     by the rest of it, leaves the             Both cases and their results are
+     slices or the numbering out of            stated as limits in section 6.
+     step.
+F3   When the watchdog counter runs   Moderate Section 10.4 defines sts_busy    Top bench camstop skip
+     was undefined. A counter that             and the counter from the RTL. It runs, one and two skipped
+     ran through blanking would abort          runs between frames only while a frames, one counted abort
+     a working camera every frame,             mesh point waits, so one abort   for each. None for a late
+     one that ran with nothing held            falls on each mesh frame that    mesh; stated in sections 6
+     would count several aborts per            reaches the eye, and the lower   and 10.4.
+     mesh frame, and an abort caused           bound is given with the reset
+     by a late mesh after the last             value checked against it. Not
+     row is counted though no frame            taken for the late mesh: section
+     was skipped.                              6 states that the eye then loses
+                                               two frames and pairs each camera
+                                               frame with the next mesh frame.
+F4   An abort near a camera frame     Moderate Section 12.2 states the abort's  None; stated in sections
+     start resets the slices that              cycles and closed handshakes,    6, 10.2 and 12.2.
+     already took it, while the                and section 10.2 when a
+     others take theirs after the              forwarded frame start belongs to
+     abort. The eye splits, and a              the frame in progress. Not
+     second abort follows.                     taken: holding the camera ready
+                                               ahead of the abort. The extra
+                                               lost frame is stated in section
+                                               6.
+F5   If the discard after an abort    Moderate Not taken: stopping at the tag   None; stated in sections 6
+     covers the mesh frame that the            that the slices expected changes and 10.3.
+     distributor sends at that time,           the mesh distributor. Section
+     an eye stopped in its last mesh           10.3 states the RTL's rule and
+     band also loses the next mesh             section 6 the extra lost frame.
+     frame.
+F6   The other eye waits up to one    Moderate Not taken: a mesh queue for each Top bench camstop skip
+     watchdog period on the shared             eye is a design change. Section  runs, the other eye's
+     mesh stream at each abort. At             6 states the delay, the held     pixels unchanged. The
+     the reset value its strip                 camera and that no frame is lost delay is not measured;
+     finishes at 72.6% of a frame              while WATCHDOG is below 0.4 of a stated in section 6.
+     against 60%, and at WATCHDOG 4 M          frame period.
+     the frame is lost.
+F7   The source of the mesh frame     Moderate Section 6 requires the producer  None; stated in section 6.
+     number and its first value after          to number the first mesh frame
+     a core reset were not given. A            after a core reset 0 and to add
+     producer that keeps its                   one for every mesh frame, and
+     numbering across a core reset of          states the result otherwise as a
+     the unit can keep the eye from            limit.
+     starting.
+F8   What the pixel outputs show when Moderate Section 12.2 states that the     None; stated in section
+     an abort ends a frame part-way            frame stops without a marker,    12.2.
+     was not stated.                           where each strip ends, the
+                                               pixels still in the output
+                                               stage, and that the next
+                                               pixK_sof starts the next frame.
+F9   H against FRAME_ROWS, the ends   Minor    Sections 6, 10.2 and 10.4 define None; stated in sections
+     of a frame, beats after the last          each of them from the RTL.       6, 10.2 and 10.4.
+     row, reaching WATCHDOG, WATCHDOG          FRAME_ROWS and its range stand
+     1 to 3, the abort length, an              in section 2.1 and the interface
+     abort at a slice's last pixel             document.
+     and the held row 0 compared were
+     undefined.
+F10  Section 10.3 said that every     Minor    Section 10.3 excludes the first  None; stated in sections 6
+     abort of a stopped camera                 abort of a stop within a frame,  and 10.3.
+     advances its number, and section          and section 6 now holds only
+     6 that the abort always comes             within the bounds of section
+     before the next frame start.              10.4.
+F11  The rule assumes a constant      Note     Not taken: a count register      None; stated in sections 6
+     frame period across a skip. An            changes the interface document's and 10.4.
+     abort count per eye would let             register map. A period that
+     software check the table of               changes across a skip is stated
+     section 6.                                as a limit in section 6, and
+                                               section 10.4 states that STATUS
+                                               does not count aborts.
 ==== ================================ ======== ================================ ==========================

@@ -295,24 +295,122 @@ order. A point carries its frame tag (two bits) and mesh row.
 
 After reset or an abort, a slice discards raw beats until ``raw_sof`` and
 mesh points until one of row 0. The raw distributor numbers the camera
-frames of each eye (two bits, counted at each ``cam_sof`` from 0 after reset)
-and gives the number with ``raw_sof``. A slice starts its first frame when
-it holds a camera frame start and a mesh row 0 of the same number. If the
-numbers differ, the older one is discarded (mesh newer when
-``(mesh - camera) mod 4`` is 1 or 2) and the slice waits for the next start of
-that stream. Afterwards frames follow in order, and a mesh row whose frame
-tag differs from the expected one is discarded.
+frames of each eye (two bits, section 10.2) and gives the number with
+``raw_sof``. The mesh producer gives the number of each mesh frame in the
+frame field of its points (interface document, section 1.2). It must number
+the first mesh frame after a core reset 0 and add one for every later mesh
+frame, whether or not the camera sends that frame. A slice starts its first
+frame when it holds a camera frame start and a mesh row 0 of the same
+number. If the numbers differ, the older one is discarded (mesh newer when
+``(mesh - camera) mod 4`` is 1 or 2) and the slice waits for the next start
+of that stream. A slice that holds two mesh row 0 (FRAME_ROWS at 32)
+compares the older, and a discarded mesh start takes every held mesh row
+with it. Afterwards frames follow in order, and a mesh row whose frame tag
+differs from the expected one is discarded.
 
 An abort (``ctl_abort`` held for at least four cycles) acts on the slice as a
 reset does, except that it leaves the status events alone. The watchdog of
 the frame sequencer raises it for the four slices of an eye.
 
-The frame numbers count frame starts, so a camera that skips a whole frame
-and then runs on keeps numbers one behind those of the mesh. Its eye then
-discards each camera frame as older, is aborted again at each mesh frame
-and sends no pixel until a core reset, while the other eye runs on. A
-camera that stops within a frame and starts the next one keeps its
-numbering and resynchronizes.
+A camera that skips a frame leaves its eye waiting in that frame, because
+synchronized slices take the camera frames in order. The watchdog then
+aborts the eye, and the raw distributor counts the missing frame at that
+abort if it finds the camera between frames (section 10.2). With WATCHDOG
+within the bounds of section 10.4 the abort comes before the camera's next
+frame start. That frame therefore carries the number of the next mesh frame
+that reaches the eye, and the eye resynchronizes by the rule above without
+a core reset. An abort within a camera frame ends that frame and leaves the
+numbering alone.
+
+The frames that an eye loses in each case are listed below. A lost frame
+is a mesh frame of the eye that gives no output frame.
+
+=========================== ===================================================
+Case                        Frames lost by the eye
+=========================== ===================================================
+One skipped frame           1
+n skipped frames in a row   n, with one counted abort for each
+Stop within a frame         The stopped frame and each frame that the camera
+                            misses before its next frame start. The first
+                            abort finds the camera within the frame and is not
+                            counted, and each later one is.
+No start after a core reset Each mesh frame ahead of the camera's first frame
+                            start, with one counted abort for each
+Mesh ahead or behind        As above, while WATCHDOG is within the bounds of
+                            section 10.4
+Abort in the last mesh band 1 more, since the slices may already hold row 0
+                            of the next mesh frame, which the mesh distributor
+                            then discards with the rest of that frame
+                            (section 10.3)
+Start just before an abort  1 more. A slice that takes the camera frame start
+                            before the abort resets it loses the start, while
+                            the slices whose start comes later keep theirs.
+                            A second abort, which finds the camera within the
+                            frame, ends that frame, and the eye resynchronizes
+                            at the next camera frame.
+=========================== ===================================================
+
+The numbers are two bits wide and wrap. Each frame start and each counted
+abort adds one modulo 4, so a camera that skips four or more frames still
+carries the number of the mesh frame that it meets.
+
+While the aborted eye waits, the other eye can be held on the shared mesh
+stream for up to one watchdog period at each abort (section 10.3), and its
+camera's ready can stay low for as long. The other eye loses no frame while
+WATCHDOG is below 0.4 of a frame period, but the frame that it works on
+finishes up to WATCHDOG cycles later than the 60% of section 9.3. At the
+reset value of WATCHDOG that is 72.6% of a frame.
+
+The cases that the rule does not recover, or recovers with the wrong pairing,
+are listed below. Each would need a change that is not made: the slices
+comparing the camera frame number at every ``raw_sof`` (a change of the
+signed-off slice), a mesh queue for each eye, or numbering from time.
+
+========================== ========================= =============================
+Case                       Result                    Recovery
+========================== ========================= =============================
+A counted abort after the  The skipped frame is not  None certain before a core
+next camera frame start    counted. The eye either   reset. No STATUS bit but
+(WATCHDOG above the upper  pairs each mesh frame     the abort bit shows it.
+bound, both cameras        with the camera frame
+stopping in their last     after its own, or
+rows before a missed       discards every camera
+frame, or a frame period   frame as older until an
+that changes across the    abort finds its camera
+skip)                      between frames.
+An abort caused by a mesh  The eye loses that mesh   None certain before a core
+more than WATCHDOG late,   frame and the next, and   reset. The camera is held
+after the camera's last    then pairs each camera    for up to a frame period at
+row of the frame           frame with the mesh frame each frame.
+                           after its own.
+A pause within a frame     The first abort ends the  As in the row above.
+longer than WATCHDOG,      frame. A second abort
+followed by the rest of    during the rest of it is
+the frame                  counted, with the result
+                           of the row above.
+A frame start within a     The short frame is not    None certain before an abort
+frame (a frame of fewer    detected, and the eye's   or a core reset. No abort is
+than H rows)               output is not defined     raised while the eye makes
+                           from that frame on.       progress.
+A mesh producer that keeps The camera and mesh       Not certain. The eye starts
+its numbering across a     numbers differ after the  only when an abort brings
+core reset of the unit     reset.                    the numbers together.
+FRAME_ROWS at 32           A skip abort can discard  When an abort finds the
+                           two mesh frames while it  camera between frames.
+                           counts one, and the eye
+                           then discards camera
+                           frames as older.
+Skipped frames in a row at A whole mesh frame fits   None certain before a core
+FRAME_ROWS below 96        in the three mesh rows    reset. No abort is raised
+                           that a slice holds, so    while the eye makes progress.
+                           the stream does not wait
+                           on the eye, and the
+                           second skipped frame gets
+                           no abort. The eye then
+                           pairs each camera frame
+                           with the mesh frame
+                           before its own.
+========================== ========================= =============================
 
 7 Throughput and Latency
 ========================
@@ -456,8 +554,24 @@ A beat is taken from the camera when every slice that receives it can take
 it, and every slice receives its beats once and in camera order. The
 distributor adds the slice markers of the interface document (section 2) and
 gives each slice the camera frame number of section 6 with ``raw_sof``.
-After a core reset it drops the beats ahead of the first ``camE_sof``, and
-the frame that this starts is numbered 0.
+After a core reset it drops the beats ahead of the first ``camE_sof``.
+
+The distributor keeps a frame flag and a row count for each camera. The
+camera is within a frame from the cycle in which the distributor forwards
+the beat with ``camE_sof`` to the slices' lanes up to and including the beat
+with ``camE_eol`` of row H - 1, where H is FRAME_ROWS. It is between frames
+otherwise. A watchdog abort of the eye ends the frame in progress, so the
+camera is between frames after it until its next ``camE_sof``. Beats after
+the ``camE_eol`` of row H - 1 and before the next ``camE_sof`` reach the
+slices, which drop them.
+
+The frame number advances by one at each ``camE_sof`` and at each watchdog
+abort of the eye that finds the camera between frames. It starts at 3 after
+a core reset, so a camera that starts before any abort numbers its first
+frame 0. When an abort and a forwarded frame start fall in the same cycle,
+the abort is counted first, and the frame carries the number after the
+skipped one. A frame start that the distributor forwards before the abort
+belongs to a frame in progress, which the abort ends without a count.
 
 10.3 Mesh distributor
 ---------------------
@@ -469,13 +583,23 @@ c - 30k, so columns 30, 60 and 90 go to two slices.
 
 A point leaves when every slice that takes it is ready. Points leave in
 arrival order, so a point that waits also holds back the points behind it,
-of either eye. After a watchdog abort, the distributor discards the rest of
-the aborted eye's mesh frame, up to the first point of row 0 that carries
-another frame number. The eye's watchdog also runs while the stream waits
-on the eye's own slices (section 10.4), so a camera that stays stopped is
-aborted again at each mesh frame and never holds back the other eye for
-longer than one watchdog period. The slices then resynchronize by frame
-number (section 6).
+of either eye.
+
+After a watchdog abort, the distributor discards the eye's points up to the
+first point of row 0 whose frame number differs from that of the last point
+that it delivered to the eye. That is the frame that the slices expected,
+unless they already hold row 0 of the next mesh frame, which happens only in
+the last mesh band of a frame. The next mesh frame is then discarded as
+well, and the eye loses one more frame (section 6).
+
+The eye's watchdog also runs while the stream waits on the eye's own slices
+(section 10.4). A camera that skips frames or stays stopped is therefore
+aborted once for each mesh frame that reaches its eye, and it holds back the
+other eye for at most one watchdog period at each abort. Each of these
+aborts finds the camera between frames and advances its frame number
+(section 10.2), except the first abort of a camera that stops within a
+frame, which ends that frame. The slices then resynchronize by frame number
+(section 6) at the camera's next frame.
 
 10.4 Frame sequencer
 --------------------
@@ -485,20 +609,70 @@ and ``ctl_strip`` is tied to each slice's strip. The sticky STATUS bits
 collect the slices' parity and range events and the watchdog aborts.
 FRAMES_EYE0 and FRAMES_EYE1 count the frames that all four slices of an eye
 finish, and CYCLES_K holds the length of slice K's last frame. A frame that
-an abort ends is not counted.
+an abort ends is not counted. A slice that sends its last pixel before the
+abort resets it still updates its CYCLES_K, but FRAMES_EYEn counts the
+frame only if all four slices of the eye have sent theirs by the cycle in
+which the abort starts.
 
-Each eye has a watchdog. Its counter runs while a slice of the eye is busy
-(``sts_busy``) or the mesh distributor holds a point that waits for the
-eye's own slices, and it restarts whenever a slice of the eye sends a pixel
-or finishes a row. It pauses while the mesh distributor holds a point that
-waits for the other eye's slices, so that a stall of one eye is never
-charged to the other. A camera that never starts, or stops between frames,
-therefore leads to an abort instead of holding the shared mesh stream, and
-WATCHDOG must exceed the longest wait of a working camera, its vertical
-blanking included. When the count reaches a
-non-zero WATCHDOG value, the sequencer holds ``ctl_abort`` of the eye's four
-slices for at least four cycles, sets the eye's abort bit in STATUS and
-makes the mesh distributor discard the eye's points (section 10.3).
+Each eye has a watchdog counter, which sees the slices' status one cycle
+late. It counts the cycles in which a slice of the eye is busy or the mesh
+distributor holds a point that waits for the eye's own slices, except while
+a point waits for the other eye's slices, so that a stall of one eye is not
+charged to the other. A slice is busy (``sts_busy``) from the first
+coordinate of a frame until that frame's last pixel leaves. Between frames
+the counter therefore runs only while a mesh point waits, that is, when the
+mesh leads the camera by more than the three rows that a slice holds. The
+counter is cleared when a slice of the eye sends a pixel or finishes a row,
+and during an abort. A camera that never starts, skips a frame or stops
+therefore leads to an abort instead of holding the shared mesh stream.
+
+When the count reaches or exceeds a non-zero WATCHDOG value, the sequencer
+starts an abort two cycles later. It holds ``ctl_abort`` of the eye's four
+slices for 8 cycles and sets the eye's abort bit in STATUS. In the first of
+those cycles it makes the mesh distributor discard the eye's points (section
+10.3) and the raw distributor count a skipped frame if the camera is between
+frames (section 10.2). STATUS shows that an eye was aborted, not how often.
+
+The bounds of WATCHDOG (W) use the symbols below.
+
+====== ========================================================================
+Symbol Meaning
+====== ========================================================================
+T      Camera frame period, 8,333,333 cycles at 120 Hz
+Vb     Vertical blanking, from the last beat of a camera frame to the next
+       frame start
+F      Longest time from a camera frame start to the eye's first pixel of
+       that frame
+D      Longest time from a camera frame start to the eye's last pixel of the
+       frame before, 0 when the eye always finishes first
+L      Longest lag of a mesh row behind the slices' need for it, 0 when the
+       mesh always leads
+====== ========================================================================
+
+W must exceed L, so that a working eye is never aborted within a frame. When
+the mesh can lead the camera by more than three mesh rows at a frame start,
+W must also exceed Vb + F, since the counter then runs from the last pixel
+of one frame to the first pixel of the next. W must be less than the upper
+bound
+
+.. code-block:: text
+
+   2W < T - D - L
+
+so that every counted abort comes before the camera's next frame start. The
+counter of an eye whose camera skips frame k starts no later than D + L
+after that frame's start would have been. Its abort follows W later, or 2W
+later in two cases: when the other eye skips the same frame and its abort is
+served first, and when the camera stopped in the last row of the frame
+before and its first abort, which is not counted, comes first. The reset
+value of WATCHDOG is 1,048,576 cycles, which meets the upper bound for
+D + L below 6,236,181 cycles, 74.8% of T. Four aborts in sequence, when both
+cameras stop in their last rows and then miss a frame, need 4W < T - D - L,
+which the reset value meets for D + L below 4,139,029 cycles. The reset
+value meets the lower bound when Vb + F is below it or the mesh leads by no
+more than three mesh rows. Values below the lower bound, 1 to 3 included,
+are not supported. With WATCHDOG at 0 no abort is raised, and a skipped
+frame is not recovered.
 
 10.5 Register port
 ------------------
@@ -630,8 +804,25 @@ behind a closed gate see their synchronous reset.
 
 An abort acts on the four slices of one eye as a core reset does, except
 that it leaves their status events alone (section 6). The other eye, the
-distributors and the registers run on, and the mesh distributor discards the
-aborted eye's points until its camera starts a new frame (section 10.3).
+distributors and the registers run on. The mesh distributor discards the
+rest of the aborted eye's mesh frame (section 10.3), and the raw
+distributor counts a skipped camera frame when the abort finds the camera
+between frames (section 10.2). The slices of the eye then resynchronize by
+frame number without a core reset.
+
+The slices register ``ctl_abort`` and are held in reset from the second to
+the ninth cycle after it rises, with their raw, mesh and pixel handshakes
+closed. Beats and points already in the distributors' lanes wait and are
+delivered afterwards, and the slices discard them until the next frame start
+and mesh row 0. The eye's camera ready can fall for those cycles.
+
+At the pixel outputs an aborted frame stops without a marker. Each strip of
+the eye ends at the row that it had reached, which can differ by up to 32
+rows between strips (section 11.2), and up to two pixels held in the top's
+output stage still leave. The next pixel of the stream carries
+``pixK_sof`` and starts the eye's next output frame. A display link must take
+``pixK_sof`` as a frame start whatever came before it, and it can tell an
+aborted frame by the abort bit in STATUS.
 
 13 Clocks, Modes and Test
 =========================

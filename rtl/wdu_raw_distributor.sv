@@ -16,6 +16,10 @@ module wdu_raw_distributor
   input  logic                  cam_sof,
   input  logic                  cam_eol,
 
+  // ---- Frame sequencer ----------------------------------------------------
+  input  logic                  abort_event,
+  input  logic [FRAME_ROW_BITS-1:0] frame_rows,
+
   // ---- Slice raw ports ----------------------------------------------------
   output logic [3:0]            raw_valid,
   input  logic [3:0]            raw_ready,
@@ -40,6 +44,10 @@ module wdu_raw_distributor
   logic [9:0]                beat_count;
   logic                      row_first;
   logic [FRAME_TAG_BITS-1:0] frame_count;
+  logic                      frame_open;
+  logic [FRAME_ROW_BITS-1:0] row_count;
+  logic                      skip;
+  logic [FRAME_TAG_BITS-1:0] frame_base;
   logic [9:0]                beat_index;
   logic                      beat_first_row;
   logic [FRAME_TAG_BITS-1:0] beat_frame;
@@ -73,22 +81,50 @@ module wdu_raw_distributor
   // ---- Beat position ------------------------------------------------------
   assign beat_index     = beat_sof ? '0 : beat_count;
   assign beat_first_row = beat_sof || row_first;
-  assign beat_frame     = beat_sof ? frame_count + 1'b1 : frame_count;
+  assign beat_frame     = beat_sof ? frame_base + 1'b1 : frame_base;
 
   // Beats ahead of the first frame start after reset have no known column
-  // and are dropped. The frame count resets to 3 so that the first frame
-  // after reset is 0.
+  // and are dropped.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       aligned     <= 1'b0;
       beat_count  <= '0;
       row_first   <= 1'b0;
-      frame_count <= '1;
     end else if (load) begin
       aligned     <= aligned || beat_sof;
       beat_count  <= beat_eol ? '0 : beat_index + 1'b1;
       row_first   <= beat_first_row && !beat_eol;
-      frame_count <= beat_frame;
+    end
+  end
+
+  // ---- Frame number -------------------------------------------------------
+  // An abort that finds the camera between frames counts the frame that the
+  // camera skipped, ahead of a frame start taken in the same cycle. The
+  // count resets to 3 so that the first frame after reset is 0.
+  assign skip       = abort_event && !frame_open;
+  assign frame_base = frame_count + FRAME_TAG_BITS'(skip);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_count <= '1;
+      frame_open  <= 1'b0;
+      row_count   <= '0;
+    end else begin
+      frame_count <= load ? beat_frame : frame_base;
+
+      if (load && beat_sof) begin
+        row_count <= '0;
+      end else if (load && beat_eol) begin
+        row_count <= row_count + 1'b1;
+      end
+
+      if (load && beat_sof) begin
+        frame_open <= 1'b1;
+      end else if (abort_event) begin
+        frame_open <= 1'b0;
+      end else if (load && beat_eol && row_count + 1'b1 == frame_rows) begin
+        frame_open <= 1'b0;
+      end
     end
   end
 

@@ -235,6 +235,11 @@ module wdu_top_tb;
   longint cam_stop_cycle [2] = '{0, 0};
   longint cam_sof_cycle [2][MAX_FRAMES];
 
+  // A camera frame's index counts camera frame periods, as its number in
+  // the raw distributor does. A skipped period keeps its index and sends
+  // no frame.
+  bit  cam_skipped [2][MAX_FRAMES];
+
   // ==========================================================================
   // Monitor state
   // ==========================================================================
@@ -253,8 +258,8 @@ module wdu_top_tb;
   bit     range_seen [STREAMS]      = '{default: 0};
   longint frame_first [STREAMS]     = '{default: 0};
   longint frame_cycles [STREAMS]    = '{default: 0};
-  longint frame_end_cycle [STREAMS] = '{default: 0};
   longint frame_ends [STREAMS][MAX_FRAMES];
+  int     done_mesh [STREAMS][MAX_FRAMES];
   longint row_first [STREAMS][MAX_ROWS];
   longint row_last [STREAMS][MAX_ROWS];
   int     ready_mode [STREAMS]      = '{default: READY_ALWAYS};
@@ -399,12 +404,22 @@ module wdu_top_tb;
     end
   endfunction
 
-  // Smallest camera frame after the last one used whose number matches the tag
+  // First camera frame after frame `after` that was not skipped
+  function automatic int next_camera(int eye, int after);
+    int c;
+    c = after + 1;
+    while (c < MAX_FRAMES && cam_skipped[eye][c])
+      c++;
+    return c;
+  endfunction
+
+  // Smallest camera frame after the last one used whose number matches the
+  // tag. The number of camera frame c is c mod 4, skipped periods included.
   function automatic int matching_camera(int k, int mesh_frame);
     int eye;
     eye = k / 4;
     for (int c = last_cam[k] + 1; c < cam_started[eye]; c++)
-      if ((c % 4) == (mesh_frame % 4))
+      if (!(c < MAX_FRAMES && cam_skipped[eye][c]) && (c % 4) == (mesh_frame % 4))
         return c;
     return -1;
   endfunction
@@ -423,7 +438,7 @@ module wdu_top_tb;
 
     if (!resync_eye[eye]) begin
       frame_mesh[k] = last_mesh[k] + 1;
-      frame_cam[k]  = last_cam[k] + 1;
+      frame_cam[k]  = next_camera(eye, last_cam[k]);
       if (frame_mesh[k] >= mesh_started || frame_mesh[k] >= MAX_FRAMES) begin
         fail($sformatf("stream %0d: frame start before mesh frame %0d was sent", k, frame_mesh[k]));
         frame_mesh[k] = maximum(last_mesh[k], 0);
@@ -433,7 +448,7 @@ module wdu_top_tb;
       return;
     end
 
-    for (int m = last_mesh[k] + 1; m < mesh_started && m < MAX_FRAMES && m <= last_mesh[k] + 4; m++) begin
+    for (int m = last_mesh[k] + 1; m < mesh_started && m < MAX_FRAMES && m <= last_mesh[k] + 8; m++) begin
       camera = matching_camera(k, m);
       if (camera < 0)
         continue;
@@ -450,7 +465,7 @@ module wdu_top_tb;
     fail($sformatf("stream %0d: frame start (0,0) rgb %h matches no mesh and camera frame of equal number after mesh %0d, camera %0d (rule: frame pairing)",
                    k, rgb, last_mesh[k], last_cam[k]));
     if (frame_cam[k] < 0)
-      frame_cam[k] = last_cam[k] + 1;
+      frame_cam[k] = next_camera(eye, last_cam[k]);
   endfunction
 
   function automatic void update_lead(int eye);
@@ -536,12 +551,13 @@ module wdu_top_tb;
       pos_u[k] = 0;
       pos_v[k] = v + 1;
       if (v == frame_rows - 1) begin
-        in_frame[k]        = 0;
+        in_frame[k]     = 0;
         frames_done[k]++;
-        frame_cycles[k]    = cycle - frame_first[k];
-        frame_end_cycle[k] = cycle;
-        if (frames_done[k] <= MAX_FRAMES)
+        frame_cycles[k] = cycle - frame_first[k];
+        if (frames_done[k] <= MAX_FRAMES) begin
           frame_ends[k][frames_done[k] - 1] = cycle;
+          done_mesh[k][frames_done[k] - 1]  = frame_mesh[k];
+        end
         if (k == hold_stream && frames_done[k] == 1) begin
           ready_mode[k] = READY_ALWAYS;
           hold_crossed  = cam_started[eye] >= 2;
@@ -1008,7 +1024,9 @@ module wdu_top_tb;
   // ==========================================================================
   // Frame 0 is the identity and frame 1 a zoom of 1.8%. Stream 1 takes its
   // pixels in three cycles of four over the last 20 rows of frame 0, so it
-  // still reads frame 0 rows after camera 0 has started frame 1.
+  // still reads frame 0 rows after camera 0 has started frame 1. With
+  // +frames=4 the pair repeats with other shifts, so that every slice takes
+  // four frame starts after reset.
   //
   // With +ram_flip_write=0 every ring macro flips a data bit in the first
   // word it writes, which holds the first valid raw columns of one of rows 0
@@ -1018,9 +1036,14 @@ module wdu_top_tb;
   // slice 0 as the only reader. Its pixels may then differ from the model in
   // the corner of frame 0 that the flipped words reach.
   task automatic test_frames();
-    int flip;
-    bit flipped;
+    int     flip;
+    bit     flipped;
+    int     frames;
+    longint deadline;
     flipped = $value$plusargs("ram_flip_write=%d", flip) && flip == 0;
+    if (!$value$plusargs("frames=%d", frames))
+      frames = 2;
+    frames = minimum(maximum(frames, 2), MAX_FRAMES);
     power_up();
     configure(32, WATCHDOG_RESET);
     mesh_table[0][0] = identity_mesh(0, 0);
@@ -1029,19 +1052,32 @@ module wdu_top_tb;
     mesh_table[1][0].zoom(1920 * 1024, 16 * 1024, 1006);
     mesh_table[1][1] = new(frame_rows);
     mesh_table[1][1].zoom(1900 * 1024 + 300, 15 * 1024 + 700, 1006);
+    for (int f = 2; f < frames; f++) begin
+      if (f % 2 == 0) begin
+        mesh_table[f][0] = identity_mesh(211 * f, 97 * f);
+        mesh_table[f][1] = identity_mesh(20 * 1024 + 301 + 83 * f, 517 + 61 * f);
+      end
+      else begin
+        mesh_table[f][0] = new(frame_rows);
+        mesh_table[f][0].zoom(1920 * 1024 + 157 * f, 16 * 1024 + 89 * f, 1006);
+        mesh_table[f][1] = new(frame_rows);
+        mesh_table[f][1].zoom(1900 * 1024 + 300 + 131 * f, 15 * 1024 + 700 - 53 * f, 1006);
+      end
+    end
     frame_blank       = 24;
     mesh_shuffle      = 1;
     mesh_hole_percent = 10;
     mesh_gap_percent  = 10;
     hold_stream       = 1;
     fault_stream      = flipped ? 0 : -1;
-    cycle_limit       = cycle + 200_000;
+    deadline          = cycle + 40_000 * frames + 40_000;
+    cycle_limit       = deadline + 20_000;
 
-    start_traffic(2);
+    start_traffic(frames);
     for (int e = 0; e < 2; e++)
-      wait_eye_frames(e, 2, 180_000, "two frames");
+      wait_eye_frames(e, frames, maximum(int'(deadline - cycle), 1), $sformatf("%0d frames", frames));
     $display("held stream %0d finished frame 0 at cycle %0d, camera 0 started frame 1 at cycle %0d",
-             hold_stream, frame_end_cycle[hold_stream], cam_sof_cycle[0][1]);
+             hold_stream, frame_ends[hold_stream][0], cam_sof_cycle[0][1]);
     if (!hold_crossed)
       fail("the held stream finished its first frame before camera 0 started the next one");
 
@@ -1049,12 +1085,12 @@ module wdu_top_tb;
       $display("stream 0: %0d pixels in the corner of frame 0 differ from the model", pixel_faults[0]);
       if (pixel_faults[0] == 0)
         fail("no pixel of stream 0 used a flipped word");
-      check_status(expected_range_bits() | 32'h1, 32'h0, "after two frames with a flipped ring word");
+      check_status(expected_range_bits() | 32'h1, 32'h0, $sformatf("after %0d frames with a flipped ring word", frames));
     end
     else begin
-      check_status(expected_range_bits(), 32'h0, "after two frames");
+      check_status(expected_range_bits(), 32'h0, $sformatf("after %0d frames", frames));
     end
-    check_frame_counters("after two frames");
+    check_frame_counters($sformatf("after %0d frames", frames));
     check_idle_streams();
   endtask
 
@@ -1131,12 +1167,28 @@ module wdu_top_tb;
     end
   endtask
 
-  // Camera 1 follows camera 0 frame by frame from camera 0's frame first on
+  // A camera period that sends no frame keeps its index
+  function automatic void skip_period(int eye);
+    if (cam_started[eye] < MAX_FRAMES)
+      cam_skipped[eye][cam_started[eye]] = 1;
+    cam_started[eye]++;
+  endfunction
+
+  // Camera 1 follows camera 0 frame by frame up to camera 0's frame last.
+  // The periods before frame first that camera 1 has not sent are skipped,
+  // each marked once camera 0 starts the period after it.
   task automatic camera_follow(int first, int last);
-    for (int f = first; f <= last && !traffic_stop; f++) begin
-      wait (cam_started[0] > f || traffic_stop);
-      if (!traffic_stop)
-        camera_send(1, -1);
+    for (int f = cam_started[1]; f <= last && !traffic_stop; f++) begin
+      if (f < first) begin
+        wait (cam_started[0] > f + 1 || traffic_stop);
+        if (!traffic_stop)
+          skip_period(1);
+      end
+      else begin
+        wait (cam_started[0] > f || traffic_stop);
+        if (!traffic_stop)
+          camera_send(1, -1);
+      end
     end
   endtask
 
@@ -1151,7 +1203,7 @@ module wdu_top_tb;
     drivers_running--;
   endtask
 
-  // Camera 1 sends no frame 0 and starts with camera 0's frame 1
+  // Camera 1 skips frame 0 and starts with camera 0's frame 1
   task automatic camera_one_drops();
     drivers_running++;
     camera_follow(1, 1);
@@ -1196,6 +1248,13 @@ module wdu_top_tb;
   task automatic test_camstop();
     int     frames;
     int     watchdog;
+    int     skips;
+    int     lost;
+    int     lost_limit;
+    int     resumed;
+    int     rows;
+    bit     mesh_fits;
+    longint period;
     longint limit;
     bit     seen;
 
@@ -1203,7 +1262,7 @@ module wdu_top_tb;
     watchdog = 8000;
 
     // ---- Eye 1 stops: camera 1 halts in frame 0 ---------------------------
-    if (variant != "pause" && variant != "drop") begin
+    if (variant == "") begin
       frames = 2;
       configure(32, watchdog);
       for (int f = 0; f < frames; f++) begin
@@ -1258,10 +1317,11 @@ module wdu_top_tb;
     // and 1 of frame 0 and row 0 of frame 1, and the stream then waits on
     // them with row 1 of mesh frame 1, which eye 0 needs for its frame 1.
     // Eye 1's watchdog runs while the stream waits, and the abort discards
-    // the rest of eye 1's mesh frame 1. Camera 1 starts with camera 0's
-    // frame 1, which the raw distributor numbers 0. Eye 1 next receives mesh
-    // frame 2, which is newer, so eye 1 discards the camera frame, takes its
-    // beats at the camera's rate and sends no pixel.
+    // the rest of eye 1's mesh frame 1. The abort finds camera 1 between
+    // frames and counts its frame 0 as skipped, so camera 1 starts with
+    // camera 0's frame 1, which the raw distributor numbers 1. Eye 1 next
+    // receives mesh frame 2, which is newer, so eye 1 discards the camera
+    // frame, takes its beats at the camera's rate and sends no pixel.
     else if (variant == "drop") begin
       frames = 2;
       configure(32, watchdog);
@@ -1291,19 +1351,114 @@ module wdu_top_tb;
       else if (cam_started[1] > 0)
         fail("eye 1 aborted only after camera 1 started (rule: watchdog abort of an eye whose camera never starts)");
 
-      wait_eye_frames(0, frames, 2 * limit, "eye 0 with camera 1 dropping frame 0");
+      wait_eye_frames(0, frames, 2 * limit, "eye 0 with camera 1 skipping frame 0");
       $display("eye 0 finished %0d frames by cycle %0d", eye_frames(0), cycle);
       check_frame_times(0, frames, limit);
       while (cam_done[1] == 0 && cycle < cycle_limit - 10_000)
         @(posedge clk);
-      $display("camera 1 sent its frame 0 from cycle %0d to cycle %0d", cam_sof_cycle[1][0], camera_one_end);
-      if (cam_done[1] == 0 || camera_one_end - cam_sof_cycle[1][0] > limit)
+      $display("camera 1 sent its frame 1 from cycle %0d to cycle %0d", cam_sof_cycle[1][1], camera_one_end);
+      if (cam_done[1] == 0 || camera_one_end - cam_sof_cycle[1][1] > limit)
         fail("camera 1's frame was held (rule: the camera frame older than the mesh frame is discarded)");
       for (int k = 4; k < STREAMS; k++)
         if (pixels_seen[k] != 0)
-          fail($sformatf("stream %0d sent %0d pixels (rule: camera frame 0 is older than mesh frame 2)", k, pixels_seen[k]));
-      check_status(32'h0002_0000 | expected_range_bits(), 32'h0, "camera 1 dropped frame 0");
+          fail($sformatf("stream %0d sent %0d pixels (rule: camera frame 1 is older than mesh frame 2)", k, pixels_seen[k]));
+      check_status(32'h0002_0000 | expected_range_bits(), 32'h0, "camera 1 skipped frame 0");
       check_frame_counters("after the dropped frame");
+    end
+
+    // ---- Eye 1 skips whole frames: camera 1 leaves out frame periods ------
+    // Camera 1 follows camera 0 through frame 0, sends nothing for +skips
+    // frame periods and then follows again. Eye 1 waits in frame 1 on its
+    // mesh rows, and its watchdog aborts it before camera 0 starts frame 2.
+    // The raw distributor counts the skipped frame at that abort, and each
+    // further skipped period needs an abort of its own. Camera 1's next frame
+    // then carries the number of the next mesh frame, and eye 1 resumes with
+    // it. The run ends once eye 1 has finished its first frame after the skip
+    // and eye 0 the same frame. Eye 1's mesh moves 17 columns east in every
+    // frame, past the next raw tile, so that its first pixel tells which mesh
+    // frame it resumed with.
+    //
+    // +rows sets FRAME_ROWS, 32 by default. From 96 rows a mesh frame does
+    // not fit in the slices' three mesh rows, so the stream waits on eye 1 in
+    // every skipped period, and eye 1 must lose exactly one frame for each
+    // skipped one. Below 96 rows an abort can also discard a row 0 of the
+    // next mesh frame, so up to two frames may be lost for each skipped one,
+    // and camera 0 and the mesh run that far. A second skipped period in a
+    // row gets no abort there, so +skips above 1 fails at those rows.
+    else if (variant == "skip") begin
+      if (!$value$plusargs("skips=%d", skips))
+        skips = 1;
+      if (!$value$plusargs("rows=%d", rows))
+        rows = 32;
+      if (rows < 32 || rows > MAX_ROWS || rows % 32 != 0) begin
+        fail($sformatf("+rows=%0d is not a multiple of 32 from 32 to %0d", rows, MAX_ROWS));
+        rows = 32;
+      end
+      configure(rows, watchdog);
+      mesh_fits  = frame_rows / 32 + 1 <= 3;
+      lost_limit = mesh_fits ? 2 * skips : skips;
+      frames     = lost_limit + 2;
+      for (int f = 0; f < frames; f++) begin
+        mesh_table[f][0] = identity_mesh(0, 0);
+        mesh_table[f][1] = identity_mesh(257 + 17 * 1024 * f, 129);
+      end
+      resync_eye[1] = 1;
+      period        = longint'(frame_rows) * ROW_BEATS + frame_blank;
+      limit         = longint'(lost_limit + 1) * period * 5 / 4 + watchdog;
+      cycle_limit   = cycle + longint'(frames + skips + 1) * period * 5 / 4;
+      cam_started   = '{0, 0};
+      cam_done      = '{0, 0};
+      mesh_started  = 0;
+
+      fork
+        camera_run(0, frames);
+        mesh_paced(frames, 0);
+        begin
+          drivers_running++;
+          camera_follow(0, 0);
+          camera_follow(1 + skips, frames - 1);
+          cam_done[1] = 1;
+          drivers_running--;
+        end
+      join_none
+      #0;
+
+      // One abort in each skipped period
+      // The abort bit is cleared after each abort, so that the next one
+      // shows.
+      for (int i = 1; i <= skips; i++) begin
+        wait (cam_started[0] > i);
+        wait_status_bit(17, period, seen);
+        $display("eye 1 aborted by cycle %0d, camera 0 started frame %0d at cycle %0d", cycle, i, cam_sof_cycle[0][i]);
+        if (!seen)
+          fail($sformatf("STATUS bit 17 not set in skipped frame %0d (rule: one abort for each skipped frame)", i));
+        else if (cam_started[0] > i + 1)
+          fail($sformatf("eye 1 aborted only after camera 0 started frame %0d (rule: the abort comes before the next camera frame)", i + 1));
+        reg_write(ADDR_STATUS, 32'h0002_0000);
+      end
+
+      // Eye 1 back
+      wait_eye_frames(1, 2, limit, $sformatf("eye 1 after camera 1 skipped %0d frames", skips));
+      resumed = 0;
+      for (int k = 4; k < STREAMS; k++) begin
+        if (frames_done[k] < 2)
+          continue;
+        lost = done_mesh[k][1] - done_mesh[k][0] - 1;
+        $display("stream %0d: mesh frame %0d, then mesh frame %0d, %0d frames lost (%0d to %0d)",
+                 k, done_mesh[k][0], done_mesh[k][1], lost, skips, lost_limit);
+        if (lost > lost_limit || lost < skips)
+          fail($sformatf("stream %0d lost %0d mesh frames to %0d skipped camera frames, expected %0d to %0d (rule: frames lost by the eye)",
+                         k, lost, skips, skips, lost_limit));
+        resumed = maximum(resumed, done_mesh[k][1]);
+      end
+
+      // Eye 0 through the same frame
+      wait_eye_frames(0, resumed + 1, 2 * period, "eye 0 through eye 1's first frame after the skip");
+      $display("eye 0 finished %0d frames and eye 1 %0d by cycle %0d", eye_frames(0), eye_frames(1), cycle);
+      check_frame_times(0, eye_frames(0), longint'(frame_rows) * ROW_BEATS + watchdog);
+      check_status(expected_range_bits(), 32'h0,
+                   $sformatf("camera 1 skipped %0d frames, abort bit cleared after each abort (rule: one abort for each skipped frame)", skips));
+      check_frame_counters("after the skipped frames");
     end
 
     // ---- Eye 1 holds the mesh stream and stops: eye 0's watchdog pauses ---
@@ -1320,7 +1475,7 @@ module wdu_top_tb;
     // pair of slots. In frame 0 the stream pauses ahead of eye 0's first
     // point for strip 3, so camera 0's frame start reaches slice 3 before
     // its mesh row 0 does.
-    else begin
+    else if (variant == "pause") begin
       frames = 3;
       configure(32, watchdog);
       for (int f = 0; f < frames; f++) begin
@@ -1366,6 +1521,10 @@ module wdu_top_tb;
       check_status(32'h0002_0000 | expected_range_bits(), 32'h0,
                    "eye 0 waited on the stream and camera 1 stopped (rule: only the stopped eye is aborted)");
       check_frame_counters("after the camera stop");
+    end
+
+    else begin
+      fail($sformatf("unknown variant %s of test camstop", variant));
     end
   endtask
 
