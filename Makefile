@@ -458,3 +458,4 @@ include handoff.mk
 # ---------------------------------------------------------------------------
 
 include eco/eco.mk
+include eco/layout.mk
