@@ -54,6 +54,26 @@ proc timing_summary {stage} {
 }
 
 # ---------------------------------------------------------------------------
+# Scan enable
+# ---------------------------------------------------------------------------
+
+# The timer gives a net held by case analysis no slew, so the repair here
+# does not see the scan enable tree. In run 017 it shrank one of the tree's
+# buffers to BUFx2 under 43 loads, 0.38 ns at sign-off. Where
+# SCAN_ENABLE_PORT names the port, the nets are repaired again and checked
+# with its case lifted and ROUTE_LIMIT_MARGIN percent of each slew and
+# capacitance limit in hand.
+proc with_case_lifted {script} {
+  global env
+  set port [get_ports $env(SCAN_ENABLE_PORT)]
+  with_output_to_variable held { report_constant $port }
+  if {![regexp {case=([01])} $held -> value]} { fail "no case analysis on $env(SCAN_ENABLE_PORT): $held" }
+  unset_case_analysis $port
+  uplevel 1 $script
+  set_case_analysis $value $port
+}
+
+# ---------------------------------------------------------------------------
 # Global route
 # ---------------------------------------------------------------------------
 
@@ -85,6 +105,13 @@ if {$overflow > $env(ROUTE_OVERFLOW_LIMIT)} {
 # ---------------------------------------------------------------------------
 
 repair_design
+
+if {[info exists env(SCAN_ENABLE_PORT)]} {
+  with_case_lifted {
+    repair_design -slew_margin $env(ROUTE_LIMIT_MARGIN) -cap_margin $env(ROUTE_LIMIT_MARGIN)
+  }
+}
+
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $env(HOLD_MARGIN)
 detailed_placement
@@ -112,13 +139,40 @@ detailed_route -output_drc $reports/drc.rpt -droute_time_limit $env(ROUTE_TIME_L
 set violations [markers $reports/drc.rpt]
 
 # ---------------------------------------------------------------------------
+# Limits on routed wires
+# ---------------------------------------------------------------------------
+
+# The shares are the worst slack of each limit over the limit.
+if {[info exists env(SCAN_ENABLE_PORT)]} {
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  with_case_lifted {
+    set slew_share [sta::max_slew_check_slack_limit]
+    set cap_share  [sta::max_capacitance_check_slack_limit]
+    report_check_types -max_slew -max_capacitance > $reports/drv_routed.rpt
+  }
+  set routed_limits [format "routed limits: %.1f%% of slew and %.1f%% of capacitance in hand" \
+    [expr {100 * $slew_share}] [expr {100 * $cap_share}]]
+  puts $routed_limits
+  if {100 * min($slew_share, $cap_share) < $env(ROUTE_LIMIT_MARGIN)} {
+    stop "$routed_limits, short of $env(ROUTE_LIMIT_MARGIN)%, see $reports/drv_routed.rpt"
+  }
+}
+
+# ---------------------------------------------------------------------------
 # Antennas and fill
 # ---------------------------------------------------------------------------
 
 # ASAP7's technology LEF has no antenna rules, so this check can find nothing.
 set antennas [check_antennas -report_file $reports/antenna.rpt]
 
-filler_placement $env(FILL_CELLS)
+# Decaps of up to 22 sites fill the top's empty rows with a tenth of the
+# instances that two-site fillers need, which the sign-off's layout checks
+# would otherwise spend most of their time on.
+set fill_cells $env(FILL_CELLS)
+if {[info exists env(DECAP_CELLS)]} { set fill_cells [concat $env(DECAP_CELLS) $fill_cells] }
+set cells_before_fill [llength [$block getInsts]]
+filler_placement $fill_cells
+set fill_count [expr {[llength [$block getInsts]] - $cells_before_fill}]
 check_placement -verbose
 check_supplies
 
@@ -181,6 +235,8 @@ puts $summary [format "%-22s %.0f" wire_length_um   $wire_um]
 puts $summary $global_timing
 puts $summary $repaired_timing
 puts $summary $routed_timing
+if {[info exists env(DECAP_CELLS)]} { puts $summary [format "%-22s %d" fill_cells $fill_count] }
+if {[info exists env(SCAN_ENABLE_PORT)]} { puts $summary $routed_limits }
 close $summary
 
 set summary [open $reports/summary.rpt]
