@@ -972,31 +972,76 @@ the channel. The top's own flops join the same tree.
 ========
 
 Static IR drop is limited to 3% of the supply on each rail. The drops of the
-two levels add, so the limit is shared out as below, at 0.63 V.
+two levels add, so the limit is shared out as below. The drop check runs at
+the typical corner, 0.7 V.
 
 ======= ====== ======== ========================================
 Level   Share  Drop     Measured from
 ======= ====== ======== ========================================
-Slice   0.5%   3.2 mV   The slice's M6 supply pins to its cells
-Top     2.5%   15.8 mV  The bumps to the slices' M6 supply pins
-Total   3.0%   18.9 mV
+Slice   0.5%   3.5 mV   The slice's M6 supply pins to its cells
+Top     2.5%   17.5 mV  The bumps to the slices' M6 supply pins
+Total   3.0%   21.0 mV
 ======= ====== ======== ========================================
 
-The drop check counts 4 mW for each 256x128 macro and 1 mW for each 32x46
-macro, 35 mW for the macros of a slice. With 10 to 15 mW of logic, a slice
-draws 45 to 50 mW on 0.030 mm2, about 1.6 W/mm2. The slice's grid is short
-and dense, so a small share suffices there. The top's grid carries the
-current of all eight slices from the bumps. With one source point per bump
-the top's drop at this density was estimated at 2.5 to 3.5%, above a share of
-2.0%. Each bump is therefore a 16 um pad with a source point on every M9
-strap under it, and the top's share is 2.5%.
+15.1 Slice grid
+---------------
 
 The slice grid uses M1 rails with M5 and M6 straps, and its M6 straps are
-its supply pins. The macros' M4 supply stripes are joined by M5 straps that
-cross them. The top grid uses M8 and M9 straps, joined to the slices' M6
-straps by via stacks through M7. Bumps lie on a 50 um grid for each rail,
-with VDD and VSS offset by half a pitch, and the grid is not fed along every
-strap.
+its supply pins: 40 straps for each net, 0.288 um wide, in VDD and VSS
+pairs every 5.4 um across the whole slice. The macros' M4 supply stripes
+are joined by M5 straps that cross them. The slice's own drop is measured
+from its pins, all fed at once.
+
+15.2 Top grid
+-------------
+
+The top's grid carries the current of all eight slices from the bumps to
+the slices' M6 pins. Its current is that of eight slices at 80.73 mW each,
+the power of the slice's own sign-off run, and about 10 mW of the top's own
+logic, in all 656 mW, or 0.94 A on each rail (an estimate resting on the
+typical-only SRAM data). Bumps are 16 um
+pads on a 50 um grid for each rail, with VDD and VSS offset by half a
+pitch, 143 VDD and 138 VSS pads over the L. Each pad feeds every M9 strap
+of its net under it.
+
+The drop check draws a slice's current at the middle of each of its M6
+supply pins. The current of a slice therefore reaches one north-south line
+through the slice's middle, and the top must carry it sideways from the pad
+columns to that line, up to 25 um. Over a slice only M8 and the slice's own
+M6 pins run east-west, so their width sets the drop. The top's share of
+2.5% is divided as below.
+
+=============================================== ========= ===============================
+Part                                            Budget    Grid
+=============================================== ========= ===============================
+Pad to the slice's middle line, in M9 and M8    12.0 mV   M9 and M8 straps as below
+Stack from M9 to a slice pin                    2.0 mV    15 V6, 15 V7 and 10 V8 cuts
+Along the pin to its middle                     3.5 mV    A stack of each net within
+                                                          1.5 um of the middle
+=============================================== ========= ===============================
+
+The grid's straps are listed below.
+
+====== ============== =================================================================
+Layer  Width          Straps
+====== ============== =================================================================
+M9     2.0 um         North-south, VDD and VSS 1.0 um apart in pairs every 6.444 um,
+                      24 pairs to a slice column, a pair centred on each slice's middle
+M8     1.8 um         East-west, in the 4.73 um bands between the slices' pin pairs,
+                      VDD and VSS in turn every 5.4 um, 1.09 um clear of the stack
+                      landings. Over the slices they belong to one slice grid for
+                      each orientation, and elsewhere they continue at the same pitch.
+M5     0.12 um        North-south pairs every 5.4 um in the top's own rows, joined to
+                      M8 by stacks of at most five rows of cuts
+M1, M2 0.018 um       Rails along the top's rows
+====== ============== =================================================================
+
+The widths follow the deck. M8 and M9 are at most 2 um wide, and a strap
+longer than 1 um keeps 1 um from any other shape on its layer, which fixes
+the M9 pair and keeps the M8 straps out of the pin bands, where the stack
+landings are. The M6 and M7 landings of every stack are at most 640 nm wide
+and hold five columns or rows of cuts at a pitch of 0.114 um, and the
+wide-cut V6 rule, whose cuts stand 34 nm apart, is not used.
 
 16 Timing
 =========

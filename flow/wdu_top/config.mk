@@ -36,15 +36,15 @@ export GRID_M5_WIDTH        = 0.12
 export GRID_M5_SPACING      = 0.072
 export GRID_M5_PITCH        = 5.4
 export GRID_M5_OFFSET       = 0.3
-export GRID_M8_WIDTH        = 1.6
-export GRID_M8_SPACING      = 1.2
-export GRID_M8_PITCH        = 10.8
-export GRID_M8_OFFSET       = 2.0
-export GRID_M9_WIDTH        = 1.6
-export GRID_M9_SPACING      = 1.2
-export GRID_M9_PITCH        = 10.8
-export GRID_M9_OFFSET       = 2.0
+export GRID_M8_WIDTH        = 1.8
+export GRID_M8_CLEARANCE    = 1.05
+export GRID_M9_WIDTH        = 2.0
+export GRID_M9_SPACING      = 1.08
+export GRID_M9_PITCH        = 6.4
+export SLICE_PIN_PITCH      = 5.4
 export GRID_UPPER_CUT_PITCH = 0.114
+export GRID_STACK_CUTS      = 5
+export GRID_DONT_USE_VIAS   = .*widePWR.*
 
 # ---- Regions --------------------------------------------------------------
 export PIXEL_REGION_LENGTH  = 60.0

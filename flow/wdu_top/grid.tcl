@@ -9,6 +9,10 @@ read_db $build/pins/$design.odb
 read_timing
 read_constraints
 
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+
 # ---------------------------------------------------------------------------
 # Supply nets
 # ---------------------------------------------------------------------------
@@ -19,24 +23,96 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # ---------------------------------------------------------------------------
+# Strap positions
+# ---------------------------------------------------------------------------
+
+# The drop check draws each slice's current at the middle of every M6 supply
+# pin, so an M9 pair is centred on each slice column: the pair pitch divides
+# the column pitch, and the VDD and VSS straps stand either side of the
+# middle, each one stack away from it.
+set slices      [lsort -dictionary [lmap inst [block_insts wdu_slice] { $inst getName }]]
+set first_slice [$block findInst [lindex $slices 0]]
+set next_slice  [$block findInst [lindex $slices 1]]
+set column_pitch [microns [expr {[[$next_slice getBBox] xMin] - [[$first_slice getBBox] xMin]}]]
+set slice_middle [microns [expr {([[$first_slice getBBox] xMin] + [[$first_slice getBBox] xMax]) / 2}]]
+
+set m9_pairs  [expr {round($column_pitch / $env(GRID_M9_PITCH))}]
+set m9_pitch  [expr {round($column_pitch / $m9_pairs * $dbu) / double($dbu)}]
+if {abs($m9_pitch * $m9_pairs - $column_pitch) > 1.0 / $dbu} {
+  fail "column pitch $column_pitch um is not $m9_pairs M9 pitches of $m9_pitch um"
+}
+set m9_vdd    [expr {$slice_middle - ($env(GRID_M9_SPACING) + $env(GRID_M9_WIDTH)) / 2}]
+set m9_offset [expr {fmod($m9_vdd - [microns [$core xMin]], $m9_pitch)}]
+puts [format "M9 pairs at %.3f um, %d to a column, VDD centred at %.3f um" $m9_pitch $m9_pairs $m9_vdd]
+
+# The offsets place the straps' centres.
+
+# The slice pins come in VDD and VSS pairs, one pair a pin pitch. Stacks to
+# them land on M8, and a long M8 strap must clear any other M8 by 1 um, so
+# the M8 straps over a slice lie in the bands between the pairs, VDD and VSS
+# in turn. The macro grid of a slice owns M7 and M8 over it, so these straps
+# belong to the slice grids, one for each orientation, since the lower row
+# is mirrored. Their offsets count from the slice's lower edge, and the top's
+# own M8 straps continue those of the last slice row found.
+set pin_pitch $env(SLICE_PIN_PITCH)
+set m8_offsets [dict create]
+foreach name $slices {
+  set inst   [$block findInst $name]
+  set orient [$inst getOrient]
+  set height [[$inst getMaster] getHeight]
+  set band_low  Inf
+  set band_high -Inf
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} continue
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {$orient eq "MX"} {
+          set low [expr {$height - [$box yMax]}]
+        } else {
+          set low [$box yMin]
+        }
+        set low  [expr {fmod([microns $low], $pin_pitch)}]
+        set high [expr {$low + [microns [expr {[$box yMax] - [$box yMin]}]]}]
+        set band_low  [expr {min($band_low, $low)}]
+        set band_high [expr {max($band_high, $high)}]
+      }
+    }
+  }
+  if {$band_high - $band_low > $pin_pitch / 2} { fail "supply pins of $name spread over [expr {$band_high - $band_low}] um" }
+  set middle [expr {fmod(($band_high + $band_low + $pin_pitch) / 2, 2 * $pin_pitch)}]
+  set clear  [expr {($pin_pitch - ($band_high - $band_low) - $env(GRID_M8_WIDTH)) / 2}]
+  if {$clear < $env(GRID_M8_CLEARANCE)} { fail "M8 straps over $name stand only $clear um from its pins" }
+  if {[dict exists $m8_offsets $orient] && abs([dict get $m8_offsets $orient] - $middle) > 1e-6} {
+    fail "slices in $orient have their supply pins at different heights"
+  }
+  dict set m8_offsets $orient $middle
+  set m8_core [expr {fmod([microns [lindex [$inst getLocation] 1]] + $middle - [microns [$core yMin]], 2 * $pin_pitch)}]
+}
+dict for {orient middle} $m8_offsets {
+  puts [format "slices in %s: M8 straps centred %.3f um above the grid edge" $orient $middle]
+}
+
+# ---------------------------------------------------------------------------
 # Top grid
 # ---------------------------------------------------------------------------
 
 # The rails reach M8 through M5 straps in the top's own rows, since M8 runs
-# parallel to them. The vias above M6 get a wider cut pitch than pdngen
-# draws by default, which breaks the via spacing rules there.
-define_pdn_grid -name top -voltage_domains CORE -pins M9
+# parallel to them. The stacks are held to five rows of cuts, so that their
+# M6 and M7 landings stay within the 640 nm maximum width, and the wide-cut
+# V6 rule is left out, since its cuts stand closer than V6 spacing allows.
+define_pdn_grid -name top -voltage_domains CORE -pins M9 -starts_with POWER
 add_pdn_stripe  -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe  -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe  -grid top -layer M5 -width $env(GRID_M5_WIDTH) -spacing $env(GRID_M5_SPACING) \
   -pitch $env(GRID_M5_PITCH) -offset $env(GRID_M5_OFFSET)
-add_pdn_stripe  -grid top -layer M8 -width $env(GRID_M8_WIDTH) -spacing $env(GRID_M8_SPACING) \
-  -pitch $env(GRID_M8_PITCH) -offset $env(GRID_M8_OFFSET)
+add_pdn_stripe  -grid top -layer M8 -width $env(GRID_M8_WIDTH) -spacing [expr {$pin_pitch - $env(GRID_M8_WIDTH)}] \
+  -pitch [expr {2 * $pin_pitch}] -offset $m8_core -starts_with POWER
 add_pdn_stripe  -grid top -layer M9 -width $env(GRID_M9_WIDTH) -spacing $env(GRID_M9_SPACING) \
-  -pitch $env(GRID_M9_PITCH) -offset $env(GRID_M9_OFFSET)
+  -pitch $m9_pitch -offset $m9_offset -starts_with POWER -extend_to_boundary
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch $env(GRID_UPPER_CUT_PITCH)
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch $env(GRID_UPPER_CUT_PITCH) \
+  -max_rows $env(GRID_STACK_CUTS) -dont_use_vias $env(GRID_DONT_USE_VIAS)
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $env(GRID_UPPER_CUT_PITCH)
 
 # ---------------------------------------------------------------------------
@@ -44,12 +120,77 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $env(GRID_UPPER_CUT_PITCH)
 # ---------------------------------------------------------------------------
 
 # The slices' M6 supply pins run east-west, as M8 does, so they are joined
-# where the M9 straps cross them, by stacks through M7 and M8.
-define_pdn_grid -name slices -macro -cells {wdu_slice} -voltage_domains CORE \
-  -halo [list $env(SLICE_HALO) $env(SLICE_HALO) $env(SLICE_HALO) $env(SLICE_HALO)]
-add_pdn_connect -grid slices -layers {M6 M9} -cut_pitch $env(GRID_UPPER_CUT_PITCH)
+# where the M9 straps cross them, by stacks through M7 and M8 held to five
+# columns of cuts for the M7 landing's maximum width. The M8 straps between
+# the pin pairs join the M9 straps at every crossing. They end at the last
+# M9 strap of their net over the slice, and would reach out to one that
+# straddled its side, too close to the top's own M8 straps beyond the halo.
+# So the M9 pairs stand GRID_M9_SPACING apart, enough that the outermost
+# pairs fall clear of the slice's sides.
+dict for {orient middle} $m8_offsets {
+  set grid slices_[string tolower $orient]
+  define_pdn_grid -name $grid -macro -cells {wdu_slice} -orient $orient -voltage_domains CORE \
+    -halo [list $env(SLICE_HALO) $env(SLICE_HALO) $env(SLICE_HALO) $env(SLICE_HALO)]
+  add_pdn_stripe  -grid $grid -layer M8 -width $env(GRID_M8_WIDTH) \
+    -spacing [expr {$pin_pitch - $env(GRID_M8_WIDTH)}] -pitch [expr {2 * $pin_pitch}] -offset $middle \
+    -starts_with POWER
+  add_pdn_connect -grid $grid -layers {M6 M9} -cut_pitch $env(GRID_UPPER_CUT_PITCH) \
+    -max_columns $env(GRID_STACK_CUTS) -dont_use_vias $env(GRID_DONT_USE_VIAS)
+  add_pdn_connect -grid $grid -layers {M8 M9} -cut_pitch $env(GRID_UPPER_CUT_PITCH)
+}
 
 pdngen
+
+# Where a strap pair meets the notch's west edge or the die's west edge,
+# pdngen fills the sliver between the last whole M9 strap and the core edge
+# with M9 pieces narrower than a strap, which stand closer than M9 spacing
+# allows. Those pieces, their pins and the vias beneath them are removed,
+# and the supply check that follows shows the grid still whole.
+set m9 [[ord::get_db_tech] findLayer M9]
+set m9_width [expr {round($env(GRID_M9_WIDTH) * $dbu)}]
+set narrow {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] || [$sbox getTechLayer] ne $m9} continue
+      if {min([$sbox getDX], [$sbox getDY]) >= $m9_width} continue
+      lappend narrow [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+      odb::dbSBox_destroy $sbox
+    }
+  }
+}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia]} continue
+      set via [$sbox getBlockVia]
+      if {$via eq "NULL" || [[$via getTopLayer] getName] ne "M9"} continue
+      set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+      set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+      foreach box $narrow {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { odb::dbSBox_destroy $sbox; break }
+      }
+    }
+  }
+}
+foreach net_name {VDD VSS} {
+  foreach bterm [[$block findNet $net_name] getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach pin_box [$bpin getBoxes] {
+        set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        set inside 0
+        foreach box $narrow {
+          lassign $box x0 y0 x1 y1
+          if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { set inside 1; break }
+        }
+        if {$inside} { odb::dbBox_destroy $pin_box }
+      }
+    }
+  }
+}
+puts "removed [llength $narrow] narrow M9 pieces"
 
 check_supplies
 
