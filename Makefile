@@ -324,6 +324,19 @@ SCAN_TOP_SLICE_NETLIST ?= $(SLICE_BUILD)/place/$(SLICE).v
 scan-top:
 	$(PYTHON) scripts/scan_shift.py $(SCAN_TOP_NETLIST) $(SCAN_TOP_SLICE_NETLIST) --out build/scan_top/shift --timeout 1200
 
+# M4 landings of the slice grid on the SRAMs' supply pins, with the pins
+# drawn in from the kit's LEF. The top's deck run draws no pins inside the
+# slice layout, so this stands in for its M4.W.3 there. SRAM_LANDINGS_ARGS
+# can add --no-pins, which leaves them out as that run does.
+SRAM_LANDINGS_GDS  ?= $(SLICE_GDS)
+SRAM_LANDINGS_ARGS ?=
+
+.PHONY: sram-landings
+
+sram-landings:
+	$(PYTHON_EXE) scripts/check_sram_landings.py $(SRAM_LANDINGS_GDS) $(SRAM_LANDINGS_ARGS) \
+	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_32x46.lef
+
 # ---------------------------------------------------------------------------
 # Four-state reset runs
 # ---------------------------------------------------------------------------
@@ -423,11 +436,16 @@ ci:
 # Release run
 # ---------------------------------------------------------------------------
 
-# Both levels to GDS, the sign-off command on each, then the project's own
-# checks. Every step runs even after a miss, so that one run lists them
-# all, and the target fails if any step did.
-SIGNOFF_STEPS := signoff-slice signoff-top flat-timing floorplan-check floorplan-check-top \
-                 chains-top scan-slice scan-top fourstate
+# Both levels to GDS, before and after the ECO, the sign-off command on each,
+# then the project's own checks. The slices' runs come first, two at a time,
+# since the tops' runs look for a passing run of the slice layout that they
+# hold. Every step runs even after a miss, so that one run lists them all,
+# and the target fails if any step did.
+SIGNOFF_SLICES := signoff-slice signoff-slice-eco
+SIGNOFF_TOPS   := signoff-top signoff-top-eco
+SIGNOFF_STEPS  := flat-timing flat-timing-eco floorplan-check floorplan-check-top chains-top sram-landings \
+                  scan-slice scan-top fourstate equiv-slice-eco eco-count scan-slice-eco scan-top-eco \
+                  fourstate-eco sram-landings-eco
 
 .PHONY: signoff signoff-slice signoff-top
 
@@ -439,6 +457,9 @@ signoff-top: route-top gds-top
 
 signoff:
 	status=0; \
+	for pair in "$(SIGNOFF_SLICES)" "$(SIGNOFF_TOPS)"; do \
+	  $(MAKE) -j 2 -k --output-sync=target $$pair || { echo "==== $$pair missed"; status=1; }; \
+	done; \
 	for step in $(SIGNOFF_STEPS); do \
 	  $(MAKE) $$step || { echo "==== $$step missed"; status=1; }; \
 	done; \

@@ -30,12 +30,16 @@ $(eval $(call synthesis,$(SLICE),$(ECO_SLICE_BUILD),$(ECO_SLICE_RTL),$(SLICE_SDC
 # rebuilds it, and a missing one fails the stage.
 eco-slice: $(ECO_SLICE_BUILD)/final/$(SLICE).def
 
-$(ECO_SLICE_BUILD)/eco/nets.tcl: flow/$(SLICE)/eco_nets.py $(ECO_START).def
-	mkdir -p $(@D)
+# The start database is written by the slice's routing stage.
+$(ECO_SLICE_BUILD)/eco/nets.sha256: FORCE | $(SLICE_BUILD)/route/$(SLICE).odb
+	@mkdir -p $(@D)
+	@$(STAMP) $@ flow/$(SLICE)/eco_nets.py $(ECO_START).def
+
+$(ECO_SLICE_BUILD)/eco/nets.tcl: $(ECO_SLICE_BUILD)/eco/nets.sha256
 	$(PYTHON) flow/$(SLICE)/eco_nets.py $(ECO_START).def --out $@
 
 $(ECO_SLICE_BUILD)/eco/inputs.sha256: private THREADS := $(ECO_THREADS)
-$(ECO_SLICE_BUILD)/eco/inputs.sha256: FORCE
+$(ECO_SLICE_BUILD)/eco/inputs.sha256: FORCE | $(SLICE_BUILD)/route/$(SLICE).odb
 	@$(STAMP) $@ flow/$(SLICE)/eco.tcl flow/$(SLICE)/eco_nets.py $(SLICE_FLOW_COMMON) $(ECO_START).odb \
 	  -- "$(PNR_VERSION)" THREADS=$(THREADS)
 
@@ -55,7 +59,10 @@ ECO_SLICE_GDS := $(ECO_SLICE_BUILD)/final/$(SLICE).gds
 
 gds-slice-eco: $(ECO_SLICE_GDS)
 
-$(ECO_SLICE_GDS): $(ECO_SLICE_DEF) flow/gds.py
+$(ECO_SLICE_BUILD)/final/gds.sha256: FORCE | $(ECO_SLICE_DEF)
+	@$(STAMP) $@ flow/gds.py $(ECO_SLICE_DEF)
+
+$(ECO_SLICE_GDS): $(ECO_SLICE_BUILD)/final/gds.sha256
 	FLOW_DESIGN=$(SLICE) GDS_DEF=$(ECO_SLICE_DEF) GDS_OUT=$@ $(STREAM_RUN) flow/gds.py \
 	  > $(ECO_SLICE_BUILD)/final/gds.log 2>&1 || { tail -n 30 $(ECO_SLICE_BUILD)/final/gds.log; exit 1; }
 
@@ -85,7 +92,7 @@ equiv-slice-eco: $(ECO_SLICE_BUILD)/final/$(SLICE).v | eco-src
 # Views of the ECO slice
 # ---------------------------------------------------------------------------
 
-.PHONY: views-slice-eco gds-top-eco signoff-top-eco flat-timing-eco scan-top-eco fourstate-eco
+.PHONY: views-slice-eco gds-top-eco signoff-top-eco flat-timing-eco scan-top-eco fourstate-eco sram-landings-eco
 
 ECO_SLICE_VIEWS := $(ECO_SLICE_BUILD)/views/$(SLICE).lef \
                    $(foreach corner,slow typical fast,$(ECO_SLICE_BUILD)/views/$(SLICE)_$(corner).lib)
@@ -156,3 +163,6 @@ $(ECO_LISTS): $(ECO_BUILD)/lists/%.f: tb/%.f | eco-src
 fourstate-eco: $(ECO_LISTS)
 	$(MAKE) fourstate FOURSTATE_BUILD=build/fourstate_eco FOURSTATE_TOP_LIST=$(ECO_BUILD)/lists/wdu_top.f \
 	  FOURSTATE_SLICE_LIST=$(ECO_BUILD)/lists/wdu_slice.f FOURSTATE_NETLIST=$(ECO_SLICE_BUILD)/final/$(SLICE).v
+
+sram-landings-eco:
+	$(MAKE) sram-landings SRAM_LANDINGS_GDS=$(ECO_SLICE_GDS)
