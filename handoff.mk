@@ -14,11 +14,13 @@
 
 # Each source folder holds its level's routed .odb and .def. The databases
 # are read as they stand, so that the hand-off never starts a layout stage.
-HANDOFF_SOURCE_wdu_slice ?= build/wdu_slice/final
+# The slice is the one after the address parity ECO, which leaves the top's
+# own layout as it was.
+HANDOFF_SOURCE_wdu_slice ?= build/wdu_slice_eco/final
 HANDOFF_SOURCE_wdu_top   ?= build/wdu_top/final
 
 # Run that made the top's source database, named in the pin order table
-HANDOFF_TOP_RUN ?= 017
+HANDOFF_TOP_RUN ?= 022
 
 HANDOFF_OUT  ?= build/handoff
 HANDOFF_WORK := $(HANDOFF_OUT)/work

@@ -556,10 +556,10 @@ def main():
         route = expected_route(top.name, chain)
         if route:
             instances, clock = route
-            if instances and ([name for name, _, _ in entered] != instances or own
+            if instances and ([name for name, _, _ in entered] != instances
                               or any(pin != f"{SCAN_IN}[{chain % 4}]" for _, pin, _ in entered)):
                 failures.append(f"chain {chain} passes {listed} and {own} flops of {top.name}, "
-                                f"not chain {chain % 4} of {' then '.join(instances)} alone")
+                                f"not chain {chain % 4} of {' then '.join(instances)}")
             if not instances and entered:
                 failures.append(f"chain {chain} passes {listed}, not the flops of {top.name} alone")
             if clock and clocks != [clock]:

@@ -83,8 +83,9 @@ export ROUTE_HOLD_FLOOR     = -50
 export FILL_CELLS           = FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL
 export DECAP_CELLS          = DECAPx*_ASAP7_75t_R DECAPx*_ASAP7_75t_L DECAPx*_ASAP7_75t_SL
 
-# ---- Scan enable ----------------------------------------------------------
+# ---- Scan -----------------------------------------------------------------
 export SCAN_ENABLE_PORT     = scan_en
+export SCAN_PAIR_SHARE      = 19
 # Percent of each slew and capacitance limit that the routed nets keep in
 # hand, the scan enable tree with its case lifted
 export ROUTE_LIMIT_MARGIN   = 10

@@ -78,6 +78,24 @@ proc nearest_order {flops start} {
 
 set chains [dict create 16 clk 17 cfg_clk]
 set orders [dict create]
+
+# The chains through the slices hold two slice chains each, and the top's
+# clk flops would make a longer chain of their own. So each of those chains
+# takes SCAN_PAIR_SHARE clk flops, the nearest to its scan input, ahead of
+# its first slice, which keeps every clk chain within the balance limit.
+set pair_flops [dict create]
+set clk_flops [dict get $domains clk]
+for {set chain 0} {$chain < 16} {incr chain} {
+  lassign [pin_centre [$block findBTerm "scan_in\[$chain\]"]] x y
+  set sorted [lsort -real -index 0 [lmap item $clk_flops {
+    list [expr {abs([lindex $item 0] - $x) + abs([lindex $item 1] - $y)}] $item
+  }]]
+  set taken [lmap pair [lrange $sorted 0 [expr {$env(SCAN_PAIR_SHARE) - 1}]] { lindex $pair 1 }]
+  set clk_flops [lmap pair [lrange $sorted $env(SCAN_PAIR_SHARE) end] { lindex $pair 1 }]
+  dict set pair_flops $chain [nearest_order $taken [list $x $y]]
+}
+dict set domains clk $clk_flops
+
 dict for {chain clock} $chains {
   set flops [dict get $domains $clock]
   if {![llength $flops]} { fail "no scan flop on $clock" }
@@ -91,6 +109,22 @@ dict for {chain clock} $chains {
 
 set enable [port_net scan_en]
 set serial 0
+
+# Flops at the head of the chains through the slices
+dict for {chain order} $pair_flops {
+  set in_net [port_net "scan_in\[$chain\]"]
+  set slice_pins [lmap iterm [$in_net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+  if {[llength $slice_pins] != 1} { fail "scan_in\[$chain\] reaches [llength $slice_pins] pins, not one slice" }
+  set slice_pin [lindex $slice_pins 0]
+  $slice_pin disconnect
+  set previous $in_net
+  foreach flop $order {
+    [$flop findITerm SE] connect $enable
+    [$flop findITerm SI] connect $previous
+    set previous [output_net $flop [incr serial]]
+  }
+  $slice_pin connect $previous
+}
 set out_buffers [dict create]
 dict for {chain order} $orders {
   set previous [port_net "scan_in\[$chain\]"]
