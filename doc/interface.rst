@@ -199,13 +199,13 @@ and c from 0 to 3.
 ======= ======================================================================
 Index   Chain
 ======= ======================================================================
-4s + c  19 core flops of the top nearest ``scan_in[4s + c]``, then chain c of
-        slice s (upper row), then chain c of slice s + 4 (lower row)
+4s + c  Chain c of slice s (upper row), then chain c of slice s + 4 (lower
+        row), then 19 core flops of the top nearest ``scan_out[4s + c]``
 16      The other core flops of the top
 17      Configuration-clock flops of the top
 ======= ======================================================================
 
-The top's core flops at the head of chains 0 to 15 keep every core chain
+The top's core flops at the tail of chains 0 to 15 keep every core chain
 within 10% of the others. The reset synchronizers are the only flops
 outside the chains.
 

@@ -868,7 +868,7 @@ Every flop except the reset synchronizers is a scan flop on a chain. A slice
 has four chains. The top joins each chain of an upper-row slice to the same
 chain of the lower-row slice that faces it across the channel, so the eight
 slices form 16 chains, and each takes 19 of the top's own core flops at its
-head, so that the top's other core flops form one more chain of about the
+tail, so that the top's other core flops form one more chain of about the
 same length. The top's ``cfg_clk`` flops form a short chain of their own,
 so that no chain shifts across the two clocks. The 18 chains use the 18 scan ports as the interface
 document gives (section 5). The core chains are balanced within 10%, and the

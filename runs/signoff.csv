@@ -12,6 +12,20 @@ wdu_slice,setup_slack_ns,0.035121
 wdu_slice,synth_cells,25324
 wdu_slice,timed_endpoints,28608
 wdu_slice,wire_length_um,250142
+wdu_slice_eco,bench_sustained_pixels_per_kcycle,817
+wdu_slice_eco,cell_area_um2,4935.87
+wdu_slice_eco,core_area_um2,29701.1
+wdu_slice_eco,die_area_um2,30465.6
+wdu_slice_eco,eco_changed_pct,0.648056
+wdu_slice_eco,excepted_endpoints,0
+wdu_slice_eco,exceptions,1
+wdu_slice_eco,hold_slack_ns,0.011251
+wdu_slice_eco,period_ns,1
+wdu_slice_eco,power_mw,80.858
+wdu_slice_eco,setup_slack_ns,0.035023
+wdu_slice_eco,synth_cells,25229
+wdu_slice_eco,timed_endpoints,28768
+wdu_slice_eco,wire_length_um,254527
 wdu_top,bench_cycles,81898
 wdu_top,bench_sustained_pixels_per_kcycle,784
 wdu_top,cell_area_um2,2881.8

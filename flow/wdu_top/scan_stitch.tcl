@@ -81,12 +81,14 @@ set orders [dict create]
 
 # The chains through the slices hold two slice chains each, and the top's
 # clk flops would make a longer chain of their own. So each of those chains
-# takes SCAN_PAIR_SHARE clk flops, the nearest to its scan input, ahead of
-# its first slice, which keeps every clk chain within the balance limit.
+# takes SCAN_PAIR_SHARE clk flops, the nearest to its scan output, behind
+# its second slice, which keeps every clk chain within the balance limit.
+# They go behind the slices, since a flop ahead of a slice would drive the
+# slice's scan input in functional mode, where the RTL ties it to a port.
 set pair_flops [dict create]
 set clk_flops [dict get $domains clk]
 for {set chain 0} {$chain < 16} {incr chain} {
-  lassign [pin_centre [$block findBTerm "scan_in\[$chain\]"]] x y
+  lassign [pin_centre [$block findBTerm "scan_out\[$chain\]"]] x y
   set sorted [lsort -real -index 0 [lmap item $clk_flops {
     list [expr {abs([lindex $item 0] - $x) + abs([lindex $item 1] - $y)}] $item
   }]]
@@ -110,20 +112,25 @@ dict for {chain clock} $chains {
 set enable [port_net scan_en]
 set serial 0
 
-# Flops at the head of the chains through the slices
+# Flops at the tail of the chains through the slices, taken from the net
+# that the second slice's scan output drives to the port
 dict for {chain order} $pair_flops {
-  set in_net [port_net "scan_in\[$chain\]"]
-  set slice_pins [lmap iterm [$in_net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
-  if {[llength $slice_pins] != 1} { fail "scan_in\[$chain\] reaches [llength $slice_pins] pins, not one slice" }
-  set slice_pin [lindex $slice_pins 0]
+  set out_net [port_net "scan_out\[$chain\]"]
+  set drivers [lmap iterm [$out_net getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }]
+  if {[llength $drivers] != 1 || [[[lindex $drivers 0] getInst] getMaster] ne [[$block findInst u_slice[expr {$chain / 4 + 4}]] getMaster]} {
+    fail "scan_out\[$chain\] is not driven by a slice alone"
+  }
+  set slice_pin [lindex $drivers 0]
   $slice_pin disconnect
-  set previous $in_net
+  set previous [odb::dbNet_create $block "top_scan_tail_$chain"]
+  $slice_pin connect $previous
   foreach flop $order {
     [$flop findITerm SE] connect $enable
     [$flop findITerm SI] connect $previous
     set previous [output_net $flop [incr serial]]
   }
-  $slice_pin connect $previous
+  [$block findBTerm "scan_out\[$chain\]"] connect $previous
+  odb::dbNet_destroy $out_net
 }
 set out_buffers [dict create]
 dict for {chain order} $orders {
