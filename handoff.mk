@@ -157,6 +157,7 @@ $(HANDOFF_WORK)/wdu_slice/gds.sha256: FORCE
 	@$(HANDOFF_STAMP) $@ flow/gds.py $(HANDOFF_SOURCE_wdu_slice)/wdu_slice.def
 
 $(HANDOFF_SLICE_GDS): $(HANDOFF_WORK)/wdu_slice/gds.sha256
+	mkdir -p $(@D)
 	FLOW_DESIGN=wdu_slice GDS_DEF=$(HANDOFF_SOURCE_wdu_slice)/wdu_slice.def GDS_OUT=$@ \
 	  $(STREAM_RUN) flow/gds.py > $(HANDOFF_WORK)/wdu_slice/gds.log 2>&1 \
 	  || { tail -n 30 $(HANDOFF_WORK)/wdu_slice/gds.log; exit 1; }
@@ -166,6 +167,7 @@ $(HANDOFF_WORK)/wdu_top/gds.sha256: FORCE | $(HANDOFF_SLICE_GDS) $(HANDOFF_OUT)/
 	  $(HANDOFF_OUT)/wdu_slice/wdu_slice.lef
 
 $(HANDOFF_TOP_GDS): $(HANDOFF_WORK)/wdu_top/gds.sha256
+	mkdir -p $(@D)
 	FLOW_DESIGN=wdu_top GDS_DEF=$(HANDOFF_SOURCE_wdu_top)/wdu_top.def GDS_OUT=$@ \
 	GDS_BLOCK_LEFS=$(HANDOFF_OUT)/wdu_slice/wdu_slice.lef GDS_BLOCK_LAYOUTS=$(HANDOFF_SLICE_GDS) \
 	  $(STREAM_RUN) flow/gds.py > $(HANDOFF_WORK)/wdu_top/gds.log 2>&1 \
