@@ -8,5 +8,5 @@
 # under a pad. Do not edit; run make bump-sources.
 
 [power]
-sources.VDD = [["M9", 22.643, 25.000], ["M9", 29.087, 25.000], ["M9", 74.195, 25.000], ["M9", 80.639, 25.000], ["M9", 119.303, 25.000], ["M9", 125.747, 25.000], ["M9", 170.855, 25.000], ["M9", 177.299, 25.000], ["M9", 222.407, 25.000], ["M9", 228.851, 25.000], ["M9", 273.959, 25.000], ["M9", 280.403, 25.000], ["M9", 319.067, 25.000], ["M9", 325.511, 25.000], ["M9", 331.955, 25.000], ["M9", 370.619, 25.000], ["M9", 377.063, 25.000], ["M9", 422.171, 25.000], ["M9", 428.615, 25.000], ["M9", 473.723, 25.000], ["M9", 480.167, 25.000], ["M9", 518.831, 25.000], ["M9", 525.275, 25.000], ["M9", 531.719, 25.000], ["M9", 570.383, 25.000], ["M9", 576.827, 25.000], ["M9", 621.935, 25.000], ["M9", 628.379, 25.000], ["M9", 673.487, 25.000], ["M9", 679.931, 25.000], ["M9", 718.595, 25.000], ["M9", 725.039, 25.000], ["M9", 731.483, 25.000], ["M9", 770.147, 25.000], ["M9", 776.591, 25.000], ["M9", 821.699, 25.000], ["M9", 828.143, 25.000], ["M9", 873.251, 25.000], ["M9", 879.695, 25.000], ["M9", 918.359, 25.000], ["M9", 924.803, 25.000], ["M9", 931.247, 25.000], ["M9", 22.643, 75.000], ["M9", 29.087, 75.000], ["M9", 74.195, 75.000], ["M9", 80.639, 75.000], ["M9", 119.303, 75.000], ["M9", 125.747, 75.000], ["M9", 170.855, 75.000], ["M9", 177.299, 75.000], ["M9", 222.407, 75.000], ["M9", 228.851, 75.000], ["M9", 273.959, 75.000], ["M9", 280.403, 75.000], ["M9", 319.067, 75.000], ["M9", 325.511, 75.000], ["M9", 331.955, 75.000], ["M9", 370.619, 75.000], ["M9", 377.063, 75.000], ["M9", 422.171, 75.000], ["M9", 428.615, 75.000], ["M9", 473.723, 75.000], ["M9", 480.167, 75.000], ["M9", 518.831, 75.000], ["M9", 525.275, 75.000], ["M9", 531.719, 75.000], ["M9", 570.383, 75.000], ["M9", 576.827, 75.000], ["M9", 621.935, 75.000], ["M9", 628.379, 75.000], ["M9", 673.487, 75.000], ["M9", 679.931, 75.000], ["M9", 718.595, 75.000], ["M9", 725.039, 75.000], ["M9", 731.483, 75.000], ["M9", 770.147, 75.000], ["M9", 776.591, 75.000], ["M9", 821.699, 75.000], ["M9", 828.143, 75.000], ["M9", 873.251, 75.000], ["M9", 879.695, 75.000], ["M9", 918.359, 75.000], ["M9", 924.803, 75.000], ["M9", 931.247, 75.000], ["M9", 22.643, 125.000], ["M9", 29.087, 125.000], ["M9", 74.195, 125.000], ["M9", 80.639, 125.000], ["M9", 119.303, 125.000], ["M9", 125.747, 125.000], ["M9", 170.855, 125.000], ["M9", 177.299, 125.000], ["M9", 222.407, 125.000], ["M9", 228.851, 125.000], ["M9", 273.959, 125.000], ["M9", 280.403, 125.000], ["M9", 319.067, 125.000], ["M9", 325.511, 125.000], ["M9", 331.955, 125.000], ["M9", 370.619, 125.000], ["M9", 377.063, 125.000], ["M9", 422.171, 125.000], ["M9", 428.615, 125.000], ["M9", 473.723, 125.000], ["M9", 480.167, 125.000], ["M9", 518.831, 125.000], ["M9", 525.275, 125.000], ["M9", 531.719, 125.000], ["M9", 570.383, 125.000], ["M9", 576.827, 125.000], ["M9", 621.935, 125.000], ["M9", 628.379, 125.000], ["M9", 673.487, 125.000], ["M9", 679.931, 125.000], ["M9", 718.595, 125.000], ["M9", 725.039, 125.000], ["M9", 731.483, 125.000], ["M9", 770.147, 125.000], ["M9", 776.591, 125.000], ["M9", 821.699, 125.000], ["M9", 828.143, 125.000], ["M9", 873.251, 125.000], ["M9", 879.695, 125.000], ["M9", 918.359, 125.000], ["M9", 924.803, 125.000], ["M9", 931.247, 125.000], ["M9", 22.643, 175.000], ["M9", 29.087, 175.000], ["M9", 74.195, 175.000], ["M9", 80.639, 175.000], ["M9", 119.303, 175.000], ["M9", 125.747, 175.000], ["M9", 170.855, 175.000], ["M9", 177.299, 175.000], ["M9", 222.407, 175.000], ["M9", 228.851, 175.000], ["M9", 273.959, 175.000], ["M9", 280.403, 175.000], ["M9", 319.067, 175.000], ["M9", 325.511, 175.000], ["M9", 331.955, 175.000], ["M9", 370.619, 175.000], ["M9", 377.063, 175.000], ["M9", 422.171, 175.000], ["M9", 428.615, 175.000], ["M9", 473.723, 175.000], ["M9", 480.167, 175.000], ["M9", 518.831, 175.000], ["M9", 525.275, 175.000], ["M9", 531.719, 175.000], ["M9", 570.383, 175.000], ["M9", 576.827, 175.000], ["M9", 621.935, 175.000], ["M9", 628.379, 175.000], ["M9", 673.487, 175.000], ["M9", 679.931, 175.000], ["M9", 718.595, 175.000], ["M9", 725.039, 175.000], ["M9", 731.483, 175.000], ["M9", 770.147, 175.000], ["M9", 776.591, 175.000], ["M9", 821.699, 175.000], ["M9", 828.143, 175.000], ["M9", 873.251, 175.000], ["M9", 879.695, 175.000], ["M9", 918.359, 175.000], ["M9", 924.803, 175.000], ["M9", 931.247, 175.000], ["M9", 22.643, 225.000], ["M9", 29.087, 225.000], ["M9", 74.195, 225.000], ["M9", 80.639, 225.000], ["M9", 119.303, 225.000], ["M9", 125.747, 225.000], ["M9", 170.855, 225.000], ["M9", 177.299, 225.000], ["M9", 222.407, 225.000], ["M9", 228.851, 225.000], ["M9", 273.959, 225.000], ["M9", 280.403, 225.000], ["M9", 319.067, 225.000], ["M9", 325.511, 225.000], ["M9", 331.955, 225.000], ["M9", 370.619, 225.000], ["M9", 377.063, 225.000], ["M9", 422.171, 225.000], ["M9", 428.615, 225.000], ["M9", 473.723, 225.000], ["M9", 480.167, 225.000], ["M9", 518.831, 225.000], ["M9", 525.275, 225.000], ["M9", 531.719, 225.000], ["M9", 570.383, 225.000], ["M9", 576.827, 225.000], ["M9", 621.935, 225.000], ["M9", 628.379, 225.000], ["M9", 673.487, 225.000], ["M9", 679.931, 225.000], ["M9", 718.595, 225.000], ["M9", 725.039, 225.000], ["M9", 731.483, 225.000], ["M9", 770.147, 225.000], ["M9", 776.591, 225.000], ["M9", 821.699, 225.000], ["M9", 828.143, 225.000], ["M9", 873.251, 225.000], ["M9", 879.695, 225.000], ["M9", 918.359, 225.000], ["M9", 924.803, 225.000], ["M9", 931.247, 225.000], ["M9", 22.643, 275.000], ["M9", 29.087, 275.000], ["M9", 74.195, 275.000], ["M9", 80.639, 275.000], ["M9", 119.303, 275.000], ["M9", 125.747, 275.000], ["M9", 170.855, 275.000], ["M9", 177.299, 275.000], ["M9", 222.407, 275.000], ["M9", 228.851, 275.000], ["M9", 273.959, 275.000], ["M9", 280.403, 275.000], ["M9", 319.067, 275.000], ["M9", 325.511, 275.000], ["M9", 331.955, 275.000], ["M9", 370.619, 275.000], ["M9", 377.063, 275.000], ["M9", 422.171, 275.000], ["M9", 428.615, 275.000], ["M9", 473.723, 275.000], ["M9", 480.167, 275.000], ["M9", 518.831, 275.000], ["M9", 525.275, 275.000], ["M9", 531.719, 275.000], ["M9", 570.383, 275.000], ["M9", 576.827, 275.000], ["M9", 22.643, 325.000], ["M9", 29.087, 325.000], ["M9", 74.195, 325.000], ["M9", 80.639, 325.000], ["M9", 119.303, 325.000], ["M9", 125.747, 325.000], ["M9", 170.855, 325.000], ["M9", 177.299, 325.000], ["M9", 222.407, 325.000], ["M9", 228.851, 325.000], ["M9", 273.959, 325.000], ["M9", 280.403, 325.000], ["M9", 319.067, 325.000], ["M9", 325.511, 325.000], ["M9", 331.955, 325.000], ["M9", 370.619, 325.000], ["M9", 377.063, 325.000], ["M9", 422.171, 325.000], ["M9", 428.615, 325.000], ["M9", 473.723, 325.000], ["M9", 480.167, 325.000], ["M9", 518.831, 325.000], ["M9", 525.275, 325.000], ["M9", 531.719, 325.000], ["M9", 570.383, 325.000], ["M9", 576.827, 325.000], ["M9", 22.643, 375.000], ["M9", 29.087, 375.000], ["M9", 74.195, 375.000], ["M9", 80.639, 375.000], ["M9", 119.303, 375.000], ["M9", 125.747, 375.000], ["M9", 170.855, 375.000], ["M9", 177.299, 375.000], ["M9", 222.407, 375.000], ["M9", 228.851, 375.000], ["M9", 273.959, 375.000], ["M9", 280.403, 375.000], ["M9", 319.067, 375.000], ["M9", 325.511, 375.000], ["M9", 331.955, 375.000], ["M9", 370.619, 375.000], ["M9", 377.063, 375.000], ["M9", 422.171, 375.000], ["M9", 428.615, 375.000], ["M9", 473.723, 375.000], ["M9", 480.167, 375.000], ["M9", 518.831, 375.000], ["M9", 525.275, 375.000], ["M9", 531.719, 375.000], ["M9", 570.383, 375.000], ["M9", 576.827, 375.000], ["M9", 22.643, 425.000], ["M9", 29.087, 425.000], ["M9", 74.195, 425.000], ["M9", 80.639, 425.000], ["M9", 119.303, 425.000], ["M9", 125.747, 425.000], ["M9", 170.855, 425.000], ["M9", 177.299, 425.000], ["M9", 222.407, 425.000], ["M9", 228.851, 425.000], ["M9", 273.959, 425.000], ["M9", 280.403, 425.000], ["M9", 319.067, 425.000], ["M9", 325.511, 425.000], ["M9", 331.955, 425.000], ["M9", 370.619, 425.000], ["M9", 377.063, 425.000], ["M9", 422.171, 425.000], ["M9", 428.615, 425.000], ["M9", 473.723, 425.000], ["M9", 480.167, 425.000], ["M9", 518.831, 425.000], ["M9", 525.275, 425.000], ["M9", 531.719, 425.000], ["M9", 570.383, 425.000], ["M9", 576.827, 425.000]]
-sources.VSS = [["M9", 45.055, 50.000], ["M9", 51.499, 50.000], ["M9", 96.607, 50.000], ["M9", 103.051, 50.000], ["M9", 148.159, 50.000], ["M9", 154.603, 50.000], ["M9", 193.267, 50.000], ["M9", 199.711, 50.000], ["M9", 206.155, 50.000], ["M9", 244.819, 50.000], ["M9", 251.263, 50.000], ["M9", 296.371, 50.000], ["M9", 302.815, 50.000], ["M9", 347.923, 50.000], ["M9", 354.367, 50.000], ["M9", 393.031, 50.000], ["M9", 399.475, 50.000], ["M9", 405.919, 50.000], ["M9", 444.583, 50.000], ["M9", 451.027, 50.000], ["M9", 496.135, 50.000], ["M9", 502.579, 50.000], ["M9", 547.687, 50.000], ["M9", 554.131, 50.000], ["M9", 599.239, 50.000], ["M9", 605.683, 50.000], ["M9", 644.347, 50.000], ["M9", 650.791, 50.000], ["M9", 695.899, 50.000], ["M9", 702.343, 50.000], ["M9", 747.451, 50.000], ["M9", 753.895, 50.000], ["M9", 799.003, 50.000], ["M9", 805.447, 50.000], ["M9", 844.111, 50.000], ["M9", 850.555, 50.000], ["M9", 856.999, 50.000], ["M9", 895.663, 50.000], ["M9", 902.107, 50.000], ["M9", 45.055, 100.000], ["M9", 51.499, 100.000], ["M9", 96.607, 100.000], ["M9", 103.051, 100.000], ["M9", 148.159, 100.000], ["M9", 154.603, 100.000], ["M9", 193.267, 100.000], ["M9", 199.711, 100.000], ["M9", 206.155, 100.000], ["M9", 244.819, 100.000], ["M9", 251.263, 100.000], ["M9", 296.371, 100.000], ["M9", 302.815, 100.000], ["M9", 347.923, 100.000], ["M9", 354.367, 100.000], ["M9", 393.031, 100.000], ["M9", 399.475, 100.000], ["M9", 405.919, 100.000], ["M9", 444.583, 100.000], ["M9", 451.027, 100.000], ["M9", 496.135, 100.000], ["M9", 502.579, 100.000], ["M9", 547.687, 100.000], ["M9", 554.131, 100.000], ["M9", 599.239, 100.000], ["M9", 605.683, 100.000], ["M9", 644.347, 100.000], ["M9", 650.791, 100.000], ["M9", 695.899, 100.000], ["M9", 702.343, 100.000], ["M9", 747.451, 100.000], ["M9", 753.895, 100.000], ["M9", 799.003, 100.000], ["M9", 805.447, 100.000], ["M9", 844.111, 100.000], ["M9", 850.555, 100.000], ["M9", 856.999, 100.000], ["M9", 895.663, 100.000], ["M9", 902.107, 100.000], ["M9", 45.055, 150.000], ["M9", 51.499, 150.000], ["M9", 96.607, 150.000], ["M9", 103.051, 150.000], ["M9", 148.159, 150.000], ["M9", 154.603, 150.000], ["M9", 193.267, 150.000], ["M9", 199.711, 150.000], ["M9", 206.155, 150.000], ["M9", 244.819, 150.000], ["M9", 251.263, 150.000], ["M9", 296.371, 150.000], ["M9", 302.815, 150.000], ["M9", 347.923, 150.000], ["M9", 354.367, 150.000], ["M9", 393.031, 150.000], ["M9", 399.475, 150.000], ["M9", 405.919, 150.000], ["M9", 444.583, 150.000], ["M9", 451.027, 150.000], ["M9", 496.135, 150.000], ["M9", 502.579, 150.000], ["M9", 547.687, 150.000], ["M9", 554.131, 150.000], ["M9", 599.239, 150.000], ["M9", 605.683, 150.000], ["M9", 644.347, 150.000], ["M9", 650.791, 150.000], ["M9", 695.899, 150.000], ["M9", 702.343, 150.000], ["M9", 747.451, 150.000], ["M9", 753.895, 150.000], ["M9", 799.003, 150.000], ["M9", 805.447, 150.000], ["M9", 844.111, 150.000], ["M9", 850.555, 150.000], ["M9", 856.999, 150.000], ["M9", 895.663, 150.000], ["M9", 902.107, 150.000], ["M9", 45.055, 200.000], ["M9", 51.499, 200.000], ["M9", 96.607, 200.000], ["M9", 103.051, 200.000], ["M9", 148.159, 200.000], ["M9", 154.603, 200.000], ["M9", 193.267, 200.000], ["M9", 199.711, 200.000], ["M9", 206.155, 200.000], ["M9", 244.819, 200.000], ["M9", 251.263, 200.000], ["M9", 296.371, 200.000], ["M9", 302.815, 200.000], ["M9", 347.923, 200.000], ["M9", 354.367, 200.000], ["M9", 393.031, 200.000], ["M9", 399.475, 200.000], ["M9", 405.919, 200.000], ["M9", 444.583, 200.000], ["M9", 451.027, 200.000], ["M9", 496.135, 200.000], ["M9", 502.579, 200.000], ["M9", 547.687, 200.000], ["M9", 554.131, 200.000], ["M9", 599.239, 200.000], ["M9", 605.683, 200.000], ["M9", 644.347, 200.000], ["M9", 650.791, 200.000], ["M9", 695.899, 200.000], ["M9", 702.343, 200.000], ["M9", 747.451, 200.000], ["M9", 753.895, 200.000], ["M9", 799.003, 200.000], ["M9", 805.447, 200.000], ["M9", 844.111, 200.000], ["M9", 850.555, 200.000], ["M9", 856.999, 200.000], ["M9", 895.663, 200.000], ["M9", 902.107, 200.000], ["M9", 45.055, 250.000], ["M9", 51.499, 250.000], ["M9", 96.607, 250.000], ["M9", 103.051, 250.000], ["M9", 148.159, 250.000], ["M9", 154.603, 250.000], ["M9", 193.267, 250.000], ["M9", 199.711, 250.000], ["M9", 206.155, 250.000], ["M9", 244.819, 250.000], ["M9", 251.263, 250.000], ["M9", 296.371, 250.000], ["M9", 302.815, 250.000], ["M9", 347.923, 250.000], ["M9", 354.367, 250.000], ["M9", 393.031, 250.000], ["M9", 399.475, 250.000], ["M9", 405.919, 250.000], ["M9", 444.583, 250.000], ["M9", 451.027, 250.000], ["M9", 496.135, 250.000], ["M9", 502.579, 250.000], ["M9", 547.687, 250.000], ["M9", 554.131, 250.000], ["M9", 599.239, 250.000], ["M9", 605.683, 250.000], ["M9", 644.347, 250.000], ["M9", 650.791, 250.000], ["M9", 695.899, 250.000], ["M9", 702.343, 250.000], ["M9", 747.451, 250.000], ["M9", 753.895, 250.000], ["M9", 799.003, 250.000], ["M9", 805.447, 250.000], ["M9", 844.111, 250.000], ["M9", 850.555, 250.000], ["M9", 856.999, 250.000], ["M9", 895.663, 250.000], ["M9", 902.107, 250.000], ["M9", 45.055, 300.000], ["M9", 51.499, 300.000], ["M9", 96.607, 300.000], ["M9", 103.051, 300.000], ["M9", 148.159, 300.000], ["M9", 154.603, 300.000], ["M9", 193.267, 300.000], ["M9", 199.711, 300.000], ["M9", 206.155, 300.000], ["M9", 244.819, 300.000], ["M9", 251.263, 300.000], ["M9", 296.371, 300.000], ["M9", 302.815, 300.000], ["M9", 347.923, 300.000], ["M9", 354.367, 300.000], ["M9", 393.031, 300.000], ["M9", 399.475, 300.000], ["M9", 405.919, 300.000], ["M9", 444.583, 300.000], ["M9", 451.027, 300.000], ["M9", 496.135, 300.000], ["M9", 502.579, 300.000], ["M9", 547.687, 300.000], ["M9", 554.131, 300.000], ["M9", 599.239, 300.000], ["M9", 605.683, 300.000], ["M9", 45.055, 350.000], ["M9", 51.499, 350.000], ["M9", 96.607, 350.000], ["M9", 103.051, 350.000], ["M9", 148.159, 350.000], ["M9", 154.603, 350.000], ["M9", 193.267, 350.000], ["M9", 199.711, 350.000], ["M9", 206.155, 350.000], ["M9", 244.819, 350.000], ["M9", 251.263, 350.000], ["M9", 296.371, 350.000], ["M9", 302.815, 350.000], ["M9", 347.923, 350.000], ["M9", 354.367, 350.000], ["M9", 393.031, 350.000], ["M9", 399.475, 350.000], ["M9", 405.919, 350.000], ["M9", 444.583, 350.000], ["M9", 451.027, 350.000], ["M9", 496.135, 350.000], ["M9", 502.579, 350.000], ["M9", 547.687, 350.000], ["M9", 554.131, 350.000], ["M9", 599.239, 350.000], ["M9", 605.683, 350.000], ["M9", 45.055, 400.000], ["M9", 51.499, 400.000], ["M9", 96.607, 400.000], ["M9", 103.051, 400.000], ["M9", 148.159, 400.000], ["M9", 154.603, 400.000], ["M9", 193.267, 400.000], ["M9", 199.711, 400.000], ["M9", 206.155, 400.000], ["M9", 244.819, 400.000], ["M9", 251.263, 400.000], ["M9", 296.371, 400.000], ["M9", 302.815, 400.000], ["M9", 347.923, 400.000], ["M9", 354.367, 400.000], ["M9", 393.031, 400.000], ["M9", 399.475, 400.000], ["M9", 405.919, 400.000], ["M9", 444.583, 400.000], ["M9", 451.027, 400.000], ["M9", 496.135, 400.000], ["M9", 502.579, 400.000], ["M9", 547.687, 400.000], ["M9", 554.131, 400.000], ["M9", 599.239, 400.000], ["M9", 605.683, 400.000], ["M9", 45.055, 450.000], ["M9", 51.499, 450.000], ["M9", 96.607, 450.000], ["M9", 103.051, 450.000], ["M9", 148.159, 450.000], ["M9", 154.603, 450.000], ["M9", 193.267, 450.000], ["M9", 199.711, 450.000], ["M9", 206.155, 450.000], ["M9", 244.819, 450.000], ["M9", 251.263, 450.000], ["M9", 296.371, 450.000], ["M9", 302.815, 450.000], ["M9", 347.923, 450.000], ["M9", 354.367, 450.000], ["M9", 393.031, 450.000], ["M9", 399.475, 450.000], ["M9", 405.919, 450.000], ["M9", 444.583, 450.000], ["M9", 451.027, 450.000], ["M9", 496.135, 450.000], ["M9", 502.579, 450.000], ["M9", 547.687, 450.000], ["M9", 554.131, 450.000], ["M9", 599.239, 450.000], ["M9", 605.683, 450.000]]
+sources.VDD = [["M9", 22.313, 25.000], ["M9", 28.757, 25.000], ["M9", 73.865, 25.000], ["M9", 80.309, 25.000], ["M9", 118.973, 25.000], ["M9", 125.417, 25.000], ["M9", 131.861, 25.000], ["M9", 170.525, 25.000], ["M9", 176.969, 25.000], ["M9", 222.077, 25.000], ["M9", 228.521, 25.000], ["M9", 273.629, 25.000], ["M9", 280.073, 25.000], ["M9", 318.737, 25.000], ["M9", 325.181, 25.000], ["M9", 331.625, 25.000], ["M9", 370.289, 25.000], ["M9", 376.733, 25.000], ["M9", 421.841, 25.000], ["M9", 428.285, 25.000], ["M9", 473.393, 25.000], ["M9", 479.837, 25.000], ["M9", 518.501, 25.000], ["M9", 524.945, 25.000], ["M9", 531.389, 25.000], ["M9", 570.053, 25.000], ["M9", 576.497, 25.000], ["M9", 621.605, 25.000], ["M9", 628.049, 25.000], ["M9", 673.157, 25.000], ["M9", 679.601, 25.000], ["M9", 718.265, 25.000], ["M9", 724.709, 25.000], ["M9", 731.153, 25.000], ["M9", 769.817, 25.000], ["M9", 776.261, 25.000], ["M9", 821.369, 25.000], ["M9", 827.813, 25.000], ["M9", 872.921, 25.000], ["M9", 879.365, 25.000], ["M9", 918.029, 25.000], ["M9", 924.473, 25.000], ["M9", 930.917, 25.000], ["M9", 22.313, 75.000], ["M9", 28.757, 75.000], ["M9", 73.865, 75.000], ["M9", 80.309, 75.000], ["M9", 118.973, 75.000], ["M9", 125.417, 75.000], ["M9", 131.861, 75.000], ["M9", 170.525, 75.000], ["M9", 176.969, 75.000], ["M9", 222.077, 75.000], ["M9", 228.521, 75.000], ["M9", 273.629, 75.000], ["M9", 280.073, 75.000], ["M9", 318.737, 75.000], ["M9", 325.181, 75.000], ["M9", 331.625, 75.000], ["M9", 370.289, 75.000], ["M9", 376.733, 75.000], ["M9", 421.841, 75.000], ["M9", 428.285, 75.000], ["M9", 473.393, 75.000], ["M9", 479.837, 75.000], ["M9", 518.501, 75.000], ["M9", 524.945, 75.000], ["M9", 531.389, 75.000], ["M9", 570.053, 75.000], ["M9", 576.497, 75.000], ["M9", 621.605, 75.000], ["M9", 628.049, 75.000], ["M9", 673.157, 75.000], ["M9", 679.601, 75.000], ["M9", 718.265, 75.000], ["M9", 724.709, 75.000], ["M9", 731.153, 75.000], ["M9", 769.817, 75.000], ["M9", 776.261, 75.000], ["M9", 821.369, 75.000], ["M9", 827.813, 75.000], ["M9", 872.921, 75.000], ["M9", 879.365, 75.000], ["M9", 918.029, 75.000], ["M9", 924.473, 75.000], ["M9", 930.917, 75.000], ["M9", 22.313, 125.000], ["M9", 28.757, 125.000], ["M9", 73.865, 125.000], ["M9", 80.309, 125.000], ["M9", 118.973, 125.000], ["M9", 125.417, 125.000], ["M9", 131.861, 125.000], ["M9", 170.525, 125.000], ["M9", 176.969, 125.000], ["M9", 222.077, 125.000], ["M9", 228.521, 125.000], ["M9", 273.629, 125.000], ["M9", 280.073, 125.000], ["M9", 318.737, 125.000], ["M9", 325.181, 125.000], ["M9", 331.625, 125.000], ["M9", 370.289, 125.000], ["M9", 376.733, 125.000], ["M9", 421.841, 125.000], ["M9", 428.285, 125.000], ["M9", 473.393, 125.000], ["M9", 479.837, 125.000], ["M9", 518.501, 125.000], ["M9", 524.945, 125.000], ["M9", 531.389, 125.000], ["M9", 570.053, 125.000], ["M9", 576.497, 125.000], ["M9", 621.605, 125.000], ["M9", 628.049, 125.000], ["M9", 673.157, 125.000], ["M9", 679.601, 125.000], ["M9", 718.265, 125.000], ["M9", 724.709, 125.000], ["M9", 731.153, 125.000], ["M9", 769.817, 125.000], ["M9", 776.261, 125.000], ["M9", 821.369, 125.000], ["M9", 827.813, 125.000], ["M9", 872.921, 125.000], ["M9", 879.365, 125.000], ["M9", 918.029, 125.000], ["M9", 924.473, 125.000], ["M9", 930.917, 125.000], ["M9", 22.313, 175.000], ["M9", 28.757, 175.000], ["M9", 73.865, 175.000], ["M9", 80.309, 175.000], ["M9", 118.973, 175.000], ["M9", 125.417, 175.000], ["M9", 131.861, 175.000], ["M9", 170.525, 175.000], ["M9", 176.969, 175.000], ["M9", 222.077, 175.000], ["M9", 228.521, 175.000], ["M9", 273.629, 175.000], ["M9", 280.073, 175.000], ["M9", 318.737, 175.000], ["M9", 325.181, 175.000], ["M9", 331.625, 175.000], ["M9", 370.289, 175.000], ["M9", 376.733, 175.000], ["M9", 421.841, 175.000], ["M9", 428.285, 175.000], ["M9", 473.393, 175.000], ["M9", 479.837, 175.000], ["M9", 518.501, 175.000], ["M9", 524.945, 175.000], ["M9", 531.389, 175.000], ["M9", 570.053, 175.000], ["M9", 576.497, 175.000], ["M9", 621.605, 175.000], ["M9", 628.049, 175.000], ["M9", 673.157, 175.000], ["M9", 679.601, 175.000], ["M9", 718.265, 175.000], ["M9", 724.709, 175.000], ["M9", 731.153, 175.000], ["M9", 769.817, 175.000], ["M9", 776.261, 175.000], ["M9", 821.369, 175.000], ["M9", 827.813, 175.000], ["M9", 872.921, 175.000], ["M9", 879.365, 175.000], ["M9", 918.029, 175.000], ["M9", 924.473, 175.000], ["M9", 930.917, 175.000], ["M9", 22.313, 225.000], ["M9", 28.757, 225.000], ["M9", 73.865, 225.000], ["M9", 80.309, 225.000], ["M9", 118.973, 225.000], ["M9", 125.417, 225.000], ["M9", 131.861, 225.000], ["M9", 170.525, 225.000], ["M9", 176.969, 225.000], ["M9", 222.077, 225.000], ["M9", 228.521, 225.000], ["M9", 273.629, 225.000], ["M9", 280.073, 225.000], ["M9", 318.737, 225.000], ["M9", 325.181, 225.000], ["M9", 331.625, 225.000], ["M9", 370.289, 225.000], ["M9", 376.733, 225.000], ["M9", 421.841, 225.000], ["M9", 428.285, 225.000], ["M9", 473.393, 225.000], ["M9", 479.837, 225.000], ["M9", 518.501, 225.000], ["M9", 524.945, 225.000], ["M9", 531.389, 225.000], ["M9", 570.053, 225.000], ["M9", 576.497, 225.000], ["M9", 621.605, 225.000], ["M9", 628.049, 225.000], ["M9", 673.157, 225.000], ["M9", 679.601, 225.000], ["M9", 718.265, 225.000], ["M9", 724.709, 225.000], ["M9", 731.153, 225.000], ["M9", 769.817, 225.000], ["M9", 776.261, 225.000], ["M9", 821.369, 225.000], ["M9", 827.813, 225.000], ["M9", 872.921, 225.000], ["M9", 879.365, 225.000], ["M9", 918.029, 225.000], ["M9", 924.473, 225.000], ["M9", 930.917, 225.000], ["M9", 22.313, 275.000], ["M9", 28.757, 275.000], ["M9", 73.865, 275.000], ["M9", 80.309, 275.000], ["M9", 118.973, 275.000], ["M9", 125.417, 275.000], ["M9", 131.861, 275.000], ["M9", 170.525, 275.000], ["M9", 176.969, 275.000], ["M9", 222.077, 275.000], ["M9", 228.521, 275.000], ["M9", 273.629, 275.000], ["M9", 280.073, 275.000], ["M9", 318.737, 275.000], ["M9", 325.181, 275.000], ["M9", 331.625, 275.000], ["M9", 370.289, 275.000], ["M9", 376.733, 275.000], ["M9", 421.841, 275.000], ["M9", 428.285, 275.000], ["M9", 473.393, 275.000], ["M9", 479.837, 275.000], ["M9", 518.501, 275.000], ["M9", 524.945, 275.000], ["M9", 531.389, 275.000], ["M9", 570.053, 275.000], ["M9", 576.497, 275.000], ["M9", 22.313, 325.000], ["M9", 28.757, 325.000], ["M9", 73.865, 325.000], ["M9", 80.309, 325.000], ["M9", 118.973, 325.000], ["M9", 125.417, 325.000], ["M9", 131.861, 325.000], ["M9", 170.525, 325.000], ["M9", 176.969, 325.000], ["M9", 222.077, 325.000], ["M9", 228.521, 325.000], ["M9", 273.629, 325.000], ["M9", 280.073, 325.000], ["M9", 318.737, 325.000], ["M9", 325.181, 325.000], ["M9", 331.625, 325.000], ["M9", 370.289, 325.000], ["M9", 376.733, 325.000], ["M9", 421.841, 325.000], ["M9", 428.285, 325.000], ["M9", 473.393, 325.000], ["M9", 479.837, 325.000], ["M9", 518.501, 325.000], ["M9", 524.945, 325.000], ["M9", 531.389, 325.000], ["M9", 570.053, 325.000], ["M9", 576.497, 325.000], ["M9", 22.313, 375.000], ["M9", 28.757, 375.000], ["M9", 73.865, 375.000], ["M9", 80.309, 375.000], ["M9", 118.973, 375.000], ["M9", 125.417, 375.000], ["M9", 131.861, 375.000], ["M9", 170.525, 375.000], ["M9", 176.969, 375.000], ["M9", 222.077, 375.000], ["M9", 228.521, 375.000], ["M9", 273.629, 375.000], ["M9", 280.073, 375.000], ["M9", 318.737, 375.000], ["M9", 325.181, 375.000], ["M9", 331.625, 375.000], ["M9", 370.289, 375.000], ["M9", 376.733, 375.000], ["M9", 421.841, 375.000], ["M9", 428.285, 375.000], ["M9", 473.393, 375.000], ["M9", 479.837, 375.000], ["M9", 518.501, 375.000], ["M9", 524.945, 375.000], ["M9", 531.389, 375.000], ["M9", 570.053, 375.000], ["M9", 576.497, 375.000], ["M9", 22.313, 425.000], ["M9", 28.757, 425.000], ["M9", 73.865, 425.000], ["M9", 80.309, 425.000], ["M9", 118.973, 425.000], ["M9", 125.417, 425.000], ["M9", 131.861, 425.000], ["M9", 170.525, 425.000], ["M9", 176.969, 425.000], ["M9", 222.077, 425.000], ["M9", 228.521, 425.000], ["M9", 273.629, 425.000], ["M9", 280.073, 425.000], ["M9", 318.737, 425.000], ["M9", 325.181, 425.000], ["M9", 331.625, 425.000], ["M9", 370.289, 425.000], ["M9", 376.733, 425.000], ["M9", 421.841, 425.000], ["M9", 428.285, 425.000], ["M9", 473.393, 425.000], ["M9", 479.837, 425.000], ["M9", 518.501, 425.000], ["M9", 524.945, 425.000], ["M9", 531.389, 425.000], ["M9", 570.053, 425.000], ["M9", 576.497, 425.000]]
+sources.VSS = [["M9", 44.865, 50.000], ["M9", 51.309, 50.000], ["M9", 96.417, 50.000], ["M9", 102.861, 50.000], ["M9", 147.969, 50.000], ["M9", 154.413, 50.000], ["M9", 193.077, 50.000], ["M9", 199.521, 50.000], ["M9", 205.965, 50.000], ["M9", 244.629, 50.000], ["M9", 251.073, 50.000], ["M9", 296.181, 50.000], ["M9", 302.625, 50.000], ["M9", 347.733, 50.000], ["M9", 354.177, 50.000], ["M9", 392.841, 50.000], ["M9", 399.285, 50.000], ["M9", 405.729, 50.000], ["M9", 444.393, 50.000], ["M9", 450.837, 50.000], ["M9", 495.945, 50.000], ["M9", 502.389, 50.000], ["M9", 547.497, 50.000], ["M9", 553.941, 50.000], ["M9", 599.049, 50.000], ["M9", 605.493, 50.000], ["M9", 644.157, 50.000], ["M9", 650.601, 50.000], ["M9", 657.045, 50.000], ["M9", 695.709, 50.000], ["M9", 702.153, 50.000], ["M9", 747.261, 50.000], ["M9", 753.705, 50.000], ["M9", 798.813, 50.000], ["M9", 805.257, 50.000], ["M9", 843.921, 50.000], ["M9", 850.365, 50.000], ["M9", 856.809, 50.000], ["M9", 895.473, 50.000], ["M9", 901.917, 50.000], ["M9", 44.865, 100.000], ["M9", 51.309, 100.000], ["M9", 96.417, 100.000], ["M9", 102.861, 100.000], ["M9", 147.969, 100.000], ["M9", 154.413, 100.000], ["M9", 193.077, 100.000], ["M9", 199.521, 100.000], ["M9", 205.965, 100.000], ["M9", 244.629, 100.000], ["M9", 251.073, 100.000], ["M9", 296.181, 100.000], ["M9", 302.625, 100.000], ["M9", 347.733, 100.000], ["M9", 354.177, 100.000], ["M9", 392.841, 100.000], ["M9", 399.285, 100.000], ["M9", 405.729, 100.000], ["M9", 444.393, 100.000], ["M9", 450.837, 100.000], ["M9", 495.945, 100.000], ["M9", 502.389, 100.000], ["M9", 547.497, 100.000], ["M9", 553.941, 100.000], ["M9", 599.049, 100.000], ["M9", 605.493, 100.000], ["M9", 644.157, 100.000], ["M9", 650.601, 100.000], ["M9", 657.045, 100.000], ["M9", 695.709, 100.000], ["M9", 702.153, 100.000], ["M9", 747.261, 100.000], ["M9", 753.705, 100.000], ["M9", 798.813, 100.000], ["M9", 805.257, 100.000], ["M9", 843.921, 100.000], ["M9", 850.365, 100.000], ["M9", 856.809, 100.000], ["M9", 895.473, 100.000], ["M9", 901.917, 100.000], ["M9", 44.865, 150.000], ["M9", 51.309, 150.000], ["M9", 96.417, 150.000], ["M9", 102.861, 150.000], ["M9", 147.969, 150.000], ["M9", 154.413, 150.000], ["M9", 193.077, 150.000], ["M9", 199.521, 150.000], ["M9", 205.965, 150.000], ["M9", 244.629, 150.000], ["M9", 251.073, 150.000], ["M9", 296.181, 150.000], ["M9", 302.625, 150.000], ["M9", 347.733, 150.000], ["M9", 354.177, 150.000], ["M9", 392.841, 150.000], ["M9", 399.285, 150.000], ["M9", 405.729, 150.000], ["M9", 444.393, 150.000], ["M9", 450.837, 150.000], ["M9", 495.945, 150.000], ["M9", 502.389, 150.000], ["M9", 547.497, 150.000], ["M9", 553.941, 150.000], ["M9", 599.049, 150.000], ["M9", 605.493, 150.000], ["M9", 644.157, 150.000], ["M9", 650.601, 150.000], ["M9", 657.045, 150.000], ["M9", 695.709, 150.000], ["M9", 702.153, 150.000], ["M9", 747.261, 150.000], ["M9", 753.705, 150.000], ["M9", 798.813, 150.000], ["M9", 805.257, 150.000], ["M9", 843.921, 150.000], ["M9", 850.365, 150.000], ["M9", 856.809, 150.000], ["M9", 895.473, 150.000], ["M9", 901.917, 150.000], ["M9", 44.865, 200.000], ["M9", 51.309, 200.000], ["M9", 96.417, 200.000], ["M9", 102.861, 200.000], ["M9", 147.969, 200.000], ["M9", 154.413, 200.000], ["M9", 193.077, 200.000], ["M9", 199.521, 200.000], ["M9", 205.965, 200.000], ["M9", 244.629, 200.000], ["M9", 251.073, 200.000], ["M9", 296.181, 200.000], ["M9", 302.625, 200.000], ["M9", 347.733, 200.000], ["M9", 354.177, 200.000], ["M9", 392.841, 200.000], ["M9", 399.285, 200.000], ["M9", 405.729, 200.000], ["M9", 444.393, 200.000], ["M9", 450.837, 200.000], ["M9", 495.945, 200.000], ["M9", 502.389, 200.000], ["M9", 547.497, 200.000], ["M9", 553.941, 200.000], ["M9", 599.049, 200.000], ["M9", 605.493, 200.000], ["M9", 644.157, 200.000], ["M9", 650.601, 200.000], ["M9", 657.045, 200.000], ["M9", 695.709, 200.000], ["M9", 702.153, 200.000], ["M9", 747.261, 200.000], ["M9", 753.705, 200.000], ["M9", 798.813, 200.000], ["M9", 805.257, 200.000], ["M9", 843.921, 200.000], ["M9", 850.365, 200.000], ["M9", 856.809, 200.000], ["M9", 895.473, 200.000], ["M9", 901.917, 200.000], ["M9", 44.865, 250.000], ["M9", 51.309, 250.000], ["M9", 96.417, 250.000], ["M9", 102.861, 250.000], ["M9", 147.969, 250.000], ["M9", 154.413, 250.000], ["M9", 193.077, 250.000], ["M9", 199.521, 250.000], ["M9", 205.965, 250.000], ["M9", 244.629, 250.000], ["M9", 251.073, 250.000], ["M9", 296.181, 250.000], ["M9", 302.625, 250.000], ["M9", 347.733, 250.000], ["M9", 354.177, 250.000], ["M9", 392.841, 250.000], ["M9", 399.285, 250.000], ["M9", 405.729, 250.000], ["M9", 444.393, 250.000], ["M9", 450.837, 250.000], ["M9", 495.945, 250.000], ["M9", 502.389, 250.000], ["M9", 547.497, 250.000], ["M9", 553.941, 250.000], ["M9", 599.049, 250.000], ["M9", 605.493, 250.000], ["M9", 644.157, 250.000], ["M9", 650.601, 250.000], ["M9", 657.045, 250.000], ["M9", 695.709, 250.000], ["M9", 702.153, 250.000], ["M9", 747.261, 250.000], ["M9", 753.705, 250.000], ["M9", 798.813, 250.000], ["M9", 805.257, 250.000], ["M9", 843.921, 250.000], ["M9", 850.365, 250.000], ["M9", 856.809, 250.000], ["M9", 895.473, 250.000], ["M9", 901.917, 250.000], ["M9", 44.865, 300.000], ["M9", 51.309, 300.000], ["M9", 96.417, 300.000], ["M9", 102.861, 300.000], ["M9", 147.969, 300.000], ["M9", 154.413, 300.000], ["M9", 193.077, 300.000], ["M9", 199.521, 300.000], ["M9", 205.965, 300.000], ["M9", 244.629, 300.000], ["M9", 251.073, 300.000], ["M9", 296.181, 300.000], ["M9", 302.625, 300.000], ["M9", 347.733, 300.000], ["M9", 354.177, 300.000], ["M9", 392.841, 300.000], ["M9", 399.285, 300.000], ["M9", 405.729, 300.000], ["M9", 444.393, 300.000], ["M9", 450.837, 300.000], ["M9", 495.945, 300.000], ["M9", 502.389, 300.000], ["M9", 547.497, 300.000], ["M9", 553.941, 300.000], ["M9", 599.049, 300.000], ["M9", 605.493, 300.000], ["M9", 44.865, 350.000], ["M9", 51.309, 350.000], ["M9", 96.417, 350.000], ["M9", 102.861, 350.000], ["M9", 147.969, 350.000], ["M9", 154.413, 350.000], ["M9", 193.077, 350.000], ["M9", 199.521, 350.000], ["M9", 205.965, 350.000], ["M9", 244.629, 350.000], ["M9", 251.073, 350.000], ["M9", 296.181, 350.000], ["M9", 302.625, 350.000], ["M9", 347.733, 350.000], ["M9", 354.177, 350.000], ["M9", 392.841, 350.000], ["M9", 399.285, 350.000], ["M9", 405.729, 350.000], ["M9", 444.393, 350.000], ["M9", 450.837, 350.000], ["M9", 495.945, 350.000], ["M9", 502.389, 350.000], ["M9", 547.497, 350.000], ["M9", 553.941, 350.000], ["M9", 599.049, 350.000], ["M9", 605.493, 350.000], ["M9", 44.865, 400.000], ["M9", 51.309, 400.000], ["M9", 96.417, 400.000], ["M9", 102.861, 400.000], ["M9", 147.969, 400.000], ["M9", 154.413, 400.000], ["M9", 193.077, 400.000], ["M9", 199.521, 400.000], ["M9", 205.965, 400.000], ["M9", 244.629, 400.000], ["M9", 251.073, 400.000], ["M9", 296.181, 400.000], ["M9", 302.625, 400.000], ["M9", 347.733, 400.000], ["M9", 354.177, 400.000], ["M9", 392.841, 400.000], ["M9", 399.285, 400.000], ["M9", 405.729, 400.000], ["M9", 444.393, 400.000], ["M9", 450.837, 400.000], ["M9", 495.945, 400.000], ["M9", 502.389, 400.000], ["M9", 547.497, 400.000], ["M9", 553.941, 400.000], ["M9", 599.049, 400.000], ["M9", 605.493, 400.000], ["M9", 44.865, 450.000], ["M9", 51.309, 450.000], ["M9", 96.417, 450.000], ["M9", 102.861, 450.000], ["M9", 147.969, 450.000], ["M9", 154.413, 450.000], ["M9", 193.077, 450.000], ["M9", 199.521, 450.000], ["M9", 205.965, 450.000], ["M9", 244.629, 450.000], ["M9", 251.073, 450.000], ["M9", 296.181, 450.000], ["M9", 302.625, 450.000], ["M9", 347.733, 450.000], ["M9", 354.177, 450.000], ["M9", 392.841, 450.000], ["M9", 399.285, 450.000], ["M9", 405.729, 450.000], ["M9", 444.393, 450.000], ["M9", 450.837, 450.000], ["M9", 495.945, 450.000], ["M9", 502.389, 450.000], ["M9", 547.497, 450.000], ["M9", 553.941, 450.000], ["M9", 599.049, 450.000], ["M9", 605.493, 450.000]]

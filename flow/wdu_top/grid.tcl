@@ -27,9 +27,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ---------------------------------------------------------------------------
 
 # The drop check draws each slice's current at the middle of every M6 supply
-# pin, so an M9 pair is centred on each slice column: the pair pitch divides
-# the column pitch, and the VDD and VSS straps stand either side of the
-# middle, each one stack away from it.
+# pin, so an M9 pair stands at each slice column's middle: the pair pitch
+# divides the column pitch, and the VDD and VSS straps stand either side of
+# the middle, each one stack away from it. GRID_M9_SHIFT moves the pairs so
+# that no strap crosses a slice's side or the core's edge at the notch, where
+# pdngen would cut it into pieces; the check after pdngen fails otherwise.
 set slices      [lsort -dictionary [lmap inst [block_insts wdu_slice] { $inst getName }]]
 set first_slice [$block findInst [lindex $slices 0]]
 set next_slice  [$block findInst [lindex $slices 1]]
@@ -41,7 +43,7 @@ set m9_pitch  [expr {round($column_pitch / $m9_pairs * $dbu) / double($dbu)}]
 if {abs($m9_pitch * $m9_pairs - $column_pitch) > 1.0 / $dbu} {
   fail "column pitch $column_pitch um is not $m9_pairs M9 pitches of $m9_pitch um"
 }
-set m9_vdd    [expr {$slice_middle - ($env(GRID_M9_SPACING) + $env(GRID_M9_WIDTH)) / 2}]
+set m9_vdd    [expr {$slice_middle - ($env(GRID_M9_SPACING) + $env(GRID_M9_WIDTH)) / 2 + $env(GRID_M9_SHIFT)}]
 set m9_offset [expr {fmod($m9_vdd - [microns [$core xMin]], $m9_pitch)}]
 puts [format "M9 pairs at %.3f um, %d to a column, VDD centred at %.3f um" $m9_pitch $m9_pairs $m9_vdd]
 
@@ -141,56 +143,20 @@ dict for {orient middle} $m8_offsets {
 
 pdngen
 
-# Where a strap pair meets the notch's west edge or the die's west edge,
-# pdngen fills the sliver between the last whole M9 strap and the core edge
-# with M9 pieces narrower than a strap, which stand closer than M9 spacing
-# allows. Those pieces, their pins and the vias beneath them are removed,
-# and the supply check that follows shows the grid still whole.
+# Every M9 strap is whole, since a strap that met a slice's side or the
+# core's edge would have been cut into pieces narrower than M9 spacing allows.
 set m9 [[ord::get_db_tech] findLayer M9]
 set m9_width [expr {round($env(GRID_M9_WIDTH) * $dbu)}]
-set narrow {}
 foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach sbox [$swire getWires] {
       if {[$sbox isVia] || [$sbox getTechLayer] ne $m9} continue
-      if {min([$sbox getDX], [$sbox getDY]) >= $m9_width} continue
-      lappend narrow [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
-      odb::dbSBox_destroy $sbox
-    }
-  }
-}
-foreach net_name {VDD VSS} {
-  foreach swire [[$block findNet $net_name] getSWires] {
-    foreach sbox [$swire getWires] {
-      if {![$sbox isVia]} continue
-      set via [$sbox getBlockVia]
-      if {$via eq "NULL" || [[$via getTopLayer] getName] ne "M9"} continue
-      set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
-      set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
-      foreach box $narrow {
-        lassign $box x0 y0 x1 y1
-        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { odb::dbSBox_destroy $sbox; break }
+      if {min([$sbox getDX], [$sbox getDY]) < $m9_width} {
+        fail "$net_name has an M9 piece [microns [$sbox getDX]] um wide at ([microns [$sbox xMin]], [microns [$sbox yMin]])"
       }
     }
   }
 }
-foreach net_name {VDD VSS} {
-  foreach bterm [[$block findNet $net_name] getBTerms] {
-    foreach bpin [$bterm getBPins] {
-      foreach pin_box [$bpin getBoxes] {
-        set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-        set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-        set inside 0
-        foreach box $narrow {
-          lassign $box x0 y0 x1 y1
-          if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { set inside 1; break }
-        }
-        if {$inside} { odb::dbBox_destroy $pin_box }
-      }
-    }
-  }
-}
-puts "removed [llength $narrow] narrow M9 pieces"
 
 check_supplies
 
