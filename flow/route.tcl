@@ -112,7 +112,10 @@ if {[info exists env(SCAN_ENABLE_PORT)]} {
   }
 }
 
-repair_timing -setup -setup_margin 0
+# A level may ask for setup margin on the global routes, which the
+# extracted wires of sign-off then eat into.
+set setup_margin [expr {[info exists env(ROUTE_SETUP_MARGIN)] ? $env(ROUTE_SETUP_MARGIN) : 0}]
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
