@@ -1018,7 +1018,7 @@ Part                                            Budget    Grid
 Pad to the slice's middle line, in M9 and M8    12.0 mV   M9 and M8 straps as below
 Stack from M9 to a slice pin                    2.0 mV    15 V6, 15 V7 and 10 V8 cuts
 Along the pin to its middle                     3.5 mV    A stack of each net within
-                                                          1.5 um of the middle
+                                                          2 um of the middle
 =============================================== ========= ===============================
 
 The grid's straps are listed below.
@@ -1026,8 +1026,10 @@ The grid's straps are listed below.
 ====== ============== =================================================================
 Layer  Width          Straps
 ====== ============== =================================================================
-M9     2.0 um         North-south, VDD and VSS 1.0 um apart in pairs every 6.444 um,
-                      24 pairs to a slice column, a pair centred on each slice's middle
+M9     1.62 um        North-south, VDD and VSS 1.6 um apart in pairs every 6.444 um,
+                      24 pairs to a slice column, a pair at each slice's middle, shifted
+                      0.26 um west so that no strap meets a slice's side or the core's
+                      edge at the notch
 M8     1.8 um         East-west, in the 4.73 um bands between the slices' pin pairs,
                       VDD and VSS in turn every 5.4 um, 1.09 um clear of the stack
                       landings. Over the slices they belong to one slice grid for
@@ -1038,9 +1040,11 @@ M1, M2 0.018 um       Rails along the top's rows
 ====== ============== =================================================================
 
 The widths follow the deck. M8 and M9 are at most 2 um wide, and a strap
-longer than 1 um keeps 1 um from any other shape on its layer, which fixes
-the M9 pair and keeps the M8 straps out of the pin bands, where the stack
-landings are. The M6 and M7 landings of every stack are at most 640 nm wide
+longer than 1 um keeps 1 um from any other shape on its layer, which keeps
+the M8 straps out of the pin bands, where the stack landings are. The M9
+straps are narrower than 2 um, since pdngen needs a pair pitch of at least
+twice the width and spacing, and the spacing of 1.6 um is what lets one
+shift clear every slice side and the notch's edge. The M6 and M7 landings of every stack are at most 640 nm wide
 and hold five columns or rows of cuts at a pitch of 0.114 um, and the
 wide-cut V6 rule, whose cuts stand 34 nm apart, is not used.
 
