@@ -105,12 +105,15 @@ R6   An idle unit keeps its clock     Serious  Reset is ORed into every gate    
 R7   At about 1.6 W/mm2 with one      Serious  Each bump is a 16 um pad with a  Drop check of the slice at
      source point per bump on a 50 um          source point on every M9 strap   its own workload power:
      grid, the top's drop scales to            under it, and the limit is split 0.321% on VDD and 0.358%
-     2.5 to 3.5% against its share of          0.5% for the slice and 2.5% for  on VSS (run 012). Drop
-     2.0%.                                     the top.                         check of the top at its
-                                                                                bump pads, each slice at
-                                                                                its own run's power: 7.78%
-                                                                                and 8.25% against 2.5%,
-                                                                                not met (run 018, open).
+     2.5 to 3.5% against its share of          0.5% for the slice and 2.5% for  on VSS (run 012), 0.329%
+     2.0%.                                     the top. The top grid follows    and 0.358% after the ECO
+                                               the budget of specification      (run 020). Drop check of
+                                               section 15.2.                    the top at its bump pads,
+                                                                                each slice at its own
+                                                                                run's power: 2.90% on VDD
+                                                                                and 5.11% on VSS against
+                                                                                2.5%, not met (run 022,
+                                                                                open).
 R8   With the top balanced to the     Serious  A slice clock insertion target   Flat timing across both
      slice clock pins, slice                   of 300 ps at SS within 30 ps,    levels with extracted
      registers lag by 250 to 350 ps            carried in the slice's timing    parasitics (run 013):
@@ -202,8 +205,9 @@ C5   Reflection at the bottom edge    Serious  The oldest needed row is         
 
 The findings of the review of section 17 are listed below. The runs named for
 them are runs of the ECO's patched bench, which applies the ECO's RTL, bench
-and macro model patches to a copy of the design. Their results are not
-recorded yet.
+and macro model patches to a copy of the design. They pass in the ECO's
+whole sign-off run of the slice (run 020), with 29 of 30 and 19 of 20
+mutants caught, and in that of the top with the ECO's slices (run 023).
 
 ==== ================================ ======== ================================ ==========================
 ID   Failing case                     Severity Fix                              Covered by
@@ -291,8 +295,9 @@ E11  The scope was undefined: the     Note     Sections 17.3 to 17.5 state that 
 The findings of the review of the recovery rule are listed below. The runs
 named for them are the top bench's camstop skip runs: one skipped camera
 frame in the middle of a stream on one eye, and two in a row, with every
-later pixel checked and the other eye's pixels unchanged. Their results are
-not recorded yet.
+later pixel checked and the other eye's pixels unchanged. They pass in the
+top's whole sign-off run (run 022), one skipped frame losing one frame and
+two in a row losing two.
 
 ==== ================================ ======== ================================ ==========================
 ID   Failing case                     Severity Fix                              Covered by

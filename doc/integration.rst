@@ -22,12 +22,12 @@ count from the south-west corner of the die.
 ============= ============================= ==================================================
 Figure        Value                         Source
 ============= ============================= ==================================================
-Top die       949.320 x 474.660 um          Run 017, build/wdu_top/final/wdu_top.def
-Top notch     332.262 x 213.840 um, from    Run 017, build/wdu_top/final/wdu_top.def
+Top die       949.320 x 474.660 um          Run 022, build/wdu_top/final/wdu_top.def
+Top notch     332.262 x 213.840 um, from    Run 022, build/wdu_top/final/wdu_top.def
               (617.058, 260.820) to
               (949.320, 474.660)
-Top area      0.380 mm2                     Run 017, the die less the notch
-Slice die     142.830 x 213.300 um          Run 012, build/wdu_slice/final/wdu_slice.def
+Top area      0.380 mm2                     Run 022, the die less the notch
+Slice die     142.830 x 213.300 um          Runs 012 and 020, build/wdu_slice_eco/final/wdu_slice.def
 ============= ============================= ==================================================
 
 2 Hand-off Views
@@ -177,18 +177,18 @@ late, the registers behind clock gates included. The registers of the
 neighbouring logic that launch into or capture from the unit's ports must
 see their clock with the latency of ``clk_virtual`` or ``cfg_clk_virtual``,
 or their budget loses the difference. The figures come from the hand-off
-views of the top database of run 017 and the slice database of run 012,
-with the layout tool's extraction.
+views of the top database of run 022 and the slice database of run 020
+(after the ECO), with the layout tool's extraction.
 
 ====== ======== ====== ============== ============== ============== ===================
 Level  Clock    Corner Latency, early Latency, late  Register mean  Register range
 ====== ======== ====== ============== ============== ============== ===================
-Top    clk      SS     565.8          656.1          611.0          583.6 to 626.0
-Top    clk      FF     333.5          388.1          360.8          350.6 to 367.3
-Top    cfg_clk  SS     188.8          217.8          203.3          201.1 to 205.5
-Top    cfg_clk  FF     114.3          131.9          123.1          121.9 to 124.8
-Slice  clk      SS     269.7          320.3          295.0          287.4 to 338.2
-Slice  clk      FF     157.3          183.9          170.6          161.0 to 211.1
+Top    clk      SS     554.0          641.6          597.8          580.0 to 613.4
+Top    clk      FF     328.7          379.0          353.8          345.4 to 361.0
+Top    cfg_clk  SS     148.6          171.7          160.3          152.9 to 162.9
+Top    cfg_clk  FF     83.7           97.0           90.4           86.6 to 92.5
+Slice  clk      SS     272.2          318.4          295.3          288.2 to 339.4
+Slice  clk      FF     157.4          184.0          170.8          161.0 to 211.7
 ====== ======== ====== ============== ============== ============== ===================
 
 With the parasitics of the sign-off command's extraction, the mean of the
@@ -201,20 +201,22 @@ of run 013), 14.7 and 11.4 ps later than above.
 Each hand-off SDC is read alone on its routed database and compared with the
 project's constraints there. Both give the same slack within 1 ps between
 registers, and at every port with the clock pessimism removal off. With
-the removal on, the project's constraints credit the clock path that a
-port's register shares with their reference register, up to 90.3 ps of
-setup at SS (``pix6_rgb[27]``) and 39.0 ps of hold at FF (``pix4_eol``) at
-the top. The logic outside shares no such path, so the hand-off SDCs give
-none. The top's worst slack in func is listed below in ps.
+the removal on, the project's constraints may credit the clock path that a
+port's register shares with their reference register, up to 78.2 ps of
+hold at SS (``pix6_rgb[20]``) and 43.3 ps of setup at FF (``scan_out[7]``)
+at the top. The logic outside shares no such path, so the hand-off SDCs
+give none. The top's worst slack in func, from the hand-off of run 022, is
+listed below in ps. On this database the credit does not reach the worst
+paths, and both constraint sets give the same figures.
 
-=========== =============== ============================= ===============
-Check       Corner          Hand-off SDC                  Project's
-                                                          constraints
-=========== =============== ============================= ===============
-Setup       SS              +20.9 (mesh_data[105])        +20.9
-Hold        SS              +41.0 (between registers)     +41.0
-Hold        FF              +5.6 (pix4_valid)             +12.2
-=========== =============== ============================= ===============
+=========== =============== =============== ===============
+Check       Corner          Hand-off SDC    Project's
+                                            constraints
+=========== =============== =============== ===============
+Setup       SS              +38.2           +38.2
+Hold        SS              +32.9           +32.9
+Hold        FF              +8.7            +8.7
+=========== =============== =============== ===============
 
 These slack figures take the slices by their views, rest on the SRAMs'
 typical-only data and are estimates.
