@@ -177,12 +177,12 @@ C2   After an abort, an eye restarts  Serious  A frame number in the mesh tags  
                                                a mesh row 0 of the same number,
                                                and discards the older stream.
 C3   Port delays had no stated clock  Serious  Every port delay counts from the Clock and slack checks of
-     reference, while the port                 mean clock arrival at the port   the top's sign-off run 018
+     reference, while the port                 mean clock arrival at the port   the top's sign-off run 022
      registers sit 300 ps or more              registers, the reference of the  (pass). The integration
      after the clock pin.                      sign-off constraints, and the    notes give the top
-                                               integration notes give the       registers' latency, 625.7
-                                               neighbour clock latency required ps at SS and 372.2 ps at
-                                               at SS and FF.                    FF (run 013).
+                                               integration notes give the       registers' latency, 649.6
+                                               neighbour clock latency required ps at SS and 390.6 ps at
+                                               at SS and FF.                    FF (run 022).
 C4   A stopped camera could make the  Serious  An eye's watchdog pauses while   Top bench camstop runs.
      healthy eye's watchdog expire             the mesh stream waits for the    Stop: camera 1 stops in
      first, and the failed eye could           other eye's slices and runs      frame 0, and only eye 1 is

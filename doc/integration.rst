@@ -183,17 +183,17 @@ views of the top database of run 022 and the slice database of run 020
 ====== ======== ====== ============== ============== ============== ===================
 Level  Clock    Corner Latency, early Latency, late  Register mean  Register range
 ====== ======== ====== ============== ============== ============== ===================
-Top    clk      SS     554.0          641.6          597.8          580.0 to 613.4
-Top    clk      FF     328.7          379.0          353.8          345.4 to 361.0
-Top    cfg_clk  SS     148.6          171.7          160.3          152.9 to 162.9
-Top    cfg_clk  FF     83.7           97.0           90.4           86.6 to 92.5
+Top    clk      SS     587.0          679.5          633.2          599.6 to 655.5
+Top    clk      FF     348.6          404.2          376.4          360.6 to 393.8
+Top    cfg_clk  SS     158.0          184.0          171.0          170.3 to 172.1
+Top    cfg_clk  FF     88.0           102.3          95.1           94.4 to 96.0
 Slice  clk      SS     272.2          318.4          295.3          288.2 to 339.4
 Slice  clk      FF     157.4          184.0          170.8          161.0 to 211.7
 ====== ======== ====== ============== ============== ============== ===================
 
 With the parasitics of the sign-off command's extraction, the mean of the
-top's registers on ``clk`` is 625.7 ps at SS and 372.2 ps at FF (flat timing
-of run 013), 14.7 and 11.4 ps later than above.
+top's registers on ``clk`` is 649.6 ps at SS and 390.6 ps at FF (flat timing
+of run 022), 16.4 and 14.2 ps later than above.
 
 5.3 Slack with the hand-off constraints
 ---------------------------------------
@@ -202,8 +202,8 @@ Each hand-off SDC is read alone on its routed database and compared with the
 project's constraints there. Both give the same slack within 1 ps between
 registers, and at every port with the clock pessimism removal off. With
 the removal on, the project's constraints may credit the clock path that a
-port's register shares with their reference register, up to 78.2 ps of
-hold at SS (``pix6_rgb[20]``) and 43.3 ps of setup at FF (``scan_out[7]``)
+port's register shares with their reference register, up to 72.3 ps of
+hold at SS (``pix4_rgb[20]``) and 44.7 ps of setup at FF (``pix5_rgb[10]``)
 at the top. The logic outside shares no such path, so the hand-off SDCs
 give none. The top's worst slack in func, from the hand-off of run 022, is
 listed below in ps. On this database the credit does not reach the worst
@@ -213,9 +213,9 @@ paths, and both constraint sets give the same figures.
 Check       Corner          Hand-off SDC    Project's
                                             constraints
 =========== =============== =============== ===============
-Setup       SS              +38.2           +38.2
-Hold        SS              +32.9           +32.9
-Hold        FF              +8.7            +8.7
+Setup       SS              +8.2            +8.2
+Hold        SS              +40.3           +40.3
+Hold        FF              +10.7           +10.7
 =========== =============== =============== ===============
 
 These slack figures take the slices by their views, rest on the SRAMs'
