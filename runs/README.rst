@@ -36,6 +36,10 @@ Run   Netlist                        Cells       Die (um)           WNS (ps)  TN
 017   Top RTL, routed, 0 DRC         20,280      949.320 x 474.660  -3.2      -3.2      14.5%  n/a    017_top_route.rst
 018   Top of run 017, sign-off       20,280      949.320 x 474.660  +25.1     0.0       14.5%  n/a    018_top_signoff.rst
 019   Top bench, camera stop runs    n/a         n/a                n/a       n/a       n/a    n/a    019_camstop.rst
+020   Slice of run 012, parity ECO   30,285      142.830 x 213.300  +35.0     0.0       n/a    55.7%  020_slice_eco.rst
+021   Top grids, drop check alone    n/a         949.320 x 474.660  n/a       n/a       n/a    n/a    021_top_grid.rst
+022   Top RTL, routed, sign-off      21,447      949.320 x 474.660  +11.2     0.0       13.7%  n/a    022_top_signoff.rst
+023   Top of run 022, ECO slices     21,447      949.320 x 474.660  +11.2     0.0       13.7%  n/a    023_top_eco.rst
 ===== ============================== =========== ================== ========= ========= ====== ====== ===============================
 
 Cells are placed cells without taps, except for run 003, whose cells are the
@@ -52,7 +56,10 @@ they have no layout figures.
 Run 013 gives the flat figures at SS, with extracted wires, and its cells
 count both levels. Run 018 gives the figures of the top's whole sign-off
 run, with the slices by their views. Run 017 is timed with the slices by their views, on global route
-estimates, and its cells leave out taps and fillers.
+estimates, and its cells leave out taps and fillers. Run 020 gives the
+figures of the ECO's whole sign-off run, and runs 022 and 023 those of the
+top's whole runs before and after the ECO, their cells without taps and
+fill. Run 021 compares grids by the drop check alone and has no timing.
 
 2 Pictures
 ==========
@@ -61,6 +68,7 @@ The pictures of placed layouts are written from the placed DEF by ``make
 image-slice IMAGE=runs/NAME.png`` or ``make image-top``, and those of routed
 layouts from the routed DEF by ``make image-route-slice`` and ``make
 image-route-top``. ``012_slice_route.png`` and ``017_top_route.png`` show
-the routed slice and top of the latest runs. ``wdu_top_route.png`` is the
-README's small picture of run 017, at 0.8 um a pixel, and
+the routed slice and top of earlier runs, and ``022_top_route.png`` the
+routed top of run 022. ``wdu_top_route.png`` is the README's small picture
+of run 022, at 0.8 um a pixel, and
 ``wdu_slice_place.png`` the placed slice of run 005.

@@ -28,16 +28,16 @@ wdu_slice_eco,timed_endpoints,28768
 wdu_slice_eco,wire_length_um,254527
 wdu_top,bench_cycles,81898
 wdu_top,bench_sustained_pixels_per_kcycle,784
-wdu_top,cell_area_um2,2881.8
+wdu_top,cell_area_um2,2995.11
 wdu_top,core_area_um2,447533
 wdu_top,die_area_um2,450604
 wdu_top,excepted_endpoints,552
 wdu_top,exceptions,8
-wdu_top,hold_slack_ns,0.011499
+wdu_top,hold_slack_ns,0.009108
 wdu_top,max_delays_ns,1
 wdu_top,period_ns,1
-wdu_top,power_mw,656.253
-wdu_top,setup_slack_ns,0.025085
-wdu_top,synth_cells,13261
-wdu_top,timed_endpoints,17396
-wdu_top,wire_length_um,375049
+wdu_top,power_mw,656.242
+wdu_top,setup_slack_ns,0.011233
+wdu_top,synth_cells,13463
+wdu_top,timed_endpoints,17500
+wdu_top,wire_length_um,381863

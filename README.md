@@ -9,49 +9,70 @@ The unit is built in ASAP7 at 1.0 GHz as two levels. Eight hardened slices
 (`wdu_slice`), four for each eye, each own a 960-column strip of the panel and
 hold eight 256x128 raw macros and three 32x46 mesh macros. The top
 (`wdu_top`) holds the raw and mesh distributors, the frame sequencer and the
-register port. Both levels are routed to GDS. The slice is signed off: its
-whole sign-off run gives SIGNOFF PASS (run 012's layout, recorded in
-runs/signoff.csv). The top is not signed off: its whole run (run 018)
-passes timing, LVS and the function checks, but misses on the slew of its
-scan enable net, on DRC in its power grid's via stacks and on static drop
-(7.78% and 8.25% against its 2.5% share), as signoff/pending lists. Flat
-timing across both levels passes (run 013).
+register port. Each raw word's parity folds in its row and word address,
+taken as an ECO on the routed slice (specification, section 17).
 
-![Routed top with its eight slices, run 017](runs/wdu_top_route.png)
+This is release 1.0. Its figures come from the layouts of commit 38be18e and the
+runs named in the table below. The design is not signed off:
 
-The RTL is frozen at commit 7f7eb27. Later changes to rtl/ need a reason
-from a report, a review or a failing test.
+- The slice gives SIGNOFF PASS before the ECO (run 012) and after it (run
+  020), and flat timing across both levels passes before and after the ECO
+  (runs 022 and 023).
+- The top's whole run before the ECO (run 022) passes timing, LVS,
+  equivalence and the function checks and ends SIGNOFF OPEN (27 checks
+  passed, open ir and drc). Its static drop misses the 2.5% share (2.90% on
+  VDD, 5.11% on VSS), and its DRC shows only M4.W.3 markers, which come from
+  the sign-off command leaving the SRAM pins out inside the slice layout.
+  signoff/pending lists both with their causes and next steps. The top's
+  run with the ECO slices (run 023) passed timing, equivalence and the
+  other checks that finished before the session ended, but gave no verdict.
+- The whole `make signoff` was not run from a clean checkout for this
+  release. Each of its steps was run on the commit above, as the run
+  records say.
+
+![Routed top with its eight slices, run 022](runs/wdu_top_route.png)
+
+The RTL is frozen at commit 7f7eb27, with one later change in the top's raw
+distributor, whose reason is review finding F1 (a skipped camera frame
+stopped its eye until a core reset). The ECO's RTL, bench and model changes
+are patches in eco/ that make applies to a copy.
 
 ## 1 Targets and Results
 
-The targets are listed below with the results measured so far. Each result
-names the run that produced it and its commit. Figures that rest on the
+The targets are listed below with the results of release 1.0. Each result
+names the run that produced it, and every run is on commit 38be18e or
+an earlier one that built the same layout. Figures that rest on the
 typical-only SRAM model are estimates.
 
-| Target | Bar | Measured | Run, commit |
+| Target | Bar | Measured | Run |
 |---|---|---|---|
-| Sustained rate, worst-case legal mesh | at least 750 pixels per kcycle | slice bench 817, top bench 784 (lowest of eight slices) | bench workload runs, 64c9522 |
-| Latency, coordinate to RGB | at most 16 cycles | 16 cycles from the last needed input to the first pixel of a frame | slice bench workload run, ffeb120 |
-| Slice cells | 26,000 planned (locked size 52,000) | 25,324 synthesized, 30,090 placed | sign-off of run 012, ce2e56b |
-| Top cells of its own | 12,000 planned (locked size 24,000) | 13,269 synthesized, 20,280 routed without taps and fillers | run 017, 1c21c53 |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | sign-off of run 012, ce2e56b |
-| Core clock, routed slice | 1.0 ns, setup at SS and hold at FF | setup +35.1 ps at SS, hold +11.3 ps at FF, extracted (estimate) | sign-off of run 012, ce2e56b |
-| Flat timing, both levels | setup at SS, hold at SS and FF, register arrivals within 30 ps | setup +30.6 ps at SS, hold +29.8 ps at SS and +11.3 ps at FF, slice registers 8.5 ps ahead of the top's at SS, 45 boundary hold buffers (estimate) | run 013, e0421e2 |
-| Slice DRC and LVS | no marker, every pin on its net | 0 markers on the windows that the command samples, LVS clean, 0 router violations | sign-off of run 012, ce2e56b |
-| Top routing | no violation | 0 router violations, 5 gcells a track over at global route | run 017, 1c21c53 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 checks passed; failed electrical (82 scan enable pins at 0.382 ns against 0.32 ns), drc (power grid via stacks) and ir, each now in signoff/pending | run 018, 03a2a8d |
-| Core clock, routed top | 1.0 ns, setup at SS and hold at FF | setup +25.1 ps at SS, hold +11.5 ps at FF, extracted, slices by their views (estimate) | run 018, 03a2a8d |
-| Slice clock pin slew and skew | at most 60 ps at TT | 26.8 ps, clock skew 20.4 ps, port skew 7.1 ps | sign-off of run 012, ce2e56b |
-| Slice clock insertion | 300 ps at SS within 30 ps | 292.3 ps at SS from extraction | sign-off of run 012, ce2e56b |
+| Sustained rate, worst-case legal mesh | at least 750 pixels per kcycle | slice bench 817; top bench 784 on slices 0 to 3 and 803 to 804 on slices 4 to 7, lowest 784 | bench workload runs of runs 020 and 022 |
+| Latency, coordinate to RGB | at most 16 cycles | 16 cycles from the last needed input to the first pixel of a frame | slice bench workload run |
+| Slice cells | 26,000 planned (locked size 52,000) | 25,324 synthesized, 30,090 placed; 30,285 after the ECO | runs 012 and 020 |
+| Top cells of its own | 12,000 planned (locked size 24,000) | 13,471 synthesized, 21,447 routed without taps and fill | run 022 |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS before and after the ECO, 29 checks passed each | runs 012 and 020 |
+| ECO share | at most 3% of the slice's instances | 195 added, 0 removed, resized or moved: 0.65% of 30,101 | run 020 |
+| Core clock, routed slice | 1.0 ns, setup at SS and hold at FF | setup +35.0 ps at SS, hold +11.3 ps at FF after the ECO (+35.1 and +11.3 before), extracted (estimate) | runs 020 and 012 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 checks passed; open ir and drc, both in signoff/pending | run 022 |
+| Top with the ECO slices | SIGNOFF PASS | whole run not finished in the session; lock, design, equiv, electrical, slack and placement pass | run 023 |
+| Core clock, routed top | 1.0 ns, setup at SS and hold at FF | setup +11.2 ps at SS, hold +9.1 ps at FF, extracted, slices by their views, the same with the ECO slices (estimate) | runs 022 and 023 |
+| Flat timing, both levels | setup at SS, hold at SS and FF, register arrivals within 30 ps | before the ECO: setup +24.3 ps at SS, hold +29.8 ps at SS and +5.7 ps at FF, slices 17.2 ps ahead at SS; after it: +24.3, +29.9 and +5.3 ps, 16.9 ps ahead; 420 boundary hold buffers (estimates) | runs 022 and 023 |
+| Slice DRC and LVS | no marker, every pin on its net | 0 judged markers on the sampled windows, LVS clean, 0 router violations, before and after the ECO | runs 012 and 020 |
+| Top DRC and LVS | no marker, every pin on its net | 990 M4.W.3 markers at the slice grid's landings on the SRAM pins, a tool item (0 with the pins drawn, make sram-landings); no other judged rule; LVS clean | run 022 |
+| Top routing | no violation | 0 router violations, no global route overflow | run 022 |
+| Top slew and capacitance | within the limits at every corner | every pin within its limits; the routing stage keeps 51% of the slew and 86% of the capacitance limit in hand | run 022 |
+| Slice clock pin slew and skew | at most 60 ps at TT | 27.9 ps, clock skew 20.8 ps after the ECO | run 020 |
+| Slice clock insertion | 300 ps at SS within 30 ps | 292.3 ps at SS from extraction | run 012 |
 | Slice outline | 52% starting utilization, height 1.5 times width | 142.83 x 213.30 um die, 52.0% at the floorplan | runs 005 and 012 |
-| Top outline | 2:1 L less 35% x 45%, channels at most 12 um | 949.32 x 474.66 um, notch 332.26 x 213.84 um, channels 11.88 and 11.83 um | runs 016 and 017, 1c21c53 |
-| Routing layers | slice M1 to M6, top M7 signals, M8 and M9 power | slice signals on M2 to M6, top signals on M2 to M7, top straps on M8 and M9 | runs 016 and 017 |
-| SLVT cells | at most 25% | slice 8.4%, top 14.5% | runs 016 and 017 |
-| Scan chains | balanced within 10%, the configuration chain apart | 3,252 to 3,554 flops in chains 0 to 16 (9.3%), 101 in the cfg_clk chain, every chain shifted in simulation | run 014, ea8e295 |
-| Static IR drop | 0.5% in the slice, 2.5% at the top | slice 0.321% on VDD, 0.358% on VSS; top 7.78% on VDD, 8.25% on VSS at its bump pads, not met (estimates) | sign-off of run 012, ce2e56b; run 018, 03a2a8d |
-| Four-state reset | no control output unknown after reset | 8 slice and 12 top control outputs and every clock gate enable known from reset | run 015, ea8e295 |
-| Mutants, coverage and gate-level runs, slice | 85% and 70% of mutants, 90% of lines and branches, every run on both netlists | 29 of 30 and 19 of 20 caught, 98.1% of lines, 97.4% of branches, every gate-level run passes | sign-off of run 012, ce2e56b |
-| Mutants and coverage, top | 85% and 70% of mutants, 90% of lines and branches | 26 of 30 and 17 of 20 caught, 99.1% of lines, 98.2% of branches | run 019 and CI, 64c9522 |
+| Top outline | 2:1 L less 35% x 45%, channels at most 12 um | 949.32 x 474.66 um, notch 332.26 x 213.84 um, channels 11.88 and 11.83 um | run 022 |
+| Routing layers | slice M1 to M6, top M7 signals, M8 and M9 power | slice signals on M2 to M6, top signals on M2 to M7, top straps on M8 and M9 | run 022 |
+| SLVT cells | at most 25% | slice 8.4%, top 13.7% of its routed cells | runs 012 and 022 |
+| Scan chains | balanced within 10%, the configuration chain apart | 3,271 to 3,276 flops in chains 0 to 16 (0.2%), 101 in the cfg_clk chain, every chain shifted in simulation before and after the ECO | runs 022 and 023 |
+| Static IR drop | 0.5% in the slice, 2.5% at the top | slice 0.321% and 0.358% (0.329% and 0.358% after the ECO); top 2.90% on VDD, 5.11% on VSS at its bump pads, not met (estimates) | runs 012, 020 and 022 |
+| Four-state reset | no control output unknown after reset | 8 slice and 12 top control outputs and every clock gate enable known from reset, before and after the ECO | runs 022 and 023 |
+| Mutants, coverage and gate-level runs, slice | 85% and 70% of mutants, 90% of lines and branches, every run on both netlists | 29 of 30 and 19 of 20 caught, 98.1% of lines, 97.4% of branches, every gate-level run passes, before and after the ECO | runs 012 and 020 |
+| Mutants and coverage, top | 85% and 70% of mutants, 90% of lines and branches | 27 of 30 and 17 of 20 caught, 99.1% of lines, 98.2% of branches, 20 of 20 gate-level items | run 022 |
+| Hand-off views | every view from a clean checkout | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and stand-alone SDC of both levels; the SDCs give the project's slack within 1 ps | make handoff on runs 022 and 020 |
 
 The locked cell counts of both levels are twice the sizes that the
 requirements plan. The measured figures meet both.
@@ -84,6 +105,20 @@ Python 3 are needed as well.
 
 The design is described in "Warp-Demosaic Unit: Specification" and its ports
 and registers in "Warp-Demosaic Unit: Ports", both in doc/, with the review
-of the plan and the integration notes beside them. The table of runs and the
-record of each run that decided something are kept in runs/. Sign-off items
-that are not met yet are listed, each with its reason, in signoff/pending.
+of the plan and of its later changes, the integration notes and the pixel
+pin order beside them. The table of runs and the record of each run that
+decided something are kept in runs/. Sign-off items that are not met yet
+are listed, each with its reason, in signoff/pending.
+
+## 5 Release Run and Hand-off
+
+`make signoff` builds both levels to GDS, before and after the ECO, runs the
+sign-off command on each (the slices first, since a top's run looks for a
+passing run of the slice layout that it holds) and then the project's own
+checks: flat timing at SS and FF with extracted parasitics before and after
+the ECO, scan shift through every chain, the chain trace, the four-state
+reset runs, the floorplan checks, the ECO's count and equivalence, and the
+check of the slice grid's landings on the SRAM pins, which stands in for
+the top's M4.W.3 (signoff/pending gives the reason). `make handoff` builds
+the hand-off views that the integration notes list. The KLayout steps take
+the Python that `PYTHON_EXE` names.
