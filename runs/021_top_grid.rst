@@ -50,14 +50,14 @@ since they rest on the slices' power from a run with typical-only SRAM
 data.
 
 === ===================================================== ========= ========= ================================
-No. Grid                                                  VDD       VSS       Folder
+No. Grid                                                  VDD       VSS       Output
 === ===================================================== ========= ========= ================================
-0   Run 017: 1.6 um M8 and M9 straps every 10.8 um, M8    7.78%     8.25%     build/lead_ir/so_nofill
+0   Run 017: 1.6 um M8 and M9 straps every 10.8 um, M8    7.78%     8.25%     scratch, not kept
     cut at the slices
-1   2.0 um M9 pairs every 6.444 um, a pair centred on     5.08%     6.86%     build/lead_ir/so_new2
+1   2.0 um M9 pairs every 6.444 um, a pair centred on     5.08%     6.86%     scratch, not kept
     each slice's middle, stacks of at most five columns,
     M8 still cut at the slices
-2   As 1, with 1.8 um M8 straps over the slices in the    2.82%     3.12%     build/lead_ir/so_new3
+2   As 1, with 1.8 um M8 straps over the slices in the    2.82%     3.12%     scratch, not kept
     bands between the pin pairs, from one slice grid for
     each orientation
 === ===================================================== ========= ========= ================================
