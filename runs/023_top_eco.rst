@@ -24,7 +24,7 @@ outline to those of run 022.
 2 Sign-off
 ==========
 
-The run had not ended when the session's time ran out, so it gave no
+The run was stopped before it ended, so it gave no
 verdict and wrote no record rows. The checks that had finished are listed
 below. The bench, mutants, gate-level runs, drop and DRC checks were still
 running; the top's layout is that of run 022, whose drop and DRC figures

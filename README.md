@@ -25,7 +25,7 @@ runs named in the table below. The design is not signed off:
   the sign-off command leaving the SRAM pins out inside the slice layout.
   signoff/pending lists both with their causes and next steps. The top's
   run with the ECO slices (run 023) passed timing, equivalence and the
-  other checks that finished before the session ended, but gave no verdict.
+  other checks that finished before the run was stopped, and gave no verdict.
 - The whole `make signoff` was not run from a clean checkout for this
   release. Each of its steps was run on the commit above, as the run
   records say.
@@ -54,7 +54,7 @@ typical-only SRAM model are estimates.
 | ECO share | at most 3% of the slice's instances | 195 added, 0 removed, resized or moved: 0.65% of 30,101 | run 020 |
 | Core clock, routed slice | 1.0 ns, setup at SS and hold at FF | setup +35.0 ps at SS, hold +11.3 ps at FF after the ECO (+35.1 and +11.3 before), extracted (estimate) | runs 020 and 012 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 checks passed; open ir and drc, both in signoff/pending | run 022 |
-| Top with the ECO slices | SIGNOFF PASS | whole run not finished in the session; lock, design, equiv, electrical, slack and placement pass | run 023 |
+| Top with the ECO slices | SIGNOFF PASS | whole run stopped before its end; lock, design, equiv, electrical, slack and placement pass | run 023 |
 | Core clock, routed top | 1.0 ns, setup at SS and hold at FF | setup +11.2 ps at SS, hold +9.1 ps at FF, extracted, slices by their views, the same with the ECO slices (estimate) | runs 022 and 023 |
 | Flat timing, both levels | setup at SS, hold at SS and FF, register arrivals within 30 ps | before the ECO: setup +24.3 ps at SS, hold +29.8 ps at SS and +5.7 ps at FF, slices 17.2 ps ahead at SS; after it: +24.3, +29.9 and +5.3 ps, 16.9 ps ahead; 420 boundary hold buffers (estimates) | runs 022 and 023 |
 | Slice DRC and LVS | no marker, every pin on its net | 0 judged markers on the sampled windows, LVS clean, 0 router violations, before and after the ECO | runs 012 and 020 |
