@@ -27,7 +27,8 @@ outline to those of run 022.
 The run was stopped before it ended, so it gave no
 verdict and wrote no record rows. The checks that had finished are listed
 below. The bench, mutants, gate-level runs, drop and DRC checks were still
-running; the top's layout is that of run 022, whose drop and DRC figures
+running when it was stopped, though the workload run of its bench had
+written its log; the top's layout is that of run 022, whose drop and DRC figures
 apply, with the ECO slices' GDS inside.
 
 =================================== ======== ====================================================
@@ -69,10 +70,14 @@ output rows of the worst-case legal mesh, with the pixel outputs always
 ready. The run on the patched design gives the figures below, in pixels per
 kcycle (at least 750).
 
-The bench of this run had not finished. The top bench of run 022, on the
-unpatched design, gives 784 on slices 0 to 3 and 803 to 804 on slices 4 to
-7. The ECO changes no cycle of the slice (its own run gives 817 before and
-after), but the figures of the patched top bench are not measured.
+Its workload run, on the patched design, gives the figures below, the same
+as run 022's on the unpatched design.
+
+===== ======= ======= ======= ======= ======= ======= ======= =======
+Slice 0       1       2       3       4       5       6       7
+===== ======= ======= ======= ======= ======= ======= ======= =======
+Rate  784     784     784     784     803     804     803     803
+===== ======= ======= ======= ======= ======= ======= ======= =======
 
 5 Hand-off
 ==========

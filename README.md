@@ -46,7 +46,7 @@ typical-only SRAM model are estimates.
 
 | Target | Bar | Measured | Run |
 |---|---|---|---|
-| Sustained rate, worst-case legal mesh | at least 750 pixels per kcycle | slice bench 817; top bench 784 on slices 0 to 3 and 803 to 804 on slices 4 to 7, lowest 784 | bench workload runs of runs 020 and 022 |
+| Sustained rate, worst-case legal mesh | at least 750 pixels per kcycle | slice bench 817; top bench after the ECO 784, 784, 784, 784, 803, 804, 803 and 803 on slices 0 to 7 | bench workload runs of runs 020 and 023 |
 | Latency, coordinate to RGB | at most 16 cycles | 16 cycles from the last needed input to the first pixel of a frame | slice bench workload run |
 | Slice cells | 26,000 planned (locked size 52,000) | 25,324 synthesized, 30,090 placed; 30,285 after the ECO | runs 012 and 020 |
 | Top cells of its own | 12,000 planned (locked size 24,000) | 13,471 synthesized, 21,447 routed without taps and fill | run 022 |
