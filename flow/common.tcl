@@ -151,6 +151,17 @@ proc report_paths {reports} {
   report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/hold.rpt
 }
 
+# Paths of a stage at both corners, and its summary line, for stages that
+# set the global reports folder
+proc timing_summary {stage} {
+  global reports
+  report_checks -path_delay max -scene slow -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/$stage.setup.rpt
+  report_checks -path_delay min -scene fast -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/$stage.hold.rpt
+  format "%s: setup WNS %.1f TNS %.1f ps at slow, hold WNS %.1f ps at fast, %.1f ps at slow" $stage \
+    [sta::worst_slack -max -scene slow] [sta::total_negative_slack -max] \
+    [sta::worst_slack -min -scene fast] [sta::worst_slack -min -scene slow]
+}
+
 # Extent of the slice rows at the top: the upper row stands in R0, the lower
 # one mirrored.
 proc slice_rows {} {
