@@ -43,11 +43,10 @@ set m9_pitch  [expr {round($column_pitch / $m9_pairs * $dbu) / double($dbu)}]
 if {abs($m9_pitch * $m9_pairs - $column_pitch) > 1.0 / $dbu} {
   fail "column pitch $column_pitch um is not $m9_pairs M9 pitches of $m9_pitch um"
 }
+# A stripe's offset places its centre.
 set m9_vdd    [expr {$slice_middle - ($env(GRID_M9_SPACING) + $env(GRID_M9_WIDTH)) / 2 + $env(GRID_M9_SHIFT)}]
 set m9_offset [expr {fmod($m9_vdd - [microns [$core xMin]], $m9_pitch)}]
 puts [format "M9 pairs at %.3f um, %d to a column, VDD centred at %.3f um" $m9_pitch $m9_pairs $m9_vdd]
-
-# The offsets place the straps' centres.
 
 # The slice pins come in VDD and VSS pairs, one pair a pin pitch. Stacks to
 # them land on M8, and a long M8 strap must clear any other M8 by 1 um, so

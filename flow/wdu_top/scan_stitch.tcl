@@ -109,8 +109,19 @@ dict for {chain clock} $chains {
 # Stitching
 # ---------------------------------------------------------------------------
 
+# Each flop of an order takes the enable and the net before it, and drives
+# the next one from QN. The serial numbers the new nets across all chains.
+set ::scan_serial 0
+proc stitch {enable previous flops} {
+  foreach flop $flops {
+    [$flop findITerm SE] connect $enable
+    [$flop findITerm SI] connect $previous
+    set previous [output_net $flop [incr ::scan_serial]]
+  }
+  return $previous
+}
+
 set enable [port_net scan_en]
-set serial 0
 
 # Flops at the tail of the chains through the slices, taken from the net
 # that the second slice's scan output drives to the port
@@ -124,22 +135,13 @@ dict for {chain order} $pair_flops {
   $slice_pin disconnect
   set previous [odb::dbNet_create $block "top_scan_tail_$chain"]
   $slice_pin connect $previous
-  foreach flop $order {
-    [$flop findITerm SE] connect $enable
-    [$flop findITerm SI] connect $previous
-    set previous [output_net $flop [incr serial]]
-  }
+  set previous [stitch $enable $previous $order]
   [$block findBTerm "scan_out\[$chain\]"] connect $previous
   odb::dbNet_destroy $out_net
 }
 set out_buffers [dict create]
 dict for {chain order} $orders {
-  set previous [port_net "scan_in\[$chain\]"]
-  foreach flop $order {
-    [$flop findITerm SE] connect $enable
-    [$flop findITerm SI] connect $previous
-    set previous [output_net $flop [incr serial]]
-  }
+  set previous [stitch $enable [port_net "scan_in\[$chain\]"] $order]
 
   # The scan output is tied low in the netlist, through a buffer or from the
   # tie cell itself. The buffer takes the last flop, and a tie cell is
