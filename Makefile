@@ -258,6 +258,10 @@ SIGNOFF_OUT := build/signoff
 FUNCTION_CHECKS := lock,design,bench,mutants,coverage
 SIGNOFF_JOBS    ?=
 
+# A release run renews the recorded figures in runs/signoff.csv with
+# SIGNOFF_RECORD=--record; the whole runs of each level pass it on.
+SIGNOFF_RECORD  ?=
+
 bench-slice:
 	$(SIGNOFF) run signoff/$(SLICE).toml $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) --only $(FUNCTION_CHECKS) \
 	  --out $(SIGNOFF_OUT)/$(SLICE).bench
@@ -450,10 +454,10 @@ SIGNOFF_STEPS  := flat-timing flat-timing-eco floorplan-check floorplan-check-to
 .PHONY: signoff signoff-slice signoff-top
 
 signoff-slice: route-slice gds-slice views-slice
-	$(SIGNOFF) run signoff/$(SLICE).toml $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) --out $(SIGNOFF_OUT)/$(SLICE)
+	$(SIGNOFF) run signoff/$(SLICE).toml $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/$(SLICE)
 
 signoff-top: route-top gds-top
-	$(SIGNOFF) run signoff/$(TOP).toml $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) --out $(SIGNOFF_OUT)/$(TOP)
+	$(SIGNOFF) run signoff/$(TOP).toml $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/$(TOP)
 
 signoff:
 	status=0; \

@@ -80,7 +80,7 @@ scan-slice-eco: $(ECO_SLICE_BUILD)/final/$(SLICE).v
 	$(PYTHON) scripts/scan_shift.py $< --out $(ECO_SLICE_BUILD)/scan_shift
 
 signoff-slice-eco: $(ECO_SLICE_BUILD)/synth/$(SLICE).v $(ECO_SLICE_GDS)
-	$(SIGNOFF) run signoff/$(SLICE)_eco.toml $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) --out $(SIGNOFF_OUT)/$(SLICE)_eco
+	$(SIGNOFF) run signoff/$(SLICE)_eco.toml $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/$(SLICE)_eco
 
 # The ECO netlist against the patched RTL
 equiv-slice-eco: $(ECO_SLICE_BUILD)/final/$(SLICE).v | eco-src
@@ -139,7 +139,7 @@ $(ECO_TOP_GDS): $(ECO_TOP_BUILD)/final/inputs.sha256
 	  > $(ECO_TOP_BUILD)/final/gds.log 2>&1 || { tail -n 30 $(ECO_TOP_BUILD)/final/gds.log; exit 1; }
 
 signoff-top-eco: route-top $(ECO_TOP_GDS) $(ECO_SLICE_VIEWS) | eco-src
-	$(SIGNOFF) run signoff/$(TOP)_eco.toml $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) --out $(SIGNOFF_OUT)/$(TOP)_eco
+	$(SIGNOFF) run signoff/$(TOP)_eco.toml $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/$(TOP)_eco
 
 # ---------------------------------------------------------------------------
 # Checks across both levels after the ECO
