@@ -56,7 +56,7 @@ $(eval $(call synthesis,$(TOP),$(TOP_BUILD),$(TOP_RTL),$(TOP_SDC)))
 place-slice: $(SLICE_BUILD)/place/$(SLICE).def
 
 SLICE_FLOW_ENV := FLOW_DESIGN=$(SLICE) FLOW_BUILD=$(SLICE_BUILD) FLOW_SDC=$(SLICE_SDC) FLOW_THREADS=$(THREADS)
-SLICE_FLOW_COMMON := flow/common.tcl flow/$(SLICE)/config.mk constraints/$(SLICE)*.sdc /opt/signoff/sdc.tcl
+SLICE_FLOW_COMMON := flow/common.tcl flow/libraries.tcl flow/$(SLICE)/config.mk constraints/$(SLICE)*.sdc /opt/signoff/sdc.tcl
 
 # $(call slice_stage,stage,previous result,scripts)
 # The previous result is an input by content, through the hash, and by order
@@ -183,7 +183,7 @@ cts-top:   $(TOP_BUILD)/cts/$(TOP).def
 route-top: $(TOP_BUILD)/route/$(TOP).def
 
 TOP_FLOW_ENV := FLOW_DESIGN=$(TOP) FLOW_BUILD=$(TOP_BUILD) FLOW_SDC=$(TOP_SDC) FLOW_THREADS=$(TOP_THREADS)
-TOP_FLOW_COMMON := flow/common.tcl flow/$(TOP)/config.mk constraints/$(TOP)*.sdc /opt/signoff/sdc.tcl \
+TOP_FLOW_COMMON := flow/common.tcl flow/libraries.tcl flow/$(TOP)/config.mk constraints/$(TOP)*.sdc /opt/signoff/sdc.tcl \
                    $(SLICE_VIEWS)
 
 # $(call top_stage,stage,previous result,scripts)

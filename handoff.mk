@@ -40,7 +40,7 @@ HANDOFF_BLOCKS_wdu_top   := wdu_slice
 
 # Inputs of every session of a level at a corner: scripts, settings, database
 # and the timing views of the blocks it holds
-handoff_common = flow/handoff.tcl flow/common.tcl flow/$(1)/config.mk $(HANDOFF_SOURCE_$(1))/$(1).odb \
+handoff_common = flow/handoff.tcl flow/common.tcl flow/libraries.tcl flow/$(1)/config.mk $(HANDOFF_SOURCE_$(1))/$(1).odb \
                  $(foreach block,$(HANDOFF_BLOCKS_$(1)),$(HANDOFF_OUT)/$(block)/$(block)_$(2).lib)
 
 # $(call handoff_session,design,step,corner,mode,log)

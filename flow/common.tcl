@@ -9,6 +9,8 @@ set sdc_file $env(FLOW_SDC)
 set platform $env(FLOW_HOME)/platforms/asap7
 set libs     $platform/lib/NLDM
 
+source flow/libraries.tcl
+
 set_thread_count $env(FLOW_THREADS)
 
 # ---------------------------------------------------------------------------
@@ -41,12 +43,8 @@ proc read_views {} {
 
 proc read_timing {} {
   global libs platform sdc_file
-  foreach vt {RVT LVT SLVT} {
-    read_liberty $libs/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $libs/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-    read_liberty $libs/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $libs/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $libs/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+  foreach file [cell_libraries $libs SS] {
+    read_liberty $file
   }
   read_liberty $libs/fakeram_256x128.lib
   read_liberty $libs/fakeram_32x46.lib
@@ -74,12 +72,8 @@ proc read_corner_timing {} {
   global libs
   define_corners slow fast
   foreach {corner pvt} {slow SS fast FF} {
-    foreach vt {RVT LVT SLVT} {
-      read_liberty -corner $corner $libs/asap7sc7p5t_AO_${vt}_${pvt}_nldm_211120.lib.gz
-      read_liberty -corner $corner $libs/asap7sc7p5t_INVBUF_${vt}_${pvt}_nldm_220122.lib.gz
-      read_liberty -corner $corner $libs/asap7sc7p5t_OA_${vt}_${pvt}_nldm_211120.lib.gz
-      read_liberty -corner $corner $libs/asap7sc7p5t_SIMPLE_${vt}_${pvt}_nldm_211120.lib.gz
-      read_liberty -corner $corner $libs/asap7sc7p5t_SEQ_${vt}_${pvt}_nldm_220123.lib
+    foreach file [cell_libraries $libs $pvt] {
+      read_liberty -corner $corner $file
     }
     read_liberty -corner $corner $libs/fakeram_256x128.lib
     read_liberty -corner $corner $libs/fakeram_32x46.lib

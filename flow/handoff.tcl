@@ -26,12 +26,8 @@ file mkdir $views $work
 read_db $env(HANDOFF_DB)
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 
-foreach vt {RVT LVT SLVT} {
-  read_liberty $libs/asap7sc7p5t_AO_${vt}_${lib_corner}_nldm_211120.lib.gz
-  read_liberty $libs/asap7sc7p5t_INVBUF_${vt}_${lib_corner}_nldm_220122.lib.gz
-  read_liberty $libs/asap7sc7p5t_OA_${vt}_${lib_corner}_nldm_211120.lib.gz
-  read_liberty $libs/asap7sc7p5t_SIMPLE_${vt}_${lib_corner}_nldm_211120.lib.gz
-  read_liberty $libs/asap7sc7p5t_SEQ_${vt}_${lib_corner}_nldm_220123.lib
+foreach file [cell_libraries $libs $lib_corner] {
+  read_liberty $file
 }
 read_liberty $libs/fakeram_256x128.lib
 read_liberty $libs/fakeram_32x46.lib

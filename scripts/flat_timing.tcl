@@ -49,12 +49,9 @@ if {[llength $slices]} {
 # Libraries
 # ---------------------------------------------------------------------------
 
-foreach vt {RVT LVT SLVT} {
-  read_liberty $libs/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty $libs/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
-  read_liberty $libs/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty $libs/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty $libs/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+source flow/libraries.tcl
+foreach file [cell_libraries $libs $corner] {
+  read_liberty $file
 }
 
 # The macros have a typical view only, which both corners read.
