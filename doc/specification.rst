@@ -1048,6 +1048,15 @@ shift clear every slice side and the notch's edge. The M6 and M7 landings of eve
 and hold five columns or rows of cuts at a pitch of 0.114 um, and the
 wide-cut V6 rule, whose cuts stand 34 nm apart, is not used.
 
+Beside the upper row, the core leaves a gap of 3.78 um between slice 3's
+halo and the notch's vertical edge. A pair of M9 straps needs 4.84 um, so
+only the VDD strap of the last pair crosses the gap, and pdngen gave it no
+VSS strap on M8. In run 022 the cells there drew VSS along their rails from
+the gap's north end, 200 um away: 5.11% of drop at a clock buffer. The gap
+therefore has no rows. The floorplan stage cuts them wherever the gap is
+narrower than a pair of M9 straps; wires pass over the gap, and its cells
+go to rows that the grid feeds.
+
 16 Timing
 =========
 

@@ -118,6 +118,47 @@ foreach inst [block_insts wdu_slice] {
 }
 
 # ---------------------------------------------------------------------------
+# East gap
+# ---------------------------------------------------------------------------
+
+# Between slice 3 and the notch, beside the upper row, the core leaves a gap
+# of a few um beyond the halo. A pair of M9 straps needs more than that, so
+# the grid reaches the gap with one net only, and cells there drew the other
+# net along their rails from the gap's far end (5.1% of drop at a clock
+# buffer in run 022). The gap keeps no rows: its wires pass over it, and its
+# cells go to rows that the grid feeds.
+set gap_west  [expr {$row_east + $halo}]
+set gap_south $core_notch_y
+set gap_north [expr {$upper_y + $slice_height + $halo}]
+set gap_width [expr {$core_notch_x - $gap_west}]
+set pair_width [expr {2 * $env(GRID_M9_WIDTH) + $env(GRID_M9_SPACING)}]
+if {$gap_width < $pair_width} {
+  set cut 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set low  [expr {double([$box yMin]) / $dbu}]
+    set high [expr {double([$box yMax]) / $dbu}]
+    set west [expr {double([$box xMin]) / $dbu}]
+    set east [expr {double([$box xMax]) / $dbu}]
+    if {$low < $gap_south - 1e-6 || $high > $gap_north + $row_height - 1e-6} continue
+    if {$east <= $gap_west + 1e-6} continue
+    if {$west >= $gap_west - 1e-6} { fail "row [$row getName] lies wholly in the east gap" }
+    set sites [expr {int(floor(($row_east - $west) / $site_width + 1e-6))}]
+    set name   [$row getName]
+    set site   [$row getSite]
+    set orient [$row getOrient]
+    set origin [$row getOrigin]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $site [lindex $origin 0] [lindex $origin 1] $orient HORIZONTAL \
+      $sites [$site getWidth]
+    incr cut
+  }
+  if {!$cut} { fail "no row found in the east gap" }
+  puts [format "east gap: %.3f um wide from %.3f um, no pair of M9 straps (%.3f um) fits, %d rows end at %.3f um" \
+    $gap_width $gap_west $pair_width $cut $row_east]
+}
+
+# ---------------------------------------------------------------------------
 # Taps
 # ---------------------------------------------------------------------------
 
