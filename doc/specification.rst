@@ -964,7 +964,8 @@ South-east, below the notch Mesh distributor, frame sequencer and register
 Each pixel stream is registered in an elastic stage next to its notch pins.
 The slices keep M1 to M6 over their area, so horizontal top wires run only
 in the channels and margins, while M7 carries top signals vertically over
-the slices. M8 and M9 carry power. The core clock enters at the south edge
+the slices. M8 and M9 carry power, and a pair of M7 supply straps runs down
+each slice's middle line (section 15.2). The core clock enters at the south edge
 below the middle of the slice rows, rises on M7 to the channel and is
 balanced there to the eight slice clock pins, which face each other across
 the channel. The top's own flops join the same tree.
@@ -1017,8 +1018,8 @@ Part                                            Budget    Grid
 =============================================== ========= ===============================
 Pad to the slice's middle line, in M9 and M8    12.0 mV   M9 and M8 straps as below
 Stack from M9 to a slice pin                    2.0 mV    15 V6, 15 V7 and 10 V8 cuts
-Along the pin to its middle                     3.5 mV    A stack of each net within
-                                                          2 um of the middle
+Along the pin to its middle                     3.5 mV    An M7 strap of each net
+                                                          within 0.8 um of the middle
 =============================================== ========= ===============================
 
 The grid's straps are listed below.
@@ -1034,6 +1035,8 @@ M8     1.8 um         East-west, in the 4.73 um bands between the slices' pin pa
                       VDD and VSS in turn every 5.4 um, 1.09 um clear of the stack
                       landings. Over the slices they belong to one slice grid for
                       each orientation, and elsewhere they continue at the same pitch.
+M7     0.6 um         North-south, one VDD and VSS pair down each slice's middle line,
+                      0.4 um apart, joined to every slice pin and M8 strap of its net
 M5     0.12 um        North-south pairs every 5.4 um in the top's own rows, joined to
                       M8 by stacks of at most five rows of cuts
 M1, M2 0.018 um       Rails along the top's rows
@@ -1056,6 +1059,13 @@ the gap's north end, 200 um away: 5.11% of drop at a clock buffer. The gap
 therefore has no rows. The floorplan stage cuts them wherever the gap is
 narrower than a pair of M9 straps; wires pass over the gap, and its cells
 go to rows that the grid feeds.
+
+With the gap cut and the M7 pairs in place, the drop check on the routed
+top gives 2.41% on VDD and 2.92% on VSS, both at slice middles (run 024;
+2.90% and 5.11% in run 022). VDD meets the top's share. VSS misses it at
+slices 0 and 4, whose middle lines lie 25 um from the nearest VSS pad
+columns, since the VSS pads stand half a pitch from the VDD pads and only
+the M8 straps carry that current east-west over a slice.
 
 16 Timing
 =========

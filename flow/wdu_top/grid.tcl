@@ -135,6 +135,19 @@ dict for {orient middle} $m8_offsets {
   add_pdn_stripe  -grid $grid -layer M8 -width $env(GRID_M8_WIDTH) \
     -spacing [expr {$pin_pitch - $env(GRID_M8_WIDTH)}] -pitch [expr {2 * $pin_pitch}] -offset $middle \
     -starts_with POWER
+  # The drop check draws the slice's current at the middle of each M6 pin,
+  # up to 1.9 um along the thin pin from the nearest stacks. A pair of M7
+  # straps either side of the middle line joins every pin of its net there
+  # and every M8 strap of its net over the slice, which the M9 straps feed.
+  # The grid holds one pair; its pitch only has to exceed the pair.
+  set m7_pair [expr {$env(GRID_M7_WIDTH) + $env(GRID_M7_SPACING)}]
+  add_pdn_stripe  -grid $grid -layer M7 -width $env(GRID_M7_WIDTH) -spacing $env(GRID_M7_SPACING) \
+    -pitch [expr {4 * $m7_pair}] -offset [expr {[microns [[$first_slice getMaster] getWidth]] / 2 - $m7_pair / 2}] \
+    -number_of_straps 1 -starts_with POWER
+  add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch $env(GRID_UPPER_CUT_PITCH) \
+    -dont_use_vias $env(GRID_DONT_USE_VIAS)
+  add_pdn_connect -grid $grid -layers {M7 M8} -cut_pitch $env(GRID_UPPER_CUT_PITCH) \
+    -dont_use_vias $env(GRID_DONT_USE_VIAS)
   add_pdn_connect -grid $grid -layers {M6 M9} -cut_pitch $env(GRID_UPPER_CUT_PITCH) \
     -max_columns $env(GRID_STACK_CUTS) -dont_use_vias $env(GRID_DONT_USE_VIAS)
   add_pdn_connect -grid $grid -layers {M8 M9} -cut_pitch $env(GRID_UPPER_CUT_PITCH)
