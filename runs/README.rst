@@ -40,6 +40,7 @@ Run   Netlist                        Cells       Die (um)           WNS (ps)  TN
 021   Top grids, drop check alone    n/a         949.320 x 474.660  n/a       n/a       n/a    n/a    021_top_grid.rst
 022   Top RTL, routed, sign-off      21,447      949.320 x 474.660  +11.2     0.0       13.7%  n/a    022_top_signoff.rst
 023   Top of run 022, ECO slices     21,447      949.320 x 474.660  +11.2     0.0       13.7%  n/a    023_top_eco.rst
+024   Top grids, drop check alone    n/a         949.320 x 474.660  +19.2     0.0       n/a    n/a    024_top_drop.rst
 ===== ============================== =========== ================== ========= ========= ====== ====== ===============================
 
 Cells are placed cells without taps, except for run 003, whose cells are the
@@ -60,6 +61,8 @@ estimates, and its cells leave out taps and fillers. Run 020 gives the
 figures of the ECO's whole sign-off run, and runs 022 and 023 those of the
 top's whole runs before and after the ECO, their cells without taps and
 fill. Run 021 compares grids by the drop check alone and has no timing.
+Run 024 compares grids by the drop check alone too; its timing is that of
+the sign-off command's slack check alone on the variant that was kept.
 
 2 Pictures
 ==========
