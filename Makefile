@@ -133,9 +133,13 @@ SLICE_GDS := $(SLICE_BUILD)/final/$(SLICE).gds
 
 gds-slice: $(SLICE_GDS)
 
-# The routing stage writes the final DEF only when the router leaves no
-# violation. It is read as it stands, so that streaming never reroutes.
-$(SLICE_BUILD)/final/inputs.sha256: FORCE
+# The routing stage writes the final database and DEF only when the router
+# leaves no violation, and a missing one stops the targets that read them.
+# They are read as they stand, so that streaming never reroutes.
+$(SLICE_BUILD)/final/$(SLICE).odb $(SLICE_DEF): | $(SLICE_BUILD)/route/$(SLICE).def
+	@test -f $@ || { echo "$@ is missing: the routing stage left router violations"; exit 1; }
+
+$(SLICE_BUILD)/final/inputs.sha256: FORCE | $(SLICE_DEF)
 	@$(STAMP) $@ flow/gds.py $(SLICE_DEF)
 
 $(SLICE_GDS): $(SLICE_BUILD)/final/inputs.sha256
@@ -163,7 +167,7 @@ VIEW_FLOW_ENV := FLOW_DESIGN=$(SLICE) FLOW_BUILD=$(SLICE_BUILD) FLOW_SDC=$(SLICE
 
 # The views are written from the final database as it stands, like the GDS.
 $(SLICE_BUILD)/views/inputs.sha256: private THREADS := $(TOP_THREADS)
-$(SLICE_BUILD)/views/inputs.sha256: FORCE
+$(SLICE_BUILD)/views/inputs.sha256: FORCE | $(SLICE_BUILD)/final/$(SLICE).odb
 	@$(STAMP) $@ flow/$(SLICE)/abstract.tcl $(SLICE_FLOW_COMMON) $(SLICE_BUILD)/final/$(SLICE).odb \
 	  -- "$(PNR_VERSION)" THREADS=$(THREADS)
 
@@ -234,7 +238,11 @@ TOP_GDS := $(TOP_BUILD)/final/$(TOP).gds
 
 gds-top: $(TOP_GDS)
 
-$(TOP_BUILD)/final/inputs.sha256: FORCE
+# As for the slice, the routing stage writes the final database and DEF.
+$(TOP_BUILD)/final/$(TOP).odb $(TOP_DEF): | $(TOP_BUILD)/route/$(TOP).def
+	@test -f $@ || { echo "$@ is missing: the routing stage left router violations"; exit 1; }
+
+$(TOP_BUILD)/final/inputs.sha256: FORCE | $(TOP_DEF) $(SLICE_VIEW_GDS) $(SLICE_VIEWS)
 	@$(STAMP) $@ flow/gds.py $(TOP_DEF) $(SLICE_VIEW_GDS) $(SLICE_VIEWS)
 
 $(TOP_GDS): $(TOP_BUILD)/final/inputs.sha256

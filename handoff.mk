@@ -20,7 +20,7 @@ HANDOFF_SOURCE_wdu_slice ?= build/wdu_slice_eco/final
 HANDOFF_SOURCE_wdu_top   ?= build/wdu_top/final
 
 # Run that made the top's source database, named in the pin order table
-HANDOFF_TOP_RUN ?= 022
+HANDOFF_TOP_RUN ?= 025
 
 HANDOFF_OUT  ?= build/handoff
 HANDOFF_WORK := $(HANDOFF_OUT)/work
@@ -153,7 +153,7 @@ $(foreach level,$(HANDOFF_LEVELS), \
 HANDOFF_SLICE_GDS := $(HANDOFF_OUT)/wdu_slice/wdu_slice.gds
 HANDOFF_TOP_GDS   := $(HANDOFF_OUT)/wdu_top/wdu_top.gds
 
-$(HANDOFF_WORK)/wdu_slice/gds.sha256: FORCE
+$(HANDOFF_WORK)/wdu_slice/gds.sha256: FORCE | $(HANDOFF_SOURCE_wdu_slice)/wdu_slice.def
 	@$(HANDOFF_STAMP) $@ flow/gds.py $(HANDOFF_SOURCE_wdu_slice)/wdu_slice.def
 
 $(HANDOFF_SLICE_GDS): $(HANDOFF_WORK)/wdu_slice/gds.sha256
@@ -162,7 +162,8 @@ $(HANDOFF_SLICE_GDS): $(HANDOFF_WORK)/wdu_slice/gds.sha256
 	  $(STREAM_RUN) flow/gds.py > $(HANDOFF_WORK)/wdu_slice/gds.log 2>&1 \
 	  || { tail -n 30 $(HANDOFF_WORK)/wdu_slice/gds.log; exit 1; }
 
-$(HANDOFF_WORK)/wdu_top/gds.sha256: FORCE | $(HANDOFF_SLICE_GDS) $(HANDOFF_OUT)/wdu_slice/wdu_slice.lef
+$(HANDOFF_WORK)/wdu_top/gds.sha256: FORCE | $(HANDOFF_SOURCE_wdu_top)/wdu_top.def $(HANDOFF_SLICE_GDS) \
+    $(HANDOFF_OUT)/wdu_slice/wdu_slice.lef
 	@$(HANDOFF_STAMP) $@ flow/gds.py $(HANDOFF_SOURCE_wdu_top)/wdu_top.def $(HANDOFF_SLICE_GDS) \
 	  $(HANDOFF_OUT)/wdu_slice/wdu_slice.lef
 
@@ -181,7 +182,7 @@ $(HANDOFF_TOP_GDS): $(HANDOFF_WORK)/wdu_top/gds.sha256
 # fails on a pixel pin that is missing or off its notch edge.
 HANDOFF_PIN_ORDER := $(HANDOFF_OUT)/wdu_top/pin_order.rst
 
-$(HANDOFF_WORK)/wdu_top/pin_order.sha256: FORCE
+$(HANDOFF_WORK)/wdu_top/pin_order.sha256: FORCE | $(HANDOFF_SOURCE_wdu_top)/wdu_top.def
 	@$(HANDOFF_STAMP) $@ scripts/pin_order.py scripts/check_floorplan.py scripts/check_top_floorplan.py \
 	  $(HANDOFF_SOURCE_wdu_top)/wdu_top.def -- $(HANDOFF_TOP_RUN)
 

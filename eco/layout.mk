@@ -129,7 +129,7 @@ ECO_TOP_GDS   := $(ECO_TOP_BUILD)/final/$(TOP).gds
 
 gds-top-eco: $(ECO_TOP_GDS)
 
-$(ECO_TOP_BUILD)/final/inputs.sha256: FORCE
+$(ECO_TOP_BUILD)/final/inputs.sha256: FORCE | $(TOP_DEF) $(ECO_SLICE_VIEW_GDS) $(ECO_SLICE_VIEWS)
 	@mkdir -p $(@D)
 	@$(STAMP) $@ flow/gds.py $(TOP_DEF) $(ECO_SLICE_VIEW_GDS) $(ECO_SLICE_VIEWS)
 
