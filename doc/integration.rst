@@ -177,23 +177,23 @@ late, the registers behind clock gates included. The registers of the
 neighbouring logic that launch into or capture from the unit's ports must
 see their clock with the latency of ``clk_virtual`` or ``cfg_clk_virtual``,
 or their budget loses the difference. The figures come from the hand-off
-views of the top database of run 022 and the slice database of run 020
+views of the top database of run 025 and the slice database of run 020
 (after the ECO), with the layout tool's extraction.
 
 ====== ======== ====== ============== ============== ============== ===================
 Level  Clock    Corner Latency, early Latency, late  Register mean  Register range
 ====== ======== ====== ============== ============== ============== ===================
-Top    clk      SS     587.0          679.5          633.2          599.6 to 655.5
-Top    clk      FF     348.6          404.2          376.4          360.6 to 393.8
-Top    cfg_clk  SS     158.0          184.0          171.0          170.3 to 172.1
-Top    cfg_clk  FF     88.0           102.3          95.1           94.4 to 96.0
+Top    clk      SS     587.1          677.3          632.2          607.4 to 644.1
+Top    clk      FF     343.9          395.9          369.9          363.7 to 375.8
+Top    cfg_clk  SS     175.2          204.5          189.7          186.5 to 191.3
+Top    cfg_clk  FF     104.1          121.0          112.6          111.3 to 113.7
 Slice  clk      SS     272.2          318.4          295.3          288.2 to 339.4
 Slice  clk      FF     157.4          184.0          170.8          161.0 to 211.7
 ====== ======== ====== ============== ============== ============== ===================
 
 With the parasitics of the sign-off command's extraction, the mean of the
-top's registers on ``clk`` is 649.6 ps at SS and 390.6 ps at FF (flat timing
-of run 022), 16.4 and 14.2 ps later than above.
+top's registers on ``clk`` is 649.4 ps at SS and 384.7 ps at FF (flat timing
+of run 025), 17.2 and 14.8 ps later than above.
 
 5.3 Slack with the hand-off constraints
 ---------------------------------------
@@ -202,10 +202,10 @@ Each hand-off SDC is read alone on its routed database and compared with the
 project's constraints there. Both give the same slack within 1 ps between
 registers, and at every port with the clock pessimism removal off. With
 the removal on, the project's constraints may credit the clock path that a
-port's register shares with their reference register, up to 72.3 ps of
-hold at SS (``pix4_rgb[20]``) and 44.7 ps of setup at FF (``pix5_rgb[10]``)
-at the top. The logic outside shares no such path, so the hand-off SDCs
-give none. The top's worst slack in func, from the hand-off of run 022, is
+port's register shares with their reference register, up to 66.3 ps of
+hold at SS (``pix4_eol``) and 44.5 ps of hold at FF (``scan_out[11]``) at
+the top. The logic outside shares no such path, so the hand-off SDCs
+give none. The top's worst slack in func, from the hand-off of run 025, is
 listed below in ps. On this database the credit does not reach the worst
 paths, and both constraint sets give the same figures.
 
@@ -213,9 +213,9 @@ paths, and both constraint sets give the same figures.
 Check       Corner          Hand-off SDC    Project's
                                             constraints
 =========== =============== =============== ===============
-Setup       SS              +8.2            +8.2
-Hold        SS              +40.3           +40.3
-Hold        FF              +10.7           +10.7
+Setup       SS              +18.2           +18.2
+Hold        SS              +39.2           +39.2
+Hold        FF              +8.5            +8.5
 =========== =============== =============== ===============
 
 These slack figures take the slices by their views, rest on the SRAMs'
