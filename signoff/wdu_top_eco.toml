@@ -103,11 +103,11 @@ from   = ["u_register_port.access_write", "u_register_port.access_address*",
           "u_register_port.access_write_data*", "u_register_file.read_data*"]
 reason = "The command is held from before its request toggle until the done toggle returns, and the read data from before the done toggle until the acknowledge."
 
-# ---- Frozen layout ---------------------------------------------------------
+# ---- Top layout ------------------------------------------------------------
 
-# The ECO keeps the slice's outline and pins, so the top's routed layout is
-# the one signed off before the ECO.
-[frozen]
-start  = "build/wdu_top/final/wdu_top.def"
-keep   = ["netlist", "placement", "pins", "pin_order", "outline"]
-reason = "Only the slices' layout and timing views change; the top's own cells and wires are those of its routed database."
+# The ECO keeps the slice's outline and pins, so this run reads the top's
+# routed DEF of the run before the ECO, the same file that files.def names
+# in signoff/wdu_top.toml, with the ECO slices' layout merged into the GDS.
+# There is no [frozen] table: the sign-off command refuses a start that is
+# the final layout itself, and the top's own cells, wires and pins are that
+# layout by construction.
