@@ -1061,8 +1061,8 @@ narrower than a pair of M9 straps; wires pass over the gap, and its cells
 go to rows that the grid feeds.
 
 With the gap cut and the M7 pairs in place, the drop check on the routed
-top gives 2.41% on VDD and 2.92% on VSS, both at slice middles (run 024;
-2.90% and 5.11% in run 022). VDD meets the top's share. VSS misses it at
+top gives 2.41% on VDD and 2.92% on VSS, both at slice middles (runs 024
+and 025; 2.90% and 5.11% in run 022). VDD meets the top's share. VSS misses it at
 slices 0 and 4, whose middle lines lie 25 um from the nearest VSS pad
 columns, since the VSS pads stand half a pitch from the VDD pads and only
 the M8 straps carry that current east-west over a slice.
