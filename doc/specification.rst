@@ -1010,14 +1010,15 @@ The drop check draws a slice's current at the middle of each of its M6
 supply pins. The current of a slice therefore reaches one north-south line
 through the slice's middle, and the top must carry it sideways from the pad
 columns to that line, up to 25 um. Over a slice only M8 and the slice's own
-M6 pins run east-west, so their width sets the drop. The top's share of
-2.5% is divided as below.
+M6 pins run east-west, so the M8 straps' share of the width sets the drop.
+The top's share of 2.5% is divided as below.
 
 =============================================== ========= ===============================
 Part                                            Budget    Grid
 =============================================== ========= ===============================
 Pad to the slice's middle line, in M9 and M8    12.0 mV   M9 and M8 straps as below
-Stack from M9 to a slice pin                    2.0 mV    15 V6, 15 V7 and 10 V8 cuts
+M8 to a slice pin, through V7, M7 and V6        2.0 mV    M7 pairs every 12.888 um, one
+                                                          either side of the middle line
 Along the pin to its middle                     3.5 mV    An M7 strap of each net
                                                           within 0.8 um of the middle
 =============================================== ========= ===============================
@@ -1031,25 +1032,33 @@ M9     1.62 um        North-south, VDD and VSS 1.6 um apart in pairs every 6.444
                       24 pairs to a slice column, a pair at each slice's middle, shifted
                       0.26 um west so that no strap meets a slice's side or the core's
                       edge at the notch
-M8     1.8 um         East-west, in the 4.73 um bands between the slices' pin pairs,
-                      VDD and VSS in turn every 5.4 um, 1.09 um clear of the stack
-                      landings. Over the slices they belong to one slice grid for
-                      each orientation, and elsewhere they continue at the same pitch.
-M7     0.6 um         North-south, one VDD and VSS pair down each slice's middle line,
-                      0.4 um apart, joined to every slice pin and M8 strap of its net
+M8     1.62 um        East-west, VDD and VSS in turn every 2.7 um, 1.08 um apart, over
+                      the slices' pin bands as well as between them. Over the slices
+                      they belong to one slice grid for each orientation, and elsewhere
+                      they continue at the same pitch.
+M7     0.6 um         North-south, VDD and VSS pairs 0.4 um apart every two M9 pitches
+                      (12.888 um), 11 pairs over each slice, one either side of its
+                      middle line, each strap joined to every slice pin and M8 strap
+                      of its net
 M5     0.12 um        North-south pairs every 5.4 um in the top's own rows, joined to
                       M8 by stacks of at most five rows of cuts
 M1, M2 0.018 um       Rails along the top's rows
 ====== ============== =================================================================
 
 The widths follow the deck. M8 and M9 are at most 2 um wide, and a strap
-longer than 1 um keeps 1 um from any other shape on its layer, which keeps
-the M8 straps out of the pin bands, where the stack landings are. The M9
+longer than 1 um keeps 1 um from any other shape on its layer. M8 therefore
+gives each net 1.62 um in every 5.4 um, 30% of the width, where the earlier
+grid gave 1.8 um in 10.8 um, since it had to keep its straps out of the pin
+bands, where the M8 landings of the stacks from M9 to the pins stood. No
+stack lands there now: the pins reach M8 only through the M7 straps. The M9
 straps are narrower than 2 um, since pdngen needs a pair pitch of at least
 twice the width and spacing, and the spacing of 1.6 um is what lets one
-shift clear every slice side and the notch's edge. The M6 and M7 landings of every stack are at most 640 nm wide
-and hold five columns or rows of cuts at a pitch of 0.114 um, and the
-wide-cut V6 rule, whose cuts stand 34 nm apart, is not used.
+shift clear every slice side and the notch's edge. The M7 straps are
+within the 640 nm maximum width, the M6 and M7 landings of the top's own
+stacks are at most 640 nm wide and hold five columns or rows of cuts at a
+pitch of 0.114 um, and the wide-cut V6 rule, whose cuts stand 34 nm apart,
+is not used. The M7 pairs take 1.6 um of every 12.888 um of the M7 tracks
+over a slice, which carry the top's north-south wires there.
 
 Beside the upper row, the core leaves a gap of 3.78 um between slice 3's
 halo and the notch's vertical edge. A pair of M9 straps needs 4.84 um, so
@@ -1060,12 +1069,12 @@ therefore has no rows. The floorplan stage cuts them wherever the gap is
 narrower than a pair of M9 straps; wires pass over the gap, and its cells
 go to rows that the grid feeds.
 
-With the gap cut and the M7 pairs in place, the drop check on the routed
-top gives 2.41% on VDD and 2.92% on VSS, both at slice middles (runs 024
-and 025; 2.90% and 5.11% in run 022). VDD meets the top's share. VSS misses it at
-slices 0 and 4, whose middle lines lie 25 um from the nearest VSS pad
-columns, since the VSS pads stand half a pitch from the VDD pads and only
-the M8 straps carry that current east-west over a slice.
+With stacks from M9 to the pins and M8 only between the pin bands, the
+drop check on the routed top gave 2.41% on VDD and 2.92% on VSS (runs 024
+and 025): VSS missed the share at slices 0 and 4, whose middle lines lie
+25 um from the nearest VSS pad columns, since the VSS pads stand half a
+pitch from the VDD pads. With the dense M8 and the M7 pairs it gives 1.86%
+on VDD and 1.89% on VSS (run 026), both within the share.
 
 16 Timing
 =========

@@ -48,12 +48,15 @@ set m9_vdd    [expr {$slice_middle - ($env(GRID_M9_SPACING) + $env(GRID_M9_WIDTH
 set m9_offset [expr {fmod($m9_vdd - [microns [$core xMin]], $m9_pitch)}]
 puts [format "M9 pairs at %.3f um, %d to a column, VDD centred at %.3f um" $m9_pitch $m9_pairs $m9_vdd]
 
-# The slice pins come in VDD and VSS pairs, one pair a pin pitch. Stacks to
-# them land on M8, and a long M8 strap must clear any other M8 by 1 um, so
-# the M8 straps over a slice lie in the bands between the pairs, VDD and VSS
-# in turn. The macro grid of a slice owns M7 and M8 over it, so these straps
-# belong to the slice grids, one for each orientation, since the lower row
-# is mirrored. Their offsets count from the slice's lower edge, and the top's
+# The slice pins come in VDD and VSS pairs, one pair a pin pitch. Over a
+# slice M8 is the only layer that carries current east-west, from the pad
+# columns to the slice's middle line, so its straps are as dense as the
+# deck allows: VDD and VSS in turn every half pin pitch, a long strap 1 um
+# or more from the next, over the pin bands as well as between them. No
+# stack lands on M8 in the pin bands; the pins reach M8 through M7 straps.
+# The macro grid of a slice owns M7 and M8 over it, so these straps belong
+# to the slice grids, one for each orientation, since the lower row is
+# mirrored. Their offsets count from the slice's lower edge, and the top's
 # own M8 straps continue those of the last slice row found.
 set pin_pitch $env(SLICE_PIN_PITCH)
 set m8_offsets [dict create]
@@ -81,13 +84,11 @@ foreach name $slices {
   }
   if {$band_high - $band_low > $pin_pitch / 2} { fail "supply pins of $name spread over [expr {$band_high - $band_low}] um" }
   set middle [expr {fmod(($band_high + $band_low + $pin_pitch) / 2, 2 * $pin_pitch)}]
-  set clear  [expr {($pin_pitch - ($band_high - $band_low) - $env(GRID_M8_WIDTH)) / 2}]
-  if {$clear < $env(GRID_M8_CLEARANCE)} { fail "M8 straps over $name stand only $clear um from its pins" }
   if {[dict exists $m8_offsets $orient] && abs([dict get $m8_offsets $orient] - $middle) > 1e-6} {
     fail "slices in $orient have their supply pins at different heights"
   }
   dict set m8_offsets $orient $middle
-  set m8_core [expr {fmod([microns [lindex [$inst getLocation] 1]] + $middle - [microns [$core yMin]], 2 * $pin_pitch)}]
+  set m8_core [expr {fmod([microns [lindex [$inst getLocation] 1]] + $middle - [microns [$core yMin]], $pin_pitch)}]
 }
 dict for {orient middle} $m8_offsets {
   puts [format "slices in %s: M8 straps centred %.3f um above the grid edge" $orient $middle]
@@ -106,8 +107,8 @@ add_pdn_stripe  -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe  -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe  -grid top -layer M5 -width $env(GRID_M5_WIDTH) -spacing $env(GRID_M5_SPACING) \
   -pitch $env(GRID_M5_PITCH) -offset $env(GRID_M5_OFFSET)
-add_pdn_stripe  -grid top -layer M8 -width $env(GRID_M8_WIDTH) -spacing [expr {$pin_pitch - $env(GRID_M8_WIDTH)}] \
-  -pitch [expr {2 * $pin_pitch}] -offset $m8_core -starts_with POWER
+add_pdn_stripe  -grid top -layer M8 -width $env(GRID_M8_WIDTH) -spacing [expr {$pin_pitch / 2 - $env(GRID_M8_WIDTH)}] \
+  -pitch $pin_pitch -offset $m8_core -starts_with POWER
 add_pdn_stripe  -grid top -layer M9 -width $env(GRID_M9_WIDTH) -spacing $env(GRID_M9_SPACING) \
   -pitch $m9_pitch -offset $m9_offset -starts_with POWER -extend_to_boundary
 add_pdn_connect -grid top -layers {M1 M2}
@@ -120,36 +121,34 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $env(GRID_UPPER_CUT_PITCH)
 # Slice grid
 # ---------------------------------------------------------------------------
 
-# The slices' M6 supply pins run east-west, as M8 does, so they are joined
-# where the M9 straps cross them, by stacks through M7 and M8 held to five
-# columns of cuts for the M7 landing's maximum width. The M8 straps between
-# the pin pairs join the M9 straps at every crossing. They end at the last
-# M9 strap of their net over the slice, and would reach out to one that
-# straddled its side, too close to the top's own M8 straps beyond the halo.
-# So the M9 pairs stand GRID_M9_SPACING apart, enough that the outermost
-# pairs fall clear of the slice's sides.
+# The slices' M6 supply pins run east-west, as M8 does. M7 straps, 0.6 um
+# wide for the M7 maximum width, join every pin of their net and every M8
+# strap of their net over the slice; the M8 straps join the M9 straps at
+# every crossing. They end at the last M9 strap of their net over the slice,
+# and would reach out to one that straddled its side, too close to the top's
+# own M8 straps beyond the halo. So the M9 pairs stand GRID_M9_SPACING apart,
+# enough that the outermost pairs fall clear of the slice's sides.
 dict for {orient middle} $m8_offsets {
   set grid slices_[string tolower $orient]
   define_pdn_grid -name $grid -macro -cells {wdu_slice} -orient $orient -voltage_domains CORE \
     -halo [list $env(SLICE_HALO) $env(SLICE_HALO) $env(SLICE_HALO) $env(SLICE_HALO)]
   add_pdn_stripe  -grid $grid -layer M8 -width $env(GRID_M8_WIDTH) \
-    -spacing [expr {$pin_pitch - $env(GRID_M8_WIDTH)}] -pitch [expr {2 * $pin_pitch}] -offset $middle \
+    -spacing [expr {$pin_pitch / 2 - $env(GRID_M8_WIDTH)}] -pitch $pin_pitch -offset [expr {fmod($middle, $pin_pitch)}] \
     -starts_with POWER
-  # The drop check draws the slice's current at the middle of each M6 pin,
-  # up to 1.9 um along the thin pin from the nearest stacks. A pair of M7
-  # straps either side of the middle line joins every pin of its net there
-  # and every M8 strap of its net over the slice, which the M9 straps feed.
-  # The grid holds one pair; its pitch only has to exceed the pair.
+  # The M7 straps come in VDD and VSS pairs every two M9 pitches, one pair
+  # either side of the slice's middle line, where the drop check draws the
+  # slice's current from each M6 pin. The others feed the pins along their
+  # length, and the pitch leaves most M7 tracks over the slice to the top's
+  # north-south wires.
   set m7_pair [expr {$env(GRID_M7_WIDTH) + $env(GRID_M7_SPACING)}]
   add_pdn_stripe  -grid $grid -layer M7 -width $env(GRID_M7_WIDTH) -spacing $env(GRID_M7_SPACING) \
-    -pitch [expr {4 * $m7_pair}] -offset [expr {[microns [[$first_slice getMaster] getWidth]] / 2 - $m7_pair / 2}] \
-    -number_of_straps 1 -starts_with POWER
+    -pitch [expr {2 * $m9_pitch}] \
+    -offset [expr {fmod([microns [[$first_slice getMaster] getWidth]] / 2 - $m7_pair / 2, 2 * $m9_pitch)}] \
+    -starts_with POWER
   add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch $env(GRID_UPPER_CUT_PITCH) \
     -dont_use_vias $env(GRID_DONT_USE_VIAS)
   add_pdn_connect -grid $grid -layers {M7 M8} -cut_pitch $env(GRID_UPPER_CUT_PITCH) \
     -dont_use_vias $env(GRID_DONT_USE_VIAS)
-  add_pdn_connect -grid $grid -layers {M6 M9} -cut_pitch $env(GRID_UPPER_CUT_PITCH) \
-    -max_columns $env(GRID_STACK_CUTS) -dont_use_vias $env(GRID_DONT_USE_VIAS)
   add_pdn_connect -grid $grid -layers {M8 M9} -cut_pitch $env(GRID_UPPER_CUT_PITCH)
 }
 
