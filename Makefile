@@ -150,7 +150,7 @@ $(SLICE_GDS): $(SLICE_BUILD)/final/inputs.sha256
 # Slice views and top layout
 # ---------------------------------------------------------------------------
 
-.PHONY: views-slice place-top cts-top route-top gds-top image-top image-route-top bump-sources
+.PHONY: views-slice place-top cts-top route-top gds-top image-top image-route-top image-grid-top bump-sources
 
 # These stages run on four threads, fixed so that their results repeat. The
 # count is private, so that a slice stage that they wait for keeps its own.
@@ -228,6 +228,17 @@ image-route-top: $(TOP_BUILD)/route/$(TOP).def
 	IMAGE_RESOLUTION=$(TOP_ROUTE_IMAGE_RESOLUTION) \
 	  $(IMAGE_RUN) flow/$(TOP)/image.tcl > $(TOP_BUILD)/route/image.log 2>&1 \
 	  || { tail -n 30 $(TOP_BUILD)/route/image.log; exit 1; }
+
+# Close-up of the supply grid at slice 0's middle line, where the drop check
+# draws the slice's current (make image-grid-top GRID_IMAGE=runs/NAME.png).
+GRID_IMAGE      ?= runs/$(TOP)_grid.png
+GRID_IMAGE_AREA ?= 66 340 86 356
+
+image-grid-top: $(TOP_BUILD)/route/$(TOP).def
+	IMAGE_DEF=$< IMAGE_SLICE_LEF=$(SLICE_BUILD)/views/$(SLICE).lef IMAGE_FILE=$(GRID_IMAGE) \
+	IMAGE_AREA="$(GRID_IMAGE_AREA)" IMAGE_RESOLUTION=0.02 \
+	  $(IMAGE_RUN) flow/$(TOP)/grid_image.tcl > $(TOP_BUILD)/route/grid_image.log 2>&1 \
+	  || { tail -n 30 $(TOP_BUILD)/route/grid_image.log; exit 1; }
 
 # ---------------------------------------------------------------------------
 # Top GDS
