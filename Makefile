@@ -462,8 +462,12 @@ ci:
 # Both levels to GDS, before and after the ECO, the sign-off command on each,
 # then the project's own checks. The slices' runs come first, two at a time,
 # since the tops' runs look for a passing run of the slice layout that they
-# hold. Every step runs even after a miss, so that one run lists them all,
-# and the target fails if any step did.
+# hold. The tops' runs go one at a time: each holds about 13.5 GB at its
+# peak and more with its children, and two side by side ran out of the
+# machine's 47 GB twice (runs 025 and 027). Every step runs even after a
+# miss, so that one run lists them all, and the target fails if any step did.
+# SIGNOFF_TOP_JOBS, where given, sets the jobs of a top's run, which has the
+# machine to itself (make signoff SIGNOFF_JOBS=7 SIGNOFF_TOP_JOBS=14).
 SIGNOFF_SLICES := signoff-slice signoff-slice-eco
 SIGNOFF_TOPS   := signoff-top signoff-top-eco
 SIGNOFF_STEPS  := flat-timing flat-timing-eco floorplan-check floorplan-check-top chains-top sram-landings \
@@ -480,8 +484,9 @@ signoff-top: route-top gds-top
 
 signoff:
 	status=0; \
-	for pair in "$(SIGNOFF_SLICES)" "$(SIGNOFF_TOPS)"; do \
-	  $(MAKE) -j 2 -k --output-sync=target $$pair || { echo "==== $$pair missed"; status=1; }; \
+	$(MAKE) -j 2 -k --output-sync=target $(SIGNOFF_SLICES) || { echo "==== $(SIGNOFF_SLICES) missed"; status=1; }; \
+	for top in $(SIGNOFF_TOPS); do \
+	  $(MAKE) $$top $(if $(SIGNOFF_TOP_JOBS),SIGNOFF_JOBS=$(SIGNOFF_TOP_JOBS)) || { echo "==== $$top missed"; status=1; }; \
 	done; \
 	for step in $(SIGNOFF_STEPS); do \
 	  $(MAKE) $$step || { echo "==== $$step missed"; status=1; }; \
