@@ -108,13 +108,15 @@ R7   At about 1.6 W/mm2 with one      Serious  Each bump is a 16 um pad with a  
      2.5 to 3.5% against its share of          0.5% for the slice and 2.5% for  on VSS (run 012), 0.358%
      2.0%.                                     the top. The top grid follows    on its worst rail before
                                                the budget of specification      and after the ECO (run
-                                               section 15.2.                    025). Drop check of the
+                                               section 15.2.                    027). Drop check of the
                                                                                 top at its bump pads, each
                                                                                 slice at its own run's
-                                                                                power: 2.41% on VDD and
-                                                                                2.92% on VSS against 2.5%,
-                                                                                VSS not met (runs 024 and
-                                                                                025, open).
+                                                                                power: 1.86% on VDD and
+                                                                                1.89% on VSS against 2.5%,
+                                                                                1.86% and 1.89% with the
+                                                                                ECO's slices (run 027; VSS
+                                                                                2.92% with the earlier
+                                                                                grid, runs 024 and 025).
 R8   With the top balanced to the     Serious  A slice clock insertion target   Flat timing across both
      slice clock pins, slice                   of 300 ps at SS within 30 ps,    levels with extracted
      registers lag by 250 to 350 ps            carried in the slice's timing    parasitics (run 013):
@@ -178,12 +180,14 @@ C2   After an abort, an eye restarts  Serious  A frame number in the mesh tags  
                                                a mesh row 0 of the same number,
                                                and discards the older stream.
 C3   Port delays had no stated clock  Serious  Every port delay counts from the Clock and slack checks of
-     reference, while the port                 mean clock arrival at the port   the top's sign-off run 025
+     reference, while the port                 mean clock arrival at the port   the top's sign-off run 027
      registers sit 300 ps or more              registers, the reference of the  (pass). The integration
      after the clock pin.                      sign-off constraints, and the    notes give the top
-                                               integration notes give the       registers' latency, 649.4
-                                               neighbour clock latency required ps at SS and 384.7 ps at
-                                               at SS and FF.                    FF (run 025).
+                                               integration notes give the       registers' latency, 649.3
+                                               neighbour clock latency required ps at SS and 382.9 ps at
+                                               at SS and FF.                    FF with the sign-off
+                                                                                command's extraction (run
+                                                                                027).
 C4   A stopped camera could make the  Serious  An eye's watchdog pauses while   Top bench camstop runs.
      healthy eye's watchdog expire             the mesh stream waits for the    Stop: camera 1 stops in
      first, and the failed eye could           other eye's slices and runs      frame 0, and only eye 1 is
@@ -207,9 +211,9 @@ C5   Reflection at the bottom edge    Serious  The oldest needed row is         
 The findings of the review of section 17 are listed below. The runs named for
 them are runs of the ECO's patched bench, which applies the ECO's RTL, bench
 and macro model patches to a copy of the design. They pass in the ECO's
-whole sign-off runs of the slice (runs 020 and 025), with 29 of 30 and 19
-of 20 mutants caught, and in the bench check of the top's run with the
-ECO's slices (run 025).
+whole sign-off runs of the slice (runs 020, 025 and 027), with 29 of 30
+and 19 of 20 mutants caught, and in the bench check of the top's runs with
+the ECO's slices (runs 025 and 027).
 
 ==== ================================ ======== ================================ ==========================
 ID   Failing case                     Severity Fix                              Covered by
@@ -298,8 +302,8 @@ The findings of the review of the recovery rule are listed below. The runs
 named for them are the top bench's camstop skip runs: one skipped camera
 frame in the middle of a stream on one eye, and two in a row, with every
 later pixel checked and the other eye's pixels unchanged. They pass in the
-top's whole sign-off runs (runs 022 and 025), one skipped frame losing one
-frame and two in a row losing two.
+top's whole sign-off runs (runs 022, 025 and 027), one skipped frame losing
+one frame and two in a row losing two.
 
 ==== ================================ ======== ================================ ==========================
 ID   Failing case                     Severity Fix                              Covered by

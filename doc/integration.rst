@@ -22,12 +22,12 @@ count from the south-west corner of the die.
 ============= ============================= ==================================================
 Figure        Value                         Source
 ============= ============================= ==================================================
-Top die       949.320 x 474.660 um          Run 022, build/wdu_top/final/wdu_top.def
-Top notch     332.262 x 213.840 um, from    Run 022, build/wdu_top/final/wdu_top.def
+Top die       949.320 x 474.660 um          Run 027, build/wdu_top/final/wdu_top.def
+Top notch     332.262 x 213.840 um, from    Run 027, build/wdu_top/final/wdu_top.def
               (617.058, 260.820) to
               (949.320, 474.660)
-Top area      0.380 mm2                     Run 022, the die less the notch
-Slice die     142.830 x 213.300 um          Runs 012 and 020, build/wdu_slice_eco/final/wdu_slice.def
+Top area      0.380 mm2                     Run 027, the die less the notch
+Slice die     142.830 x 213.300 um          Runs 012, 020 and 027, build/wdu_slice_eco/final/wdu_slice.def
 ============= ============================= ==================================================
 
 2 Hand-off Views
@@ -177,23 +177,23 @@ late, the registers behind clock gates included. The registers of the
 neighbouring logic that launch into or capture from the unit's ports must
 see their clock with the latency of ``clk_virtual`` or ``cfg_clk_virtual``,
 or their budget loses the difference. The figures come from the hand-off
-views of the top database of run 025 and the slice database of run 020
+views of the top database of run 027 and the slice database of run 027
 (after the ECO), with the layout tool's extraction.
 
 ====== ======== ====== ============== ============== ============== ===================
 Level  Clock    Corner Latency, early Latency, late  Register mean  Register range
 ====== ======== ====== ============== ============== ============== ===================
-Top    clk      SS     587.1          677.3          632.2          607.4 to 644.1
-Top    clk      FF     343.9          395.9          369.9          363.7 to 375.8
-Top    cfg_clk  SS     175.2          204.5          189.7          186.5 to 191.3
-Top    cfg_clk  FF     104.1          121.0          112.6          111.3 to 113.7
+Top    clk      SS     592.7          684.9          638.8          612.0 to 656.3
+Top    clk      FF     347.2          401.8          374.5          361.0 to 391.4
+Top    cfg_clk  SS     156.6          182.8          169.7          167.9 to 170.7
+Top    cfg_clk  FF     93.4           109.0          101.2          98.7 to 102.5
 Slice  clk      SS     272.2          318.4          295.3          288.2 to 339.4
 Slice  clk      FF     157.4          184.0          170.8          161.0 to 211.7
 ====== ======== ====== ============== ============== ============== ===================
 
 With the parasitics of the sign-off command's extraction, the mean of the
-top's registers on ``clk`` is 649.4 ps at SS and 384.7 ps at FF (flat timing
-of run 025), 17.2 and 14.8 ps later than above.
+top's registers on ``clk`` is 649.3 ps at SS and 382.9 ps at FF (flat timing
+of run 027), 10.5 and 8.4 ps later than above.
 
 5.3 Slack with the hand-off constraints
 ---------------------------------------
@@ -202,20 +202,21 @@ Each hand-off SDC is read alone on its routed database and compared with the
 project's constraints there. Both give the same slack within 1 ps between
 registers, and at every port with the clock pessimism removal off. With
 the removal on, the project's constraints may credit the clock path that a
-port's register shares with their reference register, up to 66.3 ps of
-hold at SS (``pix4_eol``) and 44.5 ps of hold at FF (``scan_out[11]``) at
-the top. The logic outside shares no such path, so the hand-off SDCs
-give none. The top's worst slack in func, from the hand-off of run 025, is
-listed below in ps. On this database the credit does not reach the worst
-paths, and both constraint sets give the same figures.
+port's register shares with their reference register, up to 73.9 ps of
+hold at SS and 44.7 ps of hold at FF, both at ``scan_out[11]``, at the top.
+The logic outside shares no such path, so the hand-off SDCs give none. The
+top's worst slack in func, from the hand-off of run 027, is listed below in
+ps, with the removal on. On this database the credit reaches the worst hold
+paths, which are port paths: at FF the project's constraints credit 5.6 ps
+of removal there, and the hand-off SDC gives the lower figure.
 
 =========== =============== =============== ===============
 Check       Corner          Hand-off SDC    Project's
                                             constraints
 =========== =============== =============== ===============
-Setup       SS              +18.2           +18.2
-Hold        SS              +39.2           +39.2
-Hold        FF              +8.5            +8.5
+Setup       SS              +29.2           +29.2
+Hold        SS              +41.6           +42.2
+Hold        FF              +6.4            +12.0
 =========== =============== =============== ===============
 
 These slack figures take the slices by their views, rest on the SRAMs'

@@ -1074,7 +1074,8 @@ drop check on the routed top gave 2.41% on VDD and 2.92% on VSS (runs 024
 and 025): VSS missed the share at slices 0 and 4, whose middle lines lie
 25 um from the nearest VSS pad columns, since the VSS pads stand half a
 pitch from the VDD pads. With the dense M8 and the M7 pairs it gives 1.86%
-on VDD and 1.89% on VSS (run 026), both within the share.
+on VDD and 1.89% on VSS (runs 026 and 027), both within the share, and the
+same with the slices after the ECO (run 027).
 
 16 Timing
 =========

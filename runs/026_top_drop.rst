@@ -104,8 +104,11 @@ and none lies inside a clip. V7.M8.AUX.2 and V6.M7.AUX.2, which the sign-off
 command does not judge, changed with the number of vias. The whole deck run
 on the new grid is that of the release run.
 
-5 Timing and Figures to Come
-============================
+5 Whole Run
+===========
 
-The drop, timing and deck figures of the kept grid are those of the release
-run on commit 71662c5 and later, which runs every check on it.
+The release run 027, on commit 71662c5, built the same routed top (its DEF
+has the same SHA-256, 3640cc7a...) and ran every check on it: the drop
+figures above, setup +36.0 ps at SS and hold +12.2 ps at FF from the
+sign-off command's slack check, and the same 990 M4.W.3 markers as before
+from the whole deck, with no other judged rule.

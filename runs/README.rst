@@ -43,6 +43,7 @@ Run   Netlist                        Cells       Die (um)           WNS (ps)  TN
 024   Top grids, drop check alone    n/a         949.320 x 474.660  +19.2     0.0       n/a    n/a    024_top_drop.rst
 025   Both levels, release run       21,566      949.320 x 474.660  +19.2     0.0       9.2%   n/a    025_release.rst
 026   Top grid, dense M8, drop only  n/a         949.320 x 474.660  n/a       n/a       n/a    n/a    026_top_drop.rst
+027   Both levels, release run       22,286      949.320 x 474.660  +36.0     0.0       7.7%   n/a    027_release.rst
 ===== ============================== =========== ================== ========= ========= ====== ====== ===============================
 
 Cells are placed cells without taps, except for run 003, whose cells are the
@@ -70,6 +71,10 @@ and after the ECO; its row gives the top's figures before the ECO, cells
 without taps and fill, and its record those of the slices.
 Run 026 judges a new top grid by the drop check alone; its record gives the
 routing stage's own timing estimate.
+Run 027 is the release run on the grid of run 026, a clean ``make signoff``
+of both levels before and after the ECO; its row gives the top's figures
+before the ECO, cells without taps and fill, and its record those of the
+slices.
 
 2 Pictures
 ==========
@@ -79,9 +84,10 @@ image-slice IMAGE=runs/NAME.png`` or ``make image-top``, and those of routed
 layouts from the routed DEF by ``make image-route-slice`` and ``make
 image-route-top``. ``012_slice_route.png`` and ``017_top_route.png`` show
 the routed slice and top of earlier runs, ``022_top_route.png`` the
-routed top of run 022 and ``025_top_route.png`` that of run 025.
-``026_top_grid.png`` is a close-up of the top's supply grid at slice 0's
-middle line in run 026, written by ``make image-grid-top``.
+routed top of run 022, ``025_top_route.png`` that of run 025 and
+``027_top_route.png`` that of run 027. ``026_top_grid.png`` is a close-up
+of the top's supply grid at slice 0's middle line in run 026, whose routed
+top is that of run 027, written by ``make image-grid-top``.
 ``wdu_top_route.png`` is the README's small picture
-of run 025, at 0.8 um a pixel, and
+of run 027, at 0.8 um a pixel, and
 ``wdu_slice_place.png`` the placed slice of run 005.
