@@ -83,7 +83,7 @@ foreach name $slices {
     }
   }
   if {$band_high - $band_low > $pin_pitch / 2} { fail "supply pins of $name spread over [expr {$band_high - $band_low}] um" }
-  set middle [expr {fmod(($band_high + $band_low + $pin_pitch) / 2, 2 * $pin_pitch)}]
+  set middle [expr {fmod(($band_high + $band_low + $pin_pitch) / 2, $pin_pitch)}]
   if {[dict exists $m8_offsets $orient] && abs([dict get $m8_offsets $orient] - $middle) > 1e-6} {
     fail "slices in $orient have their supply pins at different heights"
   }
@@ -133,7 +133,7 @@ dict for {orient middle} $m8_offsets {
   define_pdn_grid -name $grid -macro -cells {wdu_slice} -orient $orient -voltage_domains CORE \
     -halo [list $env(SLICE_HALO) $env(SLICE_HALO) $env(SLICE_HALO) $env(SLICE_HALO)]
   add_pdn_stripe  -grid $grid -layer M8 -width $env(GRID_M8_WIDTH) \
-    -spacing [expr {$pin_pitch / 2 - $env(GRID_M8_WIDTH)}] -pitch $pin_pitch -offset [expr {fmod($middle, $pin_pitch)}] \
+    -spacing [expr {$pin_pitch / 2 - $env(GRID_M8_WIDTH)}] -pitch $pin_pitch -offset $middle \
     -starts_with POWER
   # The M7 straps come in VDD and VSS pairs every two M9 pitches, one pair
   # either side of the slice's middle line, where the drop check draws the
