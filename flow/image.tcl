@@ -3,15 +3,10 @@
 # Picture of a placed layout from its DEF
 # ===========================================================================
 
-set platform $env(FLOW_HOME)/platforms/asap7
+source flow/image_read.tcl
 
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-read_lef $platform/lef/fakeram_256x128.lef
-read_lef $platform/lef/fakeram_32x46.lef
-read_def $env(IMAGE_DEF)
+set platform $env(FLOW_HOME)/platforms/asap7
+read_image_layout [list $platform/lef/fakeram_256x128.lef $platform/lef/fakeram_32x46.lef]
 
 # Supply nets and physical cells would hide the placement, so the picture
 # shows the macros, the cells and the pins.

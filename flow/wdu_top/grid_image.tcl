@@ -3,14 +3,9 @@
 # Close-up picture of the top's supply grid over a slice, from its DEF
 # ===========================================================================
 
-set platform $env(FLOW_HOME)/platforms/asap7
+source flow/image_read.tcl
 
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-read_lef $env(IMAGE_SLICE_LEF)
-read_def $env(IMAGE_DEF)
+read_image_layout [list $env(IMAGE_SLICE_LEF)]
 
 # Only the supply straps and vias from M6 up are drawn, in the window given
 # by IMAGE_AREA (x0 y0 x1 y1 in um), so that the M9, M8 and M7 straps and

@@ -3,14 +3,9 @@
 # Picture of the placed top from its DEF
 # ===========================================================================
 
-set platform $env(FLOW_HOME)/platforms/asap7
+source flow/image_read.tcl
 
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-read_lef $env(IMAGE_SLICE_LEF)
-read_def $env(IMAGE_DEF)
+read_image_layout [list $env(IMAGE_SLICE_LEF)]
 
 # The supply straps and the taps would cover the top's few cells, so the
 # picture shows the slices, the cells, the regions and the pins.
