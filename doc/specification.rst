@@ -994,6 +994,30 @@ pairs every 5.4 um across the whole slice. The macros' M4 supply stripes
 are joined by M5 straps that cross them. The slice's own drop is measured
 from its pins, all fed at once.
 
+The macros' supply pins are M4 stripes 96 nm tall. Where a 216 nm M5 strap
+of a mesh macro crosses one, the via generator would fill the crossing with
+two rows of 216 x 24 nm cuts, and its M4 landing would be 96 nm tall, an
+even multiple of M4's 24 nm minimum width, which the deck bars (M4.W.3).
+Inside the macro the landing merges with the pin, but it is the design's
+own shape and must be legal without the macro's layout, as at the top,
+where the macros inside the slice are not drawn. The grid stage therefore
+draws each such landing with one row of cuts and 24 nm of M4 above and
+below it: 72 nm tall, centred in the pin, with a V4 enclosure of 24 nm on
+two opposite sides against the rule's 11 nm. The raw macros' 120 nm straps
+land with 24 nm tall vias and are not changed.
+
+One cut row halves the V4 area on the mesh macros' pins. A mesh macro draws
+2.82 mW, or 4.0 mA on each rail (the power of release run 027, an estimate
+resting on the typical-only SRAM data), through 56 VDD and 60 VSS landings:
+four straps across each of its 14 VDD and 15 VSS pins. At the drop check's
+11.8 ohm a cut, a landing goes from 5.9 to 11.8 ohm. Shared evenly, 72 uA a
+landing then costs 0.43 mV more, 0.06% of the supply, against the 0.14%
+left in the slice's share by its worst rail (0.358% in run 027). The drop
+check alone on the rebuilt slice gave 0.10 mV more at the mesh macros (1.87
+to 1.97 mV on VDD, 1.71 to 1.82 mV on VSS) and left the slice's worst rails
+at 0.321% and 0.358% (runs 027 and 028). More cuts, where needed, would come from more M5
+crossings over the pins, never from a taller landing.
+
 15.2 Top grid
 -------------
 

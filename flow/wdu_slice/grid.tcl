@@ -114,6 +114,119 @@ add_pdn_connect -grid mesh_macros -layers {M5 M6}
 
 pdngen
 
+# ---------------------------------------------------------------------------
+# Landings on the memory pins
+# ---------------------------------------------------------------------------
+
+# The via generator fills each crossing of a 216 nm M5 strap and a memory's
+# 96 nm M4 supply pin with two cut rows, so that its M4 landing is 96 nm
+# tall. The deck bars an M4 shape whose height is an even multiple of the
+# 24 nm minimum width (M4.W.3). Inside the memory's pin the landing merges
+# with the pin, but the landing is the design's own shape and must be legal
+# without the memory's layout, as it is at the top, where the memories
+# inside the slice are not drawn. Each such via is therefore redrawn with
+# one cut row and 24 nm of M4 above and below it: a 72 nm landing, centred
+# in the pin, and a V4 enclosure of 24 nm on two opposite sides, against the
+# rule's 11 nm. The memories and their pins are found by query, and a
+# landing that would leave its pin stops the stage.
+
+set landing_height 72
+set m4_bars {48 96 144 192 240 288 336 384 432 480}
+
+proc nm {length} {
+  global dbu
+  expr {round(double($length) * 1000 / $dbu)}
+}
+
+# M4 supply pin rectangles of every memory, in the block's coordinates
+set memory_pins {}
+set memory_count 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  incr memory_count
+  set transform [$inst getTransform]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne "M4"} continue
+        set rect [$box getBox]
+        $transform apply $rect
+        lappend memory_pins [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+      }
+    }
+  }
+}
+if {$memory_count == 0 || [llength $memory_pins] == 0} {
+  fail "no memory with M4 supply pins found"
+}
+
+# Generated vias from M4 whose M4 landing height the deck bars
+set redrawn {}
+foreach via [$block getVias] {
+  if {![$via hasParams] || [[$via getBottomLayer] getName] ne "M4"} continue
+  set heights [lmap box [$via getBoxes] {
+    if {[[$box getTechLayer] getName] ne "M4"} continue
+    nm [expr {[$box yMax] - [$box yMin]}]
+  }]
+  if {[llength [lmap h $heights { expr {$h in $m4_bars ? $h : [continue]} }]] == 0} continue
+
+  set params [$via getViaParams]
+  set cut_height [nm [$params getYCutSize]]
+  set enclosure  [expr {($landing_height - $cut_height) / 2}]
+  if {$enclosure < 11 || 2 * $enclosure + $cut_height != $landing_height} {
+    fail "[$via getName]: a ${cut_height} nm cut gives no ${landing_height} nm landing"
+  }
+  $params setNumCutRows 1
+  $params setYBottomEnclosure [expr {$enclosure * $dbu / 1000}]
+  set name [format "via4_5_%d_%d_1_%d" [nm [$params getXCutSize]] $landing_height [$params getNumCutCols]]
+  set fixed [odb::dbVia_create $block $name]
+  $fixed setViaGenerateRule [$via getViaGenerateRule]
+  $fixed setViaParams $params
+  dict set redrawn [$via getName] [list $via $fixed]
+}
+
+# Every use of a redrawn via moves to its fixed form, which must lie inside
+# a memory pin.
+set landings 0
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    set moves {}
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] || [$sbox getBlockVia] eq "NULL"} continue
+      set name [[$sbox getBlockVia] getName]
+      if {![dict exists $redrawn $name]} continue
+      lappend moves [list $sbox [lindex [dict get $redrawn $name] 1]]
+    }
+    foreach move $moves {
+      lassign $move sbox fixed
+      lassign [$sbox getViaXY] x y
+      set type [$sbox getWireShapeType]
+      set box [lindex [lmap b [$fixed getBoxes] {
+        expr {[[$b getTechLayer] getName] eq "M4" ? $b : [continue]}
+      }] 0]
+      set left   [expr {$x + [$box xMin]}]
+      set bottom [expr {$y + [$box yMin]}]
+      set right  [expr {$x + [$box xMax]}]
+      set top    [expr {$y + [$box yMax]}]
+      set inside 0
+      foreach pin $memory_pins {
+        lassign $pin pl pb pr pt
+        if {$left >= $pl && $right <= $pr && $bottom >= $pb && $top <= $pt} { set inside 1; break }
+      }
+      if {!$inside} {
+        fail [format "%s landing at (%.3f, %.3f) lies outside every memory pin" \
+          [$fixed getName] [microns $x] [microns $y]]
+      }
+      odb::dbSBox_destroy $sbox
+      odb::dbSBox_create $swire $fixed $x $y $type
+      incr landings
+    }
+  }
+}
+puts [format "memory landings: %d vias of %d kinds redrawn %d nm tall on %d memories" \
+  $landings [dict size $redrawn] $landing_height $memory_count]
+
 check_supplies
 
 save_stage grid
