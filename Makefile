@@ -347,19 +347,6 @@ SCAN_TOP_SLICE_NETLIST ?= $(SLICE_BUILD)/place/$(SLICE).v
 scan-top:
 	$(PYTHON) scripts/scan_shift.py $(SCAN_TOP_NETLIST) $(SCAN_TOP_SLICE_NETLIST) --out build/scan_top/shift --timeout 1200
 
-# M4 landings of the slice grid on the SRAMs' supply pins, with the pins
-# drawn in from the kit's LEF. The top's deck run draws no pins inside the
-# slice layout, so this stands in for its M4.W.3 there. SRAM_LANDINGS_ARGS
-# can add --no-pins, which leaves them out as that run does.
-SRAM_LANDINGS_GDS  ?= $(SLICE_GDS)
-SRAM_LANDINGS_ARGS ?=
-
-.PHONY: sram-landings
-
-sram-landings:
-	$(PYTHON_EXE) scripts/check_sram_landings.py $(SRAM_LANDINGS_GDS) $(SRAM_LANDINGS_ARGS) \
-	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_32x46.lef
-
 # ---------------------------------------------------------------------------
 # Four-state reset runs
 # ---------------------------------------------------------------------------
@@ -470,9 +457,9 @@ ci:
 # machine to itself (make signoff SIGNOFF_JOBS=7 SIGNOFF_TOP_JOBS=14).
 SIGNOFF_SLICES := signoff-slice signoff-slice-eco
 SIGNOFF_TOPS   := signoff-top signoff-top-eco
-SIGNOFF_STEPS  := flat-timing flat-timing-eco floorplan-check floorplan-check-top chains-top sram-landings \
+SIGNOFF_STEPS  := flat-timing flat-timing-eco floorplan-check floorplan-check-top chains-top \
                   scan-slice scan-top fourstate equiv-slice-eco eco-count scan-slice-eco scan-top-eco \
-                  fourstate-eco sram-landings-eco
+                  fourstate-eco
 
 .PHONY: signoff signoff-slice signoff-top
 

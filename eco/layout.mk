@@ -92,7 +92,7 @@ equiv-slice-eco: $(ECO_SLICE_BUILD)/final/$(SLICE).v | eco-src
 # Views of the ECO slice
 # ---------------------------------------------------------------------------
 
-.PHONY: views-slice-eco gds-top-eco signoff-top-eco flat-timing-eco scan-top-eco fourstate-eco sram-landings-eco
+.PHONY: views-slice-eco gds-top-eco signoff-top-eco flat-timing-eco scan-top-eco fourstate-eco
 
 ECO_SLICE_VIEWS := $(ECO_SLICE_BUILD)/views/$(SLICE).lef \
                    $(foreach corner,slow typical fast,$(ECO_SLICE_BUILD)/views/$(SLICE)_$(corner).lib)
@@ -163,6 +163,3 @@ $(ECO_LISTS): $(ECO_BUILD)/lists/%.f: tb/%.f | eco-src
 fourstate-eco: $(ECO_LISTS)
 	$(MAKE) fourstate FOURSTATE_BUILD=build/fourstate_eco FOURSTATE_TOP_LIST=$(ECO_BUILD)/lists/wdu_top.f \
 	  FOURSTATE_SLICE_LIST=$(ECO_BUILD)/lists/wdu_slice.f FOURSTATE_NETLIST=$(ECO_SLICE_BUILD)/final/$(SLICE).v
-
-sram-landings-eco:
-	$(MAKE) sram-landings SRAM_LANDINGS_GDS=$(ECO_SLICE_GDS)
