@@ -88,7 +88,7 @@ image-slice: $(SLICE_BUILD)/place/$(SLICE).def
 # Slice clock tree and routing
 # ---------------------------------------------------------------------------
 
-.PHONY: cts-slice route-slice image-route-slice
+.PHONY: cts-slice route-slice image-route-slice image-landing-slice
 
 cts-slice:   $(SLICE_BUILD)/cts/$(SLICE).def
 route-slice: $(SLICE_BUILD)/route/$(SLICE).def
@@ -121,6 +121,16 @@ ROUTE_IMAGE ?= runs/$(SLICE)_route.png
 image-route-slice: $(SLICE_BUILD)/route/$(SLICE).def
 	IMAGE_DEF=$< IMAGE_FILE=$(ROUTE_IMAGE) IMAGE_RESOLUTION=0.2 $(IMAGE_RUN) flow/image.tcl \
 	  > $(SLICE_BUILD)/route/image.log 2>&1 || { tail -n 30 $(SLICE_BUILD)/route/image.log; exit 1; }
+
+# Close-up of the grid's landings on a mesh macro's supply pins, with M4, V4
+# and M5 alone (make image-landing-slice LANDING_IMAGE=runs/NAME.png)
+LANDING_IMAGE      ?= runs/$(SLICE)_landing.png
+LANDING_IMAGE_AREA ?= 90.9 17.4 91.8 18.5
+
+image-landing-slice: $(SLICE_BUILD)/route/$(SLICE).def
+	IMAGE_DEF=$< IMAGE_FILE=$(LANDING_IMAGE) IMAGE_AREA="$(LANDING_IMAGE_AREA)" IMAGE_RESOLUTION=0.002 \
+	  $(IMAGE_RUN) flow/$(SLICE)/landing_image.tcl > $(SLICE_BUILD)/route/landing_image.log 2>&1 \
+	  || { tail -n 30 $(SLICE_BUILD)/route/landing_image.log; exit 1; }
 
 # ---------------------------------------------------------------------------
 # Slice GDS
