@@ -22,12 +22,12 @@ count from the south-west corner of the die.
 ============= ============================= ==================================================
 Figure        Value                         Source
 ============= ============================= ==================================================
-Top die       949.320 x 474.660 um          Run 027, build/wdu_top/final/wdu_top.def
-Top notch     332.262 x 213.840 um, from    Run 027, build/wdu_top/final/wdu_top.def
+Top die       949.320 x 474.660 um          Run 028, build/wdu_top/final/wdu_top.def
+Top notch     332.262 x 213.840 um, from    Run 028, build/wdu_top/final/wdu_top.def
               (617.058, 260.820) to
               (949.320, 474.660)
-Top area      0.380 mm2                     Run 027, the die less the notch
-Slice die     142.830 x 213.300 um          Runs 012, 020 and 027, build/wdu_slice_eco/final/wdu_slice.def
+Top area      0.380 mm2                     Run 028, the die less the notch
+Slice die     142.830 x 213.300 um          Runs 012, 020 and 028, build/wdu_slice_eco/final/wdu_slice.def
 ============= ============================= ==================================================
 
 2 Hand-off Views
@@ -177,7 +177,7 @@ late, the registers behind clock gates included. The registers of the
 neighbouring logic that launch into or capture from the unit's ports must
 see their clock with the latency of ``clk_virtual`` or ``cfg_clk_virtual``,
 or their budget loses the difference. The figures come from the hand-off
-views of the top database of run 027 and the slice database of run 027
+views of the top database of run 028 and the slice database of run 028
 (after the ECO), with the layout tool's extraction.
 
 ====== ======== ====== ============== ============== ============== ===================
@@ -193,7 +193,7 @@ Slice  clk      FF     157.4          184.0          170.8          161.0 to 211
 
 With the parasitics of the sign-off command's extraction, the mean of the
 top's registers on ``clk`` is 649.3 ps at SS and 382.9 ps at FF (flat timing
-of run 027), 10.5 and 8.4 ps later than above.
+of run 028), 10.5 and 8.4 ps later than above.
 
 5.3 Slack with the hand-off constraints
 ---------------------------------------
@@ -205,7 +205,7 @@ the removal on, the project's constraints may credit the clock path that a
 port's register shares with their reference register, up to 73.9 ps of
 hold at SS and 44.7 ps of hold at FF, both at ``scan_out[11]``, at the top.
 The logic outside shares no such path, so the hand-off SDCs give none. The
-top's worst slack in func, from the hand-off of run 027, is listed below in
+top's worst slack in func, from the hand-off of run 028, is listed below in
 ps, with the removal on. On this database the credit reaches the worst hold
 paths, which are port paths: at FF the project's constraints credit 5.6 ps
 of removal there, and the hand-off SDC gives the lower figure.
