@@ -32,13 +32,16 @@ sections 6, 10 and 12 were revised. The findings that would need a change
 of the signed-off slice or of the mesh stream are not fixed, and section 6
 states each of them as a limit.
 
+Finding L1 came from a reading of the release 1.0 layout against the DRC
+deck's rules, after the sign-off runs of that release. The slice grid was
+changed, and section 15.1 of the specification was revised.
+
 2 Findings
 ==========
 
 The findings are listed below with the test or run that shows each fix.
 Bench runs are named by testbench and run, and layout and sign-off runs by
-their record in runs/. One fix is not met yet: the top's static drop
-(R7), which the sign-off pending list carries.
+their record in runs/.
 
 ==== ================================ ======== ================================ ==========================
 ID   Failing case                     Severity Fix                              Covered by
@@ -393,4 +396,26 @@ F11  The rule assumes a constant      Note     Not taken: a count register      
      section 6.                                as a limit in section 6, and
                                                section 10.4 states that STATUS
                                                does not count aborts.
+==== ================================ ======== ================================ ==========================
+
+The finding of a reading of the release 1.0 layout against the deck, after
+its sign-off run, is listed below. It is covered by the slice's and the
+top's runs of release 1.1 (run 028).
+
+==== ================================ ======== ================================ ==========================
+ID   Failing case                     Severity Fix                              Covered by
+==== ================================ ======== ================================ ==========================
+L1   At the top the deck judged 990   Serious  The slice grid stage draws each  DRC of the top alone, then
+     M4.W.3 markers (runs 025 and              landing on a macro pin with one  the release run (run 028):
+     027): the slice grid's M4                 cut row, 72 nm tall and centred  0 judged markers at the
+     landings on the mesh macros'              in the pin (specification        slice and at the top
+     supply pins were 96 nm tall, an           section 15.1). No other via of   before and after the ECO,
+     even multiple of M4's 24 nm               either level draws a landing     SIGNOFF PASS at all four;
+     minimum width. In the slice's             that the deck bars on its own.   slice drop 0.321% on VDD
+     runs the macros' pins covered                                              and 0.358% on VSS, as
+     them; at the top the macros                                                before.
+     inside the slice are not drawn,
+     and the landings stood alone.
+     The item had been listed as a
+     fault of the sign-off command.
 ==== ================================ ======== ================================ ==========================

@@ -203,3 +203,14 @@ One item of the top stays in signoff/pending, before and after the ECO:
   and pass, and ``make sram-landings`` stands in (0 markers, both slices).
   The item is a tool item, and the top is SIGNOFF OPEN, not signed off,
   for it alone.
+
+8 Later Finding
+===============
+
+The ``drc`` item above was not a fault of the sign-off command. The 990
+M4.W.3 markers were the slice grid's own M4 landings on the mesh macros'
+supply pins, 96 nm tall, an even multiple of M4's minimum width, which the
+deck bars wherever no macro pin covers them, as at the top. Run 028 draws
+them 72 nm tall and gives 0 judged markers at the top and SIGNOFF PASS at
+every level (review finding L1). This record's figures stay as they were
+measured.

@@ -44,6 +44,7 @@ Run   Netlist                        Cells       Die (um)           WNS (ps)  TN
 025   Both levels, release run       21,566      949.320 x 474.660  +19.2     0.0       9.2%   n/a    025_release.rst
 026   Top grid, dense M8, drop only  n/a         949.320 x 474.660  n/a       n/a       n/a    n/a    026_top_drop.rst
 027   Both levels, release run       22,286      949.320 x 474.660  +36.0     0.0       7.7%   n/a    027_release.rst
+028   Both levels, release 1.1       22,286      949.320 x 474.660  +36.0     0.0       7.7%   n/a    028_release.rst
 ===== ============================== =========== ================== ========= ========= ====== ====== ===============================
 
 Cells are placed cells without taps, except for run 003, whose cells are the
@@ -75,6 +76,11 @@ Run 027 is the release run on the grid of run 026, a clean ``make signoff``
 of both levels before and after the ECO; its row gives the top's figures
 before the ECO, cells without taps and fill, and its record those of the
 slices.
+Run 028 is the release run of release 1.1, with the slice grid's M4
+landings on the mesh macros redrawn, a clean ``make signoff`` of both
+levels before and after the ECO; its row gives the top's figures before the
+ECO, cells without taps and fill, and its record those of the slices and
+the checks run alone before it.
 
 2 Pictures
 ==========
@@ -88,6 +94,10 @@ routed top of run 022, ``025_top_route.png`` that of run 025 and
 ``027_top_route.png`` that of run 027. ``026_top_grid.png`` is a close-up
 of the top's supply grid at slice 0's middle line in run 026, whose routed
 top is that of run 027, written by ``make image-grid-top``.
+``028_slice_landing.png`` is a close-up of the slice grid's landings on
+a mesh macro's supply pins in run 028, with M4, V4 and M5 alone, written
+by ``make image-landing-slice``. The routed top of run 028 is that of run
+027, and its picture is the same.
 ``wdu_top_route.png`` is the README's small picture
 of run 027, at 0.8 um a pixel, and
 ``wdu_slice_place.png`` the placed slice of run 005.
