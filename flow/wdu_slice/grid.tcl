@@ -134,8 +134,7 @@ set landing_height 72
 set m4_bars {48 96 144 192 240 288 336 384 432 480}
 
 proc nm {length} {
-  global dbu
-  expr {round(double($length) * 1000 / $dbu)}
+  expr {round([microns $length] * 1000)}
 }
 
 # M4 supply pin rectangles of every memory, in the block's coordinates
@@ -161,15 +160,21 @@ if {$memory_count == 0 || [llength $memory_pins] == 0} {
   fail "no memory with M4 supply pins found"
 }
 
-# Generated vias from M4 whose M4 landing height the deck bars
+# Returns the M4 box of a via.
+proc m4_box {via} {
+  foreach box [$via getBoxes] {
+    if {[[$box getTechLayer] getName] eq "M4"} { return $box }
+  }
+  fail "[$via getName] has no M4 shape"
+}
+
+# Generated vias from M4 whose M4 landing height the deck bars; each maps to
+# its fixed form and that form's M4 box.
 set redrawn {}
 foreach via [$block getVias] {
   if {![$via hasParams] || [[$via getBottomLayer] getName] ne "M4"} continue
-  set heights [lmap box [$via getBoxes] {
-    if {[[$box getTechLayer] getName] ne "M4"} continue
-    nm [expr {[$box yMax] - [$box yMin]}]
-  }]
-  if {[llength [lmap h $heights { expr {$h in $m4_bars ? $h : [continue]} }]] == 0} continue
+  set box [m4_box $via]
+  if {[nm [expr {[$box yMax] - [$box yMin]}]] ni $m4_bars} continue
 
   set params [$via getViaParams]
   set cut_height [nm [$params getYCutSize]]
@@ -183,7 +188,7 @@ foreach via [$block getVias] {
   set fixed [odb::dbVia_create $block $name]
   $fixed setViaGenerateRule [$via getViaGenerateRule]
   $fixed setViaParams $params
-  dict set redrawn [$via getName] [list $via $fixed]
+  dict set redrawn [$via getName] [list $fixed [m4_box $fixed]]
 }
 
 # Every use of a redrawn via moves to its fixed form, which must lie inside
@@ -196,15 +201,12 @@ foreach net {VDD VSS} {
       if {![$sbox isVia] || [$sbox getBlockVia] eq "NULL"} continue
       set name [[$sbox getBlockVia] getName]
       if {![dict exists $redrawn $name]} continue
-      lappend moves [list $sbox [lindex [dict get $redrawn $name] 1]]
+      lappend moves [list $sbox {*}[dict get $redrawn $name]]
     }
     foreach move $moves {
-      lassign $move sbox fixed
+      lassign $move sbox fixed box
       lassign [$sbox getViaXY] x y
       set type [$sbox getWireShapeType]
-      set box [lindex [lmap b [$fixed getBoxes] {
-        expr {[[$b getTechLayer] getName] eq "M4" ? $b : [continue]}
-      }] 0]
       set left   [expr {$x + [$box xMin]}]
       set bottom [expr {$y + [$box yMin]}]
       set right  [expr {$x + [$box xMax]}]
