@@ -46,7 +46,10 @@ out unchanged: the routed slice DEF differs from run 027's only in the via
 and in the order of the supply nets' wires, where the redrawn vias now come
 last (SHA-256 a84058b1... against 9d769556...), and the top's routed DEF is
 byte-identical to run 027's (3640cc7a...). The old via stays defined in the
-DEF's VIAS section and is used nowhere. Commit a52aee9 removes the two
+DEF's VIAS section and is used nowhere. Commit 9e279a3, after this run,
+tidies the code of the redrawing; the grid stage's DEF and the routed slice
+it gives are byte-identical to this run's (SHA-256 6d03d163... and
+a84058b1...). Commit a52aee9 removes the two
 ``drc`` rows from signoff/pending and the SRAM landing check that had stood
 in for the top's M4.W.3, since the command now judges those landings
 itself.

@@ -14,7 +14,9 @@ taken as an ECO on the routed slice (specification, section 17).
 
 This is release 1.1. Its figures come from the release run 028, a clean
 `make signoff SIGNOFF_JOBS=7 SIGNOFF_TOP_JOBS=14` on commit a52aee9 with an
-empty build folder (runs/028_release.rst). The design is signed off at both
+empty build folder (runs/028_release.rst); the later commit 9e279a3 tidies
+the grid script and leaves the slice's layout byte-identical. The design is
+signed off at both
 levels, before and after the ECO:
 
 - The slice gives SIGNOFF PASS before and after the ECO (28 and 29 checks
