@@ -16,8 +16,7 @@ This is release 1.1. Its figures come from the release run 028, a clean
 `make signoff SIGNOFF_JOBS=7 SIGNOFF_TOP_JOBS=14` on commit a52aee9 with an
 empty build folder (runs/028_release.rst); the later commit 9e279a3 tidies
 the grid script and leaves the slice's layout byte-identical. The design is
-signed off at both
-levels, before and after the ECO:
+signed off at both levels, before and after the ECO:
 
 - The slice gives SIGNOFF PASS before and after the ECO (28 and 29 checks
   passed), and the top gives SIGNOFF PASS before the ECO and with the ECO
