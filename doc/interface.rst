@@ -212,6 +212,17 @@ outside the chains.
 6 Pixel Outputs
 ===============
 
+A pixel port sends the pixels of its stream in raster order, each one exactly
+once and unchanged. With ``pixK_ready`` held high, a port can send a pixel in
+every cycle and sustains the slice rate that the specification gives
+(section 7). A port may insert idle cycles, with ``pixK_valid`` low, between
+any two pixels of its stream, even while the unit already holds the next one.
+In particular, the pixel after one that waited for ``pixK_ready`` can reach
+the port a cycle after that one is taken. A display link must therefore not
+count on a pixel in the cycle after it raises ``pixK_ready``, and the unit
+promises no rate while a link stalls a port. Section 1 still applies to every
+pixel, which stays at the port with its data until it is taken.
+
 The four strips of an eye share one camera stream, so the camera can force
 a strip whose source rows lie higher in the image to run up to 32 output
 rows ahead of the others (specification, section 11.2). Apart from the
