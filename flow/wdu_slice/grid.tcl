@@ -127,8 +127,13 @@ pdngen
 # inside the slice are not drawn. Each such via is therefore redrawn with
 # one cut row and 24 nm of M4 above and below it: a 72 nm landing, centred
 # in the pin, and a V4 enclosure of 24 nm on two opposite sides, against the
-# rule's 11 nm. The memories and their pins are found by query, and a
-# landing that would leave its pin stops the stage.
+# rule's 11 nm. add_pdn_connect cannot draw it at generation, because with
+# -max_rows 1 it keeps one cut row but widens the M4 enclosure to 36 nm,
+# still 96 nm tall and without a message, and a 72 nm via given to
+# -fixed_vias must be a technology via, which the DEF names without defining
+# it, so that a reader with the kit's LEFs reports "undefined via
+# referenced" or drops the landing. The memories and their pins are found
+# by query, and a landing that would leave its pin stops the stage.
 
 set landing_height 72
 set m4_bars {48 96 144 192 240 288 336 384 432 480}
