@@ -23,6 +23,7 @@ INVERTERS    = re.compile(r"^INV\w*_ASAP7_75t_(R|L|SL)$")
 CLOCK_GATES  = re.compile(r"^ICG\w*_ASAP7_75t_(R|L|SL)$")
 KIT_CELLS    = re.compile(r"^\w+_ASAP7_75t_(R|L|SL)$")
 MACROS       = re.compile(r"^fakeram_\w+$")
+SPARE_FLOPS  = re.compile(r"(^|/)spare_\d+_\d+$")
 OUTPUT_PINS  = {"Y", "Q", "QN", "GCLK", "H", "L", "CON", "SN"}
 BALANCE      = 0.10
 
@@ -452,6 +453,12 @@ def scan_flops(modules, module, prefix=""):
     return names
 
 
+# Spare flops are left off the chains by design, so those on no chain are
+# counted apart from the flops that a chain misses.
+def spare_flops(names, chained):
+    return [name for name in names if name not in chained and SPARE_FLOPS.search(name)]
+
+
 def cell_counts(modules, module, counts=None):
     counts = Counter() if counts is None else counts
     for instance in module.instances:
@@ -566,8 +573,11 @@ def main():
                 failures.append(f"chain {chain} is clocked by {', '.join(clocks)}, not {clock}")
 
     # ---- Flops on no chain or on two ---------------------------------------
+    spares = set(spare_flops(every_flop, {name for name in on_chain if on_chain[name]}))
+    every_flop = [name for name in every_flop if name not in spares]
     missing = [name for name in every_flop if on_chain[name] == 0]
     doubled = [name for name in every_flop if on_chain[name] > 1]
+    print(f"{len(spares)} spare flops left out")
     if missing:
         failures.append(f"{len(missing)} scan flops are on no chain, first {missing[0]}")
     if doubled:

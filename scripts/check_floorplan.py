@@ -9,7 +9,7 @@ import glob
 import os
 import re
 import sys
-from collections import defaultdict
+from collections import Counter, defaultdict
 
 # ---- Targets ---------------------------------------------------------------
 
@@ -558,9 +558,15 @@ def check_chains(design, cells, report):
         spread = (max(lengths) - min(lengths)) / max(max(lengths), 1)
         report.item("scan balance", spread <= CHAIN_BALANCE and min(lengths) > 0,
                     f"lengths {', '.join(map(str, lengths))}, spread {spread:.1%} of the longest, at most {CHAIN_BALANCE:.0%}")
-    outside = sorted(scan_flops - chained) + sorted(plain_flops)
+
+    # Spare flops are left off the chains on purpose, so they are counted
+    # apart and every other flop off a chain still fails.
+    spares = {name for name in scan_flops - chained if is_spare_flop(name, cells[design.components[name].cell])}
+    outside = sorted(scan_flops - chained - spares) + sorted(plain_flops)
+    left_out = f", {len(spares)} spare flops left out"
     report.item("flops on chains", not outside,
-                f"{len(outside)} flops on no chain, such as {', '.join(outside[:3])}" if outside else f"{len(chained)} scan flops, all on chains")
+                f"{len(outside)} flops on no chain, such as {', '.join(outside[:3])}{left_out}" if outside else
+                f"{len(chained)} scan flops, all on chains{left_out}")
 
 
 def check_layers(settings, report):
@@ -579,6 +585,207 @@ def check_layers(settings, report):
                 f"signals on {low} to {high}, target within {SIGNAL_LAYERS[0]} to {SIGNAL_LAYERS[1]} with {SIGNAL_LAYERS[1]} on top")
 
 
+# ---- Spare cells -----------------------------------------------------------
+
+SPARE_NAME = re.compile(r"^spare_(\d+)_(\d+|tie)$")
+PHYSICAL   = re.compile(r"(FILLER|DECAP|TAPCELL)")
+
+
+def is_spare_flop(name, cell):
+    match = SPARE_NAME.match(name)
+    return bool(match) and match[2] != "tie" and "SI" in cell.directions
+
+
+def spare_settings(settings):
+    missing = [name for name in ("SPARE_DISTANCE", "SPARE_CLOCK", "SPARE_TIE", "SPARE_CELLS") if not settings.get(name)]
+    if missing:
+        raise ParseError(f"the settings name no {', '.join(missing)}")
+    planned = settings.get("SPARE_GROUPS")
+    if planned is not None and not planned.isdigit():
+        raise ParseError(f"SPARE_GROUPS is not a count: {planned}")
+    return {
+        "groups":   int(planned) if planned is not None else None,
+        "distance": float(settings["SPARE_DISTANCE"]),
+        "clock":    settings["SPARE_CLOCK"],
+        "tie":      settings["SPARE_TIE"],
+        "cells":    settings["SPARE_CELLS"].split(),
+    }
+
+
+def signal_pins(cell, direction):
+    return sorted(pin for pin, given in cell.directions.items()
+                  if given == direction and cell.uses.get(pin, "SIGNAL") in ("SIGNAL", "CLOCK"))
+
+
+def check_spare_groups(groups, spare, report):
+    found = sorted(groups)
+    if spare["groups"] is None:
+        report.item("spare groups", False, f"{len(found)} groups found, and the settings give no SPARE_GROUPS to hold them to")
+    else:
+        planned = set(range(spare["groups"]))
+        faults = [f"group {group} missing" for group in sorted(planned - set(found))]
+        faults += [f"group {group} not planned" for group in sorted(set(found) - planned)]
+        report.item("spare groups", not faults,
+                    f"{len(found)} groups, SPARE_GROUPS {spare['groups']}" + (f", {'; '.join(faults[:4])}" if faults else ""))
+
+    wanted = {str(index): master for index, master in enumerate(spare["cells"])}
+    wanted["tie"] = spare["tie"]
+    order = sorted(wanted, key=lambda key: (key == "tie", int(key) if key != "tie" else 0))
+    faults = []
+    totals = Counter()
+    for group in found:
+        members = groups[group]
+        for key in order:
+            if key not in members:
+                faults.append(f"spare_{group}_{key} missing")
+            elif members[key].cell != wanted[key]:
+                faults.append(f"spare_{group}_{key} is {members[key].cell}, not {wanted[key]}")
+        faults += [f"spare_{group}_{key} {members[key].cell} is extra" for key in sorted(set(members) - set(wanted))]
+        totals.update(component.cell for component in members.values())
+    if spare["groups"] is None:
+        counts = "totals not compared without SPARE_GROUPS"
+    else:
+        planned = Counter({master: count * spare["groups"] for master, count in Counter(wanted.values()).items()})
+        faults += [f"{master} {totals[master]} of {planned[master]}" for master in sorted(set(planned) | set(totals))
+                   if totals[master] != planned[master]]
+        counts = f"{sum(planned.values())} cells of {len(planned)} masters as planned"
+    report.item("spare mix", not faults,
+                f"{len(faults)} faults, such as {'; '.join(faults[:4])}" if faults else
+                f"{len(spare['cells'])} spares in order and a {spare['tie']} in each group, {counts}")
+
+    slvt = sorted(component.name for members in groups.values() for component in members.values()
+                  if component.cell.endswith(SLVT_SUFFIX))
+    report.item("spare Vt", not slvt,
+                f"{len(slvt)} of {sum(totals.values())} spares and ties are SLVT, such as {', '.join(slvt[:3])}" if slvt else
+                f"no SLVT cell among {sum(totals.values())} spares and ties")
+
+
+# Walks back through buffers, inverters and clock gates, so that a spare flop
+# on a leaf of the clock tree still counts as on the clock.
+def reaches_clock(design, cells, net_of, net, clock):
+    for _ in range(100):
+        ends = design.nets.get(net, [])
+        if net == clock or ("PIN", clock) in ends:
+            return True
+        drivers = [(instance, pin) for instance, pin in ends if instance in design.components
+                   and cells[design.components[instance].cell].directions.get(pin) == "OUTPUT"]
+        if len(drivers) != 1:
+            return False
+        instance = drivers[0][0]
+        cell = cells[design.components[instance].cell]
+        inputs = signal_pins(cell, "INPUT")
+        if "CLK" in inputs:
+            inputs = ["CLK"] if cell.name.startswith("ICG") else []
+        if len(inputs) != 1 or len(signal_pins(cell, "OUTPUT")) != 1 or (instance, inputs[0]) not in net_of:
+            return False
+        net = net_of[instance, inputs[0]]
+    return False
+
+
+def check_spare_ties(design, cells, groups, spare, report, used_allowed):
+    net_of = {}
+    for net, ends in design.nets.items():
+        for instance, pin in ends:
+            net_of[instance, pin] = net
+
+    faults, used, clocks = [], [], 0
+    for group, members in sorted(groups.items()):
+        low = f"spare_{group}_low"
+        for key, component in sorted(members.items()):
+            name, cell = component.name, cells[component.cell]
+            outputs = [(pin, net_of[name, pin]) for pin in signal_pins(cell, "OUTPUT") if (name, pin) in net_of]
+            if key == "tie":
+                if [net for pin, net in outputs] != [low]:
+                    faults.append(f"{name} drives {', '.join(net for pin, net in outputs) or 'nothing'}, not {low}")
+                continue
+            if outputs and used_allowed:
+                used.append(name)
+                continue
+            faults += [f"{name} {pin} drives {net}" for pin, net in outputs]
+            for pin in signal_pins(cell, "INPUT"):
+                net = net_of.get((name, pin))
+                if cell.uses.get(pin) == "CLOCK":
+                    clocks += 1
+                    if net is None or not reaches_clock(design, cells, net_of, net, spare["clock"]):
+                        faults.append(f"{name} {pin} on {net or 'no net'}, not on {spare['clock']}")
+                elif net != low:
+                    faults.append(f"{name} {pin} on {net or 'no net'}, not {low}")
+        faults += [f"{low} reaches {instance} {pin}" for instance, pin in design.nets.get(low, [])
+                   if not instance.startswith(f"spare_{group}_")]
+
+    spares = sum(len(members) - 1 for members in groups.values())
+    detail = (f"{spares - len(used)} spares with inputs on their group's tie net and outputs open, "
+              f"{clocks} flop clocks on {spare['clock']}")
+    if used_allowed:
+        detail += f", {len(used)} used (output connected)" + (f", such as {', '.join(used[:3])}" if used else "")
+    report.item("spare ties", not faults,
+                f"{len(faults)} faults, such as {'; '.join(faults[:4])}" if faults else detail)
+
+
+def check_spare_distance(design, cells, groups, spare, report):
+    def centre(component):
+        low_x, low_y, high_x, high_y = box(component, cells[component.cell])
+        return (low_x + high_x) / 2, (low_y + high_y) / 2
+
+    centres = []
+    for group, members in sorted(groups.items()):
+        points = [centre(component) for component in members.values()]
+        centres.append((group, sum(x for x, y in points) / len(points), sum(y for x, y in points) / len(points)))
+
+    # Buckets one limit wide hold every centre within the limit of a cell in
+    # the cell's bucket or the eight around it.
+    limit = spare["distance"]
+    buckets = defaultdict(list)
+    for group, x, y in centres:
+        buckets[int(x // limit), int(y // limit)].append((group, x, y))
+
+    def nearest(x, y, candidates):
+        group, centre_x, centre_y = min(candidates, key=lambda entry: (entry[1] - x) ** 2 + (entry[2] - y) ** 2)
+        return ((centre_x - x) ** 2 + (centre_y - y) ** 2) ** 0.5, group
+
+    counted, far, worst = 0, 0, (-1.0, None, None)
+    for component in design.components.values():
+        cell = cells[component.cell]
+        if not cell.kind.startswith("CORE") or cell.kind.startswith(("CORE WELLTAP", "CORE SPACER")):
+            continue
+        if PHYSICAL.match(component.cell) or SPARE_NAME.match(component.name):
+            continue
+        if component.x is None:
+            raise ParseError(f"{component.name} is not placed")
+        x, y = centre(component)
+        column, row = int(x // limit), int(y // limit)
+        near = [entry for step_x in (-1, 0, 1) for step_y in (-1, 0, 1) for entry in buckets[column + step_x, row + step_y]]
+        distance, group = nearest(x, y, near) if near else (float("inf"), None)
+        if distance > limit:
+            distance, group = nearest(x, y, centres)
+            far += 1
+        counted += 1
+        if distance > worst[0]:
+            worst = (distance, component.name, group)
+    if not counted:
+        raise ParseError("no standard cells to measure from the spare groups")
+    detail = f"worst {worst[0]:.1f} um ({worst[1]} from group {worst[2]}), at most {limit:g}"
+    report.item("spare distance", not far, f"{far} of {counted} cells too far, {detail}" if far else f"{counted} cells, {detail}")
+
+
+def check_spares(design, cells, settings, report, used_allowed):
+    spare = spare_settings(settings)
+    groups = defaultdict(dict)
+    for name, component in design.components.items():
+        match = SPARE_NAME.match(name)
+        if match:
+            if component.x is None:
+                raise ParseError(f"spare {name} is not placed")
+            groups[int(match[1])][match[2]] = component
+    if not groups:
+        for item in ("spare groups", "spare mix", "spare Vt", "spare ties", "spare distance"):
+            report.item(item, False, "not checked, no spare_<G>_<k> instances in the DEF")
+        return
+    check_spare_groups(groups, spare, report)
+    check_spare_ties(design, cells, groups, spare, report, used_allowed)
+    check_spare_distance(design, cells, groups, spare, report)
+
+
 # ---- Main ------------------------------------------------------------------
 
 def main():
@@ -586,6 +793,8 @@ def main():
     parser.add_argument("def_file", nargs="?", default="build/wdu_slice/place/wdu_slice.def", metavar="DEF")
     parser.add_argument("--settings", default="flow/wdu_slice/config.mk")
     parser.add_argument("--lef", action="append", default=[], help="cell and macro LEFs; default: the platform's")
+    parser.add_argument("--used-spares-ok", action="store_true",
+                        help="count spares whose outputs are connected, as after a metal ECO, instead of failing them")
     arguments = parser.parse_args()
 
     lefs = arguments.lef
@@ -623,6 +832,7 @@ def main():
         check_keep_outs(design, cells, settings, report)
         check_pins(design, report)
         check_chains(design, cells, report)
+        check_spares(design, cells, settings, report, arguments.used_spares_ok)
         check_layers(settings, report)
     except (ParseError, ValueError, KeyError, IndexError) as error:
         print(f"FAIL  cannot check: {error}")

@@ -10,7 +10,8 @@ import os
 import re
 import sys
 
-from check_floorplan import Component, ParseError, Report, box, check_slvt, overlaps, point, read_lef, read_settings, statements
+from check_floorplan import Component, ParseError, Report, box, check_slvt, check_spares, overlaps, point, read_lef, \
+    read_settings, statements
 
 # ---- Targets ---------------------------------------------------------------
 
@@ -57,6 +58,7 @@ class TopDesign:
         self.status = {}
         self.pins = {}
         self.straps = {}
+        self.nets = {}
         self.wire_layers = set()
 
 
@@ -175,13 +177,21 @@ def read_top_def(path):
             if shape == "STRIPE" and width and len(points) >= 2:
                 straps[layer] = straps.get(layer, 0) + 1
 
-    # Signal wires, present once the top is routed
+    # Connections, and signal wires once the top is routed
     nets = statements(text, "NETS")
     if nets is None:
         raise ParseError(f"{path}: no NETS section")
     for words in nets:
         if words[0] != "-":
             raise ParseError(f"{path}: unreadable net: {' '.join(words)[:80]}")
+        ends = []
+        index = 2
+        while index < len(words) and words[index] != "+":
+            if words[index] != "(" or index + 3 >= len(words) or words[index + 3] != ")":
+                raise ParseError(f"{path}: unreadable connection in net {words[1]}")
+            ends.append((words[index + 1], words[index + 2]))
+            index += 4
+        design.nets[words[1]] = ends
         for layer, width, shape, points in wiring(words):
             design.wire_layers.add(layer)
 
@@ -433,6 +443,8 @@ def main():
     parser.add_argument("def_file", nargs="?", default="build/wdu_top/place/wdu_top.def", metavar="DEF")
     parser.add_argument("--settings", default="flow/wdu_top/config.mk")
     parser.add_argument("--lef", action="append", default=[], help="cell and slice LEFs; default: the platform's and BLOCK_VIEWS'")
+    parser.add_argument("--used-spares-ok", action="store_true",
+                        help="count spares whose outputs are connected, as after a metal ECO, instead of failing them")
     arguments = parser.parse_args()
 
     try:
@@ -470,6 +482,7 @@ def main():
         check_layers(design, settings, report)
         check_power(design, report)
         check_slvt(design, cells, report)
+        check_spares(design, cells, settings, report, arguments.used_spares_ok)
     except (ParseError, ValueError, KeyError, IndexError, OSError) as error:
         print(f"FAIL  cannot check: {error}")
         return 1

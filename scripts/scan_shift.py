@@ -13,7 +13,7 @@ import subprocess
 import sys
 import time
 
-from check_chains import CheckError, cell_counts, read_design, scan_flops, trace_chains
+from check_chains import CheckError, cell_counts, read_design, scan_flops, spare_flops, trace_chains
 
 # ---- Design ----------------------------------------------------------------
 
@@ -395,7 +395,8 @@ def main():
 
         # Netlist and trace
         modules, top = read_design(arguments.netlists, arguments.design)
-        flops = len(scan_flops(modules, top))
+        every_flop = scan_flops(modules, top)
+        flops = len(every_flop)
         instances = sum(cell_counts(modules, top).values())
         print(f"Scan shift of {' '.join(arguments.netlists)}: module {top.name}, "
               f"{instances} instances, {flops} scan flops")
@@ -403,8 +404,10 @@ def main():
             raise CheckError("no scan flops")
         chains = len(top.bits(SCAN_IN))
         traces = {}
+        chained = set()
         for chain, (chain_flops, _, inverters, reason) in enumerate(trace_chains(modules, top)):
             names = [name for name, _, _ in chain_flops]
+            chained.update(names)
             traces[chain] = (len(names), inverters, reason)
             if reason:
                 failures.append(f"chain {chain} trace {reason}")
@@ -412,8 +415,10 @@ def main():
                 print(f"trace chain {chain}: {len(names)} QN stages and {inverters} inverters, "
                       f"first {names[0] if names else 'none'}, last {names[-1] if names else 'none'}")
         traced = sum(length for length, _, reason in traces.values() if not reason)
-        if not failures and traced != flops:
-            failures.append(f"the chains pass {traced} of {flops} scan flops")
+        spares = spare_flops(every_flop, chained)
+        print(f"{len(spares)} spare flops left out")
+        if not failures and traced != flops - len(spares):
+            failures.append(f"the chains pass {traced} of {flops - len(spares)} scan flops")
 
         # Models and bench
         sources, used = write_models(modules, top, platform, arguments.out, log)
