@@ -75,7 +75,7 @@ $(eval $(call slice_stage,macros,$(SLICE_BUILD)/floorplan/$(SLICE).odb,flow/$(SL
 $(eval $(call slice_stage,pins,$(SLICE_BUILD)/macros/$(SLICE).odb,flow/$(SLICE)/pins.tcl))
 $(eval $(call slice_stage,grid,$(SLICE_BUILD)/pins/$(SLICE).odb,flow/$(SLICE)/grid.tcl))
 $(eval $(call slice_stage,scan,$(SLICE_BUILD)/grid/$(SLICE).odb,flow/scan_swap.tcl))
-$(eval $(call slice_stage,place,$(SLICE_BUILD)/scan/$(SLICE).odb,flow/place.tcl flow/scan_stitch.tcl flow/report.tcl))
+$(eval $(call slice_stage,place,$(SLICE_BUILD)/scan/$(SLICE).odb,flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/report.tcl))
 
 # Picture for a run record (make image-slice IMAGE=runs/NAME.png)
 IMAGE ?= runs/$(SLICE)_place.png
@@ -216,7 +216,7 @@ $(eval $(call top_stage,floorplan,$(TOP_BUILD)/synth/$(TOP).v,flow/$(TOP)/floorp
 $(eval $(call top_stage,pins,$(TOP_BUILD)/floorplan/$(TOP).odb,flow/$(TOP)/pins.tcl))
 $(eval $(call top_stage,grid,$(TOP_BUILD)/pins/$(TOP).odb,flow/$(TOP)/grid.tcl))
 $(eval $(call top_stage,scan,$(TOP_BUILD)/grid/$(TOP).odb,flow/scan_swap.tcl))
-$(eval $(call top_stage,place,$(TOP_BUILD)/scan/$(TOP).odb,flow/$(TOP)/place.tcl flow/$(TOP)/scan_stitch.tcl flow/$(TOP)/report.tcl))
+$(eval $(call top_stage,place,$(TOP_BUILD)/scan/$(TOP).odb,flow/$(TOP)/place.tcl flow/$(TOP)/scan_stitch.tcl flow/spares.tcl flow/$(TOP)/report.tcl))
 $(eval $(call top_stage,cts,$(TOP_BUILD)/place/$(TOP).odb,flow/$(TOP)/cts.tcl))
 $(eval $(call top_stage,route,$(TOP_BUILD)/cts/$(TOP).odb,flow/route.tcl))
 

@@ -40,6 +40,13 @@ buffer_ports -inputs -outputs
 
 estimate_parasitics -placement
 repair_design
+
+# ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+
+source flow/spares.tcl
+
 detailed_placement
 check_placement -verbose
 

@@ -49,6 +49,16 @@ export PLACE_DENSITY        = 0.62
 # columns' pin edges once the ports were buffered.
 export PLACE_SEED           = 3
 
+# ---- Spare cells ----------------------------------------------------------
+export SPARE_PITCH          = 35
+export SPARE_REACH          = 10
+export SPARE_BIN            = 2
+export SPARE_DISTANCE       = 40
+export SPARE_GROUPS         = 25
+export SPARE_CLOCK          = clk
+export SPARE_TIE            = TIELOx1_ASAP7_75t_R
+export SPARE_CELLS          = INVx1_ASAP7_75t_R INVx1_ASAP7_75t_R BUFx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R AND2x2_ASAP7_75t_R AO21x1_ASAP7_75t_R OAI21x1_ASAP7_75t_R XNOR2x1_ASAP7_75t_R AND4x1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+
 # ---- Routing layers -------------------------------------------------------
 export MIN_ROUTING_LAYER    = M2
 export MAX_ROUTING_LAYER    = M6
@@ -64,7 +74,9 @@ export CTS_LATENCY_RANGE    = 30
 export HOLD_MARGIN          = 10
 
 # ---- Routing --------------------------------------------------------------
-export ROUTE_LAYER_ADJUST   = 0.15
+# With the spare groups, 15% held back left one or two gcells a track over
+# at the inner raw columns' pin faces; the detailed router needs less.
+export ROUTE_LAYER_ADJUST   = 0.10
 export ROUTE_TIME_LIMIT     = 1200
 export ROUTE_SEED           = 0
 export ROUTE_OVERFLOW_LIMIT = 0

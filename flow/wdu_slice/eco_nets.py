@@ -122,7 +122,9 @@ def simulate(components, nets, functions):
         if instance not in pins:
             continue
         if cell.startswith("SDFH"):
-            value[pins[instance]["QN"]] = rng.getrandbits(PATTERNS)
+            # A spare flop drives no net.
+            if "QN" in pins[instance]:
+                value[pins[instance]["QN"]] = rng.getrandbits(PATTERNS)
             continue
         if cell.startswith("fakeram"):
             for pin, net in pins[instance].items():

@@ -59,6 +59,16 @@ export PLACE_DENSITY        = 0.60
 export PLACE_SEED           = 1
 export SIGNAL_WIRE_LAYER    = M5
 
+# ---- Spare cells ----------------------------------------------------------
+export SPARE_PITCH          = 100
+export SPARE_REACH          = 10
+export SPARE_BIN            = 2
+export SPARE_DISTANCE       = 90
+export SPARE_GROUPS         = 33
+export SPARE_CLOCK          = clk
+export SPARE_TIE            = TIELOx1_ASAP7_75t_R
+export SPARE_CELLS          = INVx1_ASAP7_75t_R INVx1_ASAP7_75t_R BUFx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R AND2x2_ASAP7_75t_R AO21x1_ASAP7_75t_R OAI21x1_ASAP7_75t_R XNOR2x1_ASAP7_75t_R AND4x1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+
 # ---- Routing layers -------------------------------------------------------
 export MIN_ROUTING_LAYER    = M2
 export MAX_ROUTING_LAYER    = M7

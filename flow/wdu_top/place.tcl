@@ -160,6 +160,13 @@ repair_design
 # Pins and logic cones are kept as synthesis left them, so that the netlist
 # stays close to the one that the equivalence check proves.
 repair_timing -setup -skip_pin_swap
+
+# ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+
+source flow/spares.tcl
+
 detailed_placement
 check_placement -verbose
 
