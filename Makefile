@@ -505,3 +505,4 @@ include handoff.mk
 
 include eco/eco.mk
 include eco/layout.mk
+include eco/metal.mk
