@@ -36,6 +36,12 @@ Finding L1 came from a reading of the release 1.0 layout against the DRC
 deck's rules, after the sign-off runs of that release. The slice grid was
 changed, and section 15.1 of the specification was revised.
 
+Section 18 of the specification, the frame height lock and layout revision
+of release 1.2, was reviewed in the same way by a reviewer who was given
+only the requirements and that section, before any patch was written.
+Findings G1 to G11 come from that review, and section 18 was then revised.
+None of them changes the function of the lock.
+
 2 Findings
 ==========
 
@@ -418,4 +424,116 @@ L1   At the top the deck judged 990   Serious  The slice grid stage draws each  
      and the landings stood alone.
      The item had been listed as a
      fault of the sign-off command.
+==== ================================ ======== ================================ ==========================
+
+The findings of the review of section 18 are listed below. The top bench
+runs named for them are those of the metal ECO. The lock run checks the ID
+value, a write before the first frame start taking effect, and a write after
+it acknowledged and ignored, with reads returning the height in use. The
+lockresets run checks each reset alone in mid-traffic and the access in the
+first cycle after each. The equivalence check of the metal ECO top compares
+its netlist with the patched RTL. None of these runs has been made yet.
+
+==== ================================ ======== ================================ ==========================
+ID   Failing case                     Severity Fix                              Covered by
+==== ================================ ======== ================================ ==========================
+G1   A write to FRAME_ROWS one        Moderate Section 18.2 gives the outcome   Top bench lock run.
+     cfg_clk cycle ahead of the first          at the ports from the stage
+     camE_sof at the ports could take          counts. With K the first clk
+     effect in one run and be ignored          edge after the request toggle,
+     in the next. Section 18 gave the          two cfg_clk cycles after reg_req
+     outcome in core cycles only,              is sampled, a start beat taken
+     without the latency of the                at K+4 or later lets the write
+     register port or of the camera            take effect, one at K+2 or
+     input.                                    earlier leaves it ignored, and
+                                               either outcome is correct at
+                                               K+3. The first start beat never
+                                               waits, because the distributor
+                                               drops every beat ahead of it.
+G2   After rst_n alone in             Moderate Section 18.3 gives the case, the Top bench lockresets run.
+     mid-traffic, a write of the               time for the crossing to come
+     camera's height performed one             back up (a write in the first
+     cycle after the first forwarded           cfg_clk cycle is performed
+     camE_sof is acknowledged and              within 15 cfg_clk cycles of the
+     ignored. Every slice then counts          rise) and the race with the next
+     3840 rows in each frame until             start beat. Section 18.1 has
+     the next core reset, and                  software read FRAME_ROWS back
+     software was not told to check            and, if it reads another height,
+     the write.                                idle the cameras and the mesh
+                                               stream, reset the core and write
+                                               again.
+G3   At 3840 after a core reset, with Moderate The range does not exclude it,   None; stated in sections
+     the mesh ahead of the cameras, a          since section 2.1 allows the     18.2 and 18.3.
+     slice completes mesh rows 0 to 2          multiples of 32 from 32 to 3840.
+     and compares them with 120. A             Section 18.2 states the outcome.
+     write of 64 that then takes               The store misses the end of the
+     effect leaves row 2, the last             first mesh frame, its slice
+     row of a 64-row mesh frame,               finishes that frame and starts
+     compared with the old height,             no other, and the eye stops
+     and section 18.2 left the                 until a core reset or is aborted
+     outcome undefined. The legal              and resynchronizes. At heights
+     heights were not stated.                  of 32 and 64, section 18.3 keeps
+                                               the mesh stream idle until the
+                                               read-back.
+G4   If the decode of address 0x0000  Moderate None needed in the RTL. The      Equivalence check of the
+     were ORed into bit 0 of the read          netlist change ORs the existing  metal ECO top.
+     value without the read                    decode of all 16 address bits,
+     qualifiers, an access to 0x0000           qualified by the existing read
+     that the RTL does not answer              enable (access_valid AND NOT
+     with ID, such as a read across a          access_write), into the D input
+     core reset, would return bit 0            of read_data[0] through an AO21.
+                                               That is the RTL's load condition
+     set from the netlist and clear            of the hold register, so reads
+     from the patched RTL.                     during a reset behave as before.
+                                               Section 18.4 states it.
+G5   Section 18 raised the low byte   Moderate Section 18.1 lists the layouts.  Top bench lock run for
+     of ID at every metal change and           Release 1.1 with the parity      0x5744_0101. None for the
+     did not mention the parity ECO            ECO's slices and the release 1.2 other layouts; stated in
+     of the requirements. Had that             base layout with spare cells     section 18.1.
+     ECO been taken in metal, a                read 0x5744_0100, and the
+     layout with it and without the            release 1.2 top after its
+     lock would read the ID of                 metal-only ECO reads
+     release 1.1, and one with both            0x5744_0101. The parity ECO
+     the ID of the lock alone.                 changed only the slices, not ID,
+                                               and only the metal ECO top is
+                                               the released 1.2 product.
+G6   The clock of the FRAME_ROWS      Minor    None needed. Section 18.1 states None; stated in section
+     flops was not stated. On                  that the flags, the FRAME_ROWS   18.1.
+     cfg_clk, each lock flag would             flops and the register file are
+     reach the 12 enables without a            clocked by clk, after the
+     synchronizer, and a write could           register port has crossed the
+     load part of a height.                    request.
+G7   A write during a skipped first   Minor    Section 18.1 states that only a  None; stated in sections
+     frame: section 18 did not say             forwarded start beat sets a      18.1 and 18.2.
+     whether the start of a skipped            flag, and that an abort or a
+     frame sets the lock, or whether           skipped frame sets none. Section
+     any reader uses the height                18.2 states that the write takes
+     during that frame.                        effect and that only the mesh
+                                               stores read the height before
+                                               the first frame start.
+G8   A testbench could not find the   Minor    Section 18.1 gives FRAME_ROWS at None; stated in sections
+     address and field of FRAME_ROWS,          0x0004 in bits 11 to 0, ID at    18.1 and 18.3.
+     what its upper bits read, the             0x0000 and E as the camera, and
+     address of ID, what E means in            the interface document (section
+     camE_sof, or whether a core               3) that bits above a field read
+     reset ends at the pin or at the           as 0. Section 18.3 ends a core
+     synchronized release.                     reset at the release of the
+                                               two-stage synchronizer and shows
+                                               that no register access reaches
+                                               the core before it.
+G9   If synthesis had merged the core Note     None needed. Only the write term Equivalence check of the
+     reset into the load enable of             is gated. The gated net is       metal ECO top. Top bench
+     the FRAME_ROWS flops and the              already held low by the          lockresets run.
+     AND2 gated that net, a one-cycle          synchronized reset, which loads
+     core reset with the lock set              3840 through its own term.
+     would keep the locked height              Section 18.4 states it.
+     instead of 3840.
+G10  The table of section 18.2 had no Note     Section 18.2 adds the row. The   Top bench lock run.
+     row for a write before any frame          write takes effect, and a camera
+     start or with a camera that               that never starts leaves the
+     never starts.                             lock clear.
+G11  Section 18.4 brought each        Note     Section 18.4 says that no port   None; stated in section
+     aligned flag out of its                   of the top changes and that each 18.4.
+     distributor as a port and then            distributor gains an internal
+     said that no port changes.                output, frame_started.
 ==== ================================ ======== ================================ ==========================

@@ -146,13 +146,15 @@ cycle in which ``pix_valid`` is high, and they have no reset value.
 ===========
 
 Registers are 32 bits wide at byte addresses. Reads of an unlisted address
-return 0 and writes to it are ignored. Every access is acknowledged.
+return 0 and writes to it are ignored. Bits above the field that a register
+lists read as 0 and are ignored on a write. Every access is acknowledged.
 
 ========= =============== ====== ============ =====================================================
 Address   Name            Access Reset        Contents
 ========= =============== ====== ============ =====================================================
-0x0000    ID              RO     0x5744_0100  Block identifier
-0x0004    FRAME_ROWS      RW     3840         [11:0] H, rows per frame
+0x0000    ID              RO     0x5744_0101  Block identifier, [7:0] layout revision
+0x0004    FRAME_ROWS      RW     3840         [11:0] H, rows per frame, writes ignored from the
+                                              first camera frame start until a core reset
 0x0008    WATCHDOG        RW     0x0010_0000  Cycles without progress before an abort, 0 disables
 0x000C    STATUS          W1C    0            [7:0] parity error of slice K, [15:8] range error of
                                               slice K, [17:16] watchdog abort of eye E
@@ -161,10 +163,17 @@ Address   Name            Access Reset        Contents
 0x0020+4K CYCLES_K        RO     0            Cycles of slice K's last frame, first pixel to last
 ========= =============== ====== ============ =====================================================
 
-FRAME_ROWS must be written only between the release of a core reset and the
-first camera frame start. The slices count their ring rows from it at every
-frame, and a change between frames would leave the writer and the reader of
-a ring counting with different heights.
+A write to FRAME_ROWS is ignored from the first camera frame start after a
+core reset until the next core reset, and it is still acknowledged. A read
+returns the height in use. The slices count their ring rows from FRAME_ROWS
+at every frame, and this lock keeps a change between frames from leaving the
+writer and the reader of a ring counting with different heights. To change
+the height, software resets the core, writes FRAME_ROWS and reads it back
+before the cameras and the mesh stream start (specification, section 18,
+Frame Height Lock and Layout Revision).
+
+The low byte of ID is the layout revision of the top. The ID that each
+layout reads is given in the specification (section 18.1).
 
 4 Port Timing
 =============
@@ -300,3 +309,60 @@ No.  Case                     Outcome
 
 The core's read-data hold register has no reset, so a completed read
 returns a whole value, never a mix of two.
+
+7.3 Frame height lock
+---------------------
+
+FRAME_ROWS is locked, and ignores writes, from the first camera frame start
+after a core reset until the next core reset (specification, section 18,
+Frame Height Lock and Layout Revision). The frame start is the ``clk`` cycle in which the
+unit passes the beat with ``camE_sof`` on to its slices, and a write falls in
+the ``clk`` cycle in which the core performs it. The outcomes where accesses
+to FRAME_ROWS meet a frame start or a reset are listed below. They add the
+lock to cases 8 to 10 and change none of them.
+
+==== ======================== ==================================================
+No.  Case                     Outcome
+==== ======================== ==================================================
+11   FRAME_ROWS write near    A write before the frame start, in its cycle, or
+     the first camera frame   while neither camera has started takes effect, and
+     start of either camera   the whole frame runs with the new height. A later
+                              write is acknowledged and ignored. A write that is
+                              acknowledged before the start beat is taken always
+                              takes effect. Close to the frame start either
+                              outcome is correct within the window of one
+                              ``clk`` cycle that the specification gives at the
+                              ports (section 18.2), and a read of FRAME_ROWS
+                              shows which. Where the old or the new height is
+                              32 or 64 and mesh rows have reached the slices,
+                              the mesh stores can miss the end of the first mesh
+                              frame, with the outcome given there.
+12   Frame starts of both     The lock is set once, at the end of that cycle. A
+     cameras in one cycle     write in that cycle takes effect, and a later one
+                              is ignored.
+13   FRAME_ROWS write while   Acknowledged and ignored. The lock covers both
+     only one camera has      eyes, because both cameras' rows and all eight
+     started                  slices use the one height.
+14   FRAME_ROWS read          Returns the height in use, whole. Before the lock
+                              it is the value of the last write, or 3840.
+15   rst_n asserted alone     As case 8. The lock is cleared, and FRAME_ROWS
+                              holds 3840 after the release.
+16   cfg_rst_n asserted       As case 9. The lock and FRAME_ROWS are kept. A
+     alone, FRAME_ROWS write  write that reaches the core while the lock is set
+     pending                  is ignored, and one that reaches it while the
+                              lock is clear takes effect.
+17   FRAME_ROWS write in the  Served normally, as case 10. With the cameras
+     first cfg_clk cycle      idle it takes effect, because no frame has
+     after rst_n ends         started. With a camera running, or one that
+                              starts at the release, the write meets the first
+                              start beat as case 11 gives, once the crossing is
+                              up again (specification, section 18.3). A read of
+                              FRAME_ROWS shows the outcome.
+18   FRAME_ROWS write in the  Served normally, as case 10. It is acknowledged
+     first cfg_clk cycle      and ignored if a camera frame had started since
+     after cfg_rst_n alone    the last core reset, and takes effect otherwise.
+     ends
+19   Watchdog abort or        The lock is kept. Only rst_n clears it.
+     skipped camera frame
+     after the lock is set
+==== ======================== ==================================================

@@ -970,6 +970,76 @@ below the middle of the slice rows, rises on M7 to the channel and is
 balanced there to the eight slice clock pins, which face each other across
 the channel. The top's own flops join the same tree.
 
+14.3 Spare cells
+----------------
+
+Both levels carry groups of spare cells, so that a functional change after
+the masks are cut can be made in metal alone. A change of one register's
+fan-in cone in this design needs inverters (every flop has only an inverted
+output), a buffer for a longer net, two-input gates to combine terms, an
+AND2 to gate an enable, an AO21 to OR a term into a hold multiplexer, an
+OAI21, an XNOR2 for a compare, a four-input AND for a register address
+decode (the 16-bit decode of the top's register file takes four) and a
+flop of the kind that the flow maps to. Each group therefore holds the
+eleven cells below, with one tie cell. All are RVT, since a spare that a
+change uses can be chosen near its logic but not resized, and RVT keeps the
+leakage of the unused ones low. The thin cells (xp) are left out, as the
+flow bars them. A group is 4.86 um wide, one row tall.
+
+=================== ======= ==========================================
+Cell                Count   Use
+=================== ======= ==========================================
+INVx1_ASAP7_75t_R   2       Polarity of flop outputs and terms
+BUFx2_ASAP7_75t_R   1       Drive of a longer net
+NAND2x1_ASAP7_75t_R 1       Combining terms
+NOR2x1_ASAP7_75t_R  1       Combining terms
+AND2x2_ASAP7_75t_R  1       Gating of an enable
+AO21x1_ASAP7_75t_R  1       A term ORed into a hold multiplexer
+OAI21x1_ASAP7_75t_R 1       Combining terms
+XNOR2x1_ASAP7_75t_R 1       Compare and parity
+AND4x1_ASAP7_75t_R  1       Wide decode
+SDFHx1_ASAP7_75t_R  1       A new state bit
+TIELOx1_ASAP7_75t_R 1       Holds every spare input low
+=================== ======= ==========================================
+
+The groups are placed after global placement and its repairs, ahead of
+legalization, on a square pattern. Each tile of the pattern that holds
+placed cells gets one group, in the least crowded 2 um bin within 10 um of
+the middle of its cells, on free sites of a row. The middle itself often
+falls at the memories' pin faces, where the routes are already short of
+tracks. Legalization then moves the groups only onto free sites. Every gate
+and tie cell is dont_touch. Each spare input is held low by its group's tie
+cell, except the flop's clock. In the slice the spare flops are clock sinks
+like any other flop. In the top they are hung on the nearest leaf of the
+finished tree, because as sinks the groups scattered over the channels and
+margins lengthened the tree by about 80 ps.
+
+The pitch follows from the distance that a change may have to bridge. A
+cell lies within half the diagonal of its tile from the middle of its
+tile's cells, and the group within 10 um of that middle. The slice packs
+its logic densely between the macro columns, and a 35 um tile keeps every
+cell within 25 + 10 um of a group, so the floorplan check's limit is 40 um.
+The top's logic lies in 12 um channels and 18 um margins hundreds of microns
+long and in the region below the notch. At 1% of its cells it would get a
+group every 150 um along a channel, so there the distance sets the count. A
+100 um tile keeps every cell within 71 + 10 um, and the limit is 90 um. A
+new wire of that length on M4 or M5 (about 20 ohm and 0.19 fF per micron)
+has an Elmore delay of about 16 ps and puts 17 fF on its driver. The counts
+and distances of the release 1.2 layout are listed below.
+
+======= ======= ======== ============ ============== ======= ==============
+Level   Pitch   Groups   Spare cells  Placed cells   Share   Worst distance
+======= ======= ======== ============ ============== ======= ==============
+Slice   35 um   25       275          27,225         1.01%   27.0 um
+Top     100 um  33       363          17,641         2.06%   86.7 um
+Unit    none    233      2,563        235,441        1.09%   none
+======= ======= ======== ============ ============== ======= ==============
+
+The placed cells are those of the level before the spares, without taps,
+fill and decaps. The floorplan checks of both levels hold the count and mix
+of each group, the tie of every unused input, and the distance of every
+placed cell from the nearest group.
+
 15 Power
 ========
 
@@ -1365,3 +1435,289 @@ Total                        About 124
 This is about 0.4% of the slice's 30,090 placed cells (sign-off of run 012),
 against the limit of 3%. Until the ECO is taken, the word format of section
 4.1 applies without the fold.
+
+18 Frame Height Lock and Layout Revision
+========================================
+
+Release 1.2 locks the frame height while the cameras run and raises the
+layout revision in ID. Both changes are taken as a metal-only ECO of the
+routed top. They add no flop and leave the slices as they are.
+
+18.1 Function
+-------------
+
+FRAME_ROWS is the register at address 0x0004, and it holds H in bits 11 to 0
+(interface document, section 3). A write to FRAME_ROWS is ignored from the
+first camera frame start after a core reset until the next core reset. The
+write is still acknowledged, and a read of FRAME_ROWS returns the height in
+use. Both raw distributors and all eight slices count rows with this one
+height (sections 2.1 and 10.2), and the writer and the reader of each ring
+take it at every frame. A height changed between frames would leave them
+counting with different heights, and release 1.1 did not prevent such a
+write.
+
+The lock is the OR of the two raw distributors' ``aligned`` flags. Each flag
+is cleared by a core reset and set at the clock edge at which its
+distributor forwards the first beat with ``camE_sof`` after that reset. E is
+the camera, 0 or 1, and ``camE_sof`` marks beat 0 of row 0 of a frame. The
+distributor drops the beats ahead of that beat (section 10.2), so the first
+camera frame start is the first forwarded ``camE_sof`` of either camera. Only
+a forwarded start beat sets a flag. A watchdog abort, or a frame that the
+camera skips, sets none. The register file ignores a write to FRAME_ROWS when
+the lock is set in the cycle in which it performs the write. The other
+registers are written as before.
+
+The flags, the FRAME_ROWS flops and the register file are clocked by
+``clk``. The register port has already crossed the request from ``cfg_clk``
+when the register file performs a write (section 10.5), so the lock lies
+within the core clock domain and adds no crossing.
+
+Changing the height therefore needs a core reset. Software resets the core,
+writes FRAME_ROWS and reads it back, and then starts the cameras and the
+mesh stream, which the integration notes (section 7) already require to be
+idle at the write. A read that returns another height shows that a camera
+frame had started before the write (section 18.3). Software must then idle
+the cameras and the mesh stream, reset the core and write FRAME_ROWS again.
+
+ID, the register at address 0x0000, reads 0x5744_0101. Its low byte is the
+layout revision of the top, which every metal-only ECO of the top raises by
+one, and its upper three bytes are those of release 1.1. The layouts and the
+ID that each reads are listed below.
+
+============================================ ============
+Layout                                       ID
+============================================ ============
+Release 1.1, with the slices of section 17   0x5744_0100
+Release 1.2 base, with spare cells added     0x5744_0100
+Release 1.2, after the metal-only ECO        0x5744_0101
+============================================ ============
+
+The address-parity ECO of section 17 changed only the slices and left ID as
+it was. The release 1.2 base layout adds spare cells to the top and has no
+metal change of its own. Only the layout after the metal-only ECO is the
+released 1.2 product.
+
+18.2 Requests that meet
+-----------------------
+
+In this section a cycle is a core clock cycle. A write falls in the cycle in
+which the register file performs it, and a frame start in the cycle in which
+a distributor forwards the beat with ``camE_sof``, so that its flag is set at
+the edge that ends that cycle. The outcomes are listed below.
+
+=========================================== ==================================
+Case                                        Outcome
+=========================================== ==================================
+Write before the first frame start, or      Takes effect. A camera that never
+while neither camera has started            starts leaves the lock clear.
+Write in the cycle of the first frame start Takes effect. FRAME_ROWS and the
+                                            flag load at the same edge, and
+                                            the write still sees the lock
+                                            clear. The frame runs with the
+                                            new height, with the exception
+                                            given below.
+Write one cycle or more after that start    Ignored and acknowledged.
+                                            FRAME_ROWS keeps the height in
+                                            use.
+Frame starts of both cameras in one cycle   Both flags are set at the edge
+                                            that ends the cycle. A write in
+                                            that cycle takes effect, and a
+                                            later one is ignored.
+Write while only one camera has started     Ignored and acknowledged. The
+                                            lock covers both eyes, because
+                                            both distributors and all eight
+                                            slices use the one height.
+Read of FRAME_ROWS                          Returns the height in use. Before
+                                            the lock, that is the value of
+                                            the last write that took effect,
+                                            or 3840.
+Write to another register                   Not affected by the lock.
+=========================================== ==================================
+
+A write in the cycle of the first frame start reaches every reader of the
+height before its first use. A distributor compares its row count with H
+only at a beat with ``camE_eol``, and at the beat with ``camE_sof`` it clears
+the count instead, so it first uses the new height at a later beat. The
+other distributor first uses it after its own frame start. A slice registers
+``ctl_frame_rows`` and holds the new height from the edge after the write.
+The beat with ``camE_sof`` passes the distributor's fork and lane stages and
+the slice's input register, so it reaches the slice's write packer no
+earlier than the second edge after the frame start. The write packer, the
+window issue stage and the mesh interpolator, which takes H at the slice's
+frame start, use the height only from that beat on.
+
+At the ports the outcome follows from the stages of the register port and
+of the camera input. Let C be the rising ``cfg_clk`` edge at which the
+register port first samples ``reg_req`` high. At the next edge the port
+loads the command (``reg_we``, ``reg_addr`` and ``reg_wdata``) into flops
+that hold it for the core, and at the edge after that, two ``cfg_clk``
+cycles after C, it toggles its request. Let K be the first rising ``clk``
+edge after that toggle. The toggle passes the two flops of the request
+synchronizer, a third flop that detects the change and the ``access_valid``
+register, so the register file performs the write in the cycle that ends at
+edge K+4. When the first synchronizer flop takes the toggle one edge late,
+every step moves one edge later. On the camera side, a distributor drops
+every beat ahead of its first frame start, so its fork is empty and the
+start beat never waits for the lanes. Let P be the ``clk`` edge at which the
+camera port takes that beat (``camE_valid``, ``camE_ready`` and ``camE_sof``
+high). The distributor forwards it in the next cycle and sets its flag at
+edge P+1. The outcomes of a write while the crossing is up are listed below.
+
+=================================== =========================================
+First start beat taken at edge P    Write
+=================================== =========================================
+K+4 or later                        Takes effect
+K+3                                 Either outcome is correct
+K+2 or earlier                      Acknowledged and ignored
+=================================== =========================================
+
+In the func mode edge K+3 falls between 23 and 24 ns after C, so either
+outcome is correct within a window of one ``clk`` cycle. The register port
+raises ``reg_ack`` only after the write has been performed, so a write that
+is acknowledged before the start beat is taken always takes effect. After a
+reset the crossing must first come back up (section 18.3).
+
+A camera frame that is skipped sends no ``camE_sof``, and an abort leaves the
+flags alone, so a skipped first frame leaves the lock clear and a write
+during it takes effect. No distributor or slice reads the height before its
+first frame start, except the mesh stores.
+
+The mesh stores use the height before their slice's first frame start.
+FRAME_ROWS takes the multiples of 32 from 32 to 3840 (section 2.1). A
+slice's mesh store ends a mesh frame at the row whose index equals H/32 as
+the slice holds H when that row completes (section 5), and before its first
+frame starts it can complete rows 0 to 2 of a mesh that arrives ahead of the
+camera. Because H/32 is 3 or more for every legal height from 96 up, a write
+that takes effect after mesh rows have reached the slices changes the end of
+the first mesh frame only when the old or the new height is 32 or 64. The
+procedure of section 18.1, with the mesh idle at the write, avoids the case.
+
+When the new height is 32 or 64 and the old one was larger, a store that
+completed row H/32 of the new height before the slice held that height
+misses the end of the first mesh frame. Its slice still finishes the first
+frame correctly, because it holds every mesh row of that frame, but it then
+discards every later mesh point of its eye and starts no further frame. If
+every slice of the eye missed the end, the eye stops with its camera held by
+the cap of section 4.3, no abort is raised, and only a core reset restarts
+it. If some slices did not, they wait within their next frame for the held
+camera, the watchdog aborts the eye, and the eye resynchronizes as section 6
+gives.
+When the old height was 32 or 64, which takes two writes that take effect
+while the mesh stream runs, a store can end the first mesh frame early, and
+the eye's output is not correct from its first frame until the eye is
+aborted or the core is reset.
+
+18.3 Resets, aborts and scan
+----------------------------
+
+The state of the lock and of FRAME_ROWS after each reset or event is listed
+below.
+
+======================================== ============ ========================
+Reset or event                           Lock         FRAME_ROWS
+======================================== ============ ========================
+``rst_n`` alone                          Cleared      3840
+``rst_n`` alone in mid-traffic           Cleared, set 3840, or the value of a
+                                         again at the write performed no later
+                                         next start   than that start
+``cfg_rst_n`` alone                      Kept         Kept
+Watchdog abort of an eye                 Kept         Kept
+Skipped camera frame or end of a frame   Kept         Kept
+Scan shift                               Any value    Any value
+======================================== ============ ========================
+
+The flags are reset synchronously by ``rst_n`` through the core reset
+synchronizer, as every core flop with a reset is (section 12.1). An abort
+resets the slices of an eye but not the distributors (section 12.2), so only
+a core reset clears the lock. Scan shift can leave a flag set, and the core
+reset that must follow scan (section 17.4) clears it.
+
+Inside the core a core reset ends at the synchronized release, the second
+rising ``clk`` edge after ``rst_n`` rises, because the core reset
+synchronizer has two stages (section 12.1). The flags and FRAME_ROWS leave
+reset there, and ``camE_ready`` rises at the edge after it. The interface
+document counts register accesses from the rise of the pin (section 7.2),
+and both give one outcome, because no access reaches the core before the
+synchronized release. The register port's crossing comes back up
+only after its core side has left reset, and an access waits for it. The
+link request of the crossing is retried every nine ``cfg_clk`` cycles until
+the core side answers, and the answer then passes the synchronizers, so the
+crossing is up within 13 ``cfg_clk`` cycles of the rise. A write that starts
+in the first ``cfg_clk`` cycle after the rise is therefore performed within
+15 ``cfg_clk`` cycles of it, and after the crossing is up every access takes
+the stages of section 18.2.
+
+With the cameras idle, a write to FRAME_ROWS in the first ``cfg_clk`` cycle
+after a core reset takes effect, because no frame has started. A core reset
+alone in mid-traffic clears the lock and loads 3840 while the cameras run.
+Each distributor drops beats until its camera's next ``camE_sof``, which can
+come at any time after the release, and a write of the height then meets
+that start beat as section 18.2 gives. A write that starts in the first
+``cfg_clk`` cycle after the rise takes effect when neither camera's start
+beat is taken within 15 ``cfg_clk`` cycles of the rise, and it can be
+ignored otherwise. An ignored write is acknowledged, and every distributor
+and slice then counts 3840 rows in each frame until the next core reset.
+The read-back of section 18.1 shows this, and software then idles the
+cameras and the mesh stream, resets the core and writes FRAME_ROWS again.
+At heights of 32 and 64 the mesh stores can miss the end of the first mesh
+frame even when the write takes effect (section 18.2), so at those heights
+the mesh stream must stay idle from the core reset until FRAME_ROWS reads
+back the height.
+
+After a configuration reset alone the core has run on, so the lock holds if
+a frame had started before it, and a write to FRAME_ROWS in the first
+``cfg_clk`` cycle after that reset is acknowledged and ignored. These
+outcomes add the lock to those of register accesses across each reset in
+the interface document (section 7.2). An access while the core is in reset
+is answered as given there.
+
+18.4 Change
+-----------
+
+In the RTL each raw distributor brings its ``aligned`` flag out on a new
+output, ``frame_started``. The top ORs the two into ``frame_rows_lock``, and
+the register file takes it as a new input and gates ``write_frame_rows``
+with it. BLOCK_ID becomes 0x5744_0101. The distributors gain this internal
+port, but no port of the top changes, and no flop or scan chain is added.
+
+In the routed top the logic is built from spare cells, so only the metal
+and via layers change. The read path of release 1.1 already decodes address
+0x0000 and the read enable: the ECO's plan finds those two nets by
+simulating the read multiplexer, and the equivalence check proves the
+result. The change therefore takes five spare cells and no flop, listed
+below with the cells of the release 1.2 layout.
+
+======================= ========================================= ============
+Signal                  Logic                                     Spare cells
+======================= ========================================= ============
+Inverted lock           AND2 of the inverted outputs of the two   spare_14_5
+                        ``aligned`` flops, in the channel
+Inverted lock, repeated Two buffers along the 312 um from the     spare_18_2,
+                        channel to the register file              spare_23_2
+FRAME_ROWS write enable AND2 of the release 1.1 write-enable net  spare_28_5
+                        and the inverted lock, driving every load
+                        of that net
+Read data, bit 0        AO21 of the existing address-0x0000       spare_27_6
+                        decode AND the existing read enable, OR
+                        the release 1.1 D input of
+                        ``read_data[0]``
+======================= ========================================= ============
+
+The write gate acts on the write-enable term only. The synthesized
+write-enable net is already held low by the synchronized core reset, and
+the reset loads 3840 through a term of its own, so the gate cannot keep a
+height through a core reset. FRAME_ROWS and the flags are reset at the same
+edge.
+
+Bit 0 of the ID value was 0. The address decode and the read enable are
+exactly the condition under which the RTL loads the read-data hold register
+from address 0x0000, so bit 0 of the hold register loads 1 on a read of ID
+and follows its release 1.1 logic otherwise, as the patched RTL does. The
+register port holds ``access_valid`` low while the core is in reset, so
+reads across a reset are answered as in release 1.1 (interface document,
+section 7.2). The ECO's equivalence check compares the netlist with the
+patched RTL.
+
+Each flag drives a single-cycle path to the FRAME_ROWS flops, which has no
+timing exception and is timed by the ECO's own sign-off. Until the ECO is
+taken, ID reads 0x5744_0100 and every write to FRAME_ROWS takes effect.
