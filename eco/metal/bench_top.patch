@@ -225,7 +225,7 @@
    // Run
    // ==========================================================================
    initial begin
-@@ -1896,14 +2105,16 @@
+@@ -1896,14 +2105,21 @@
      $display("test %s %s seed %0d period %0.3f ns", test_name, variant, seed, period_ns);
  
      case (test_name)
@@ -244,7 +244,12 @@
 +      "resets":     test_resets();
 +      "registers":  test_registers();
 +      "alias":      test_alias();
-+      "lock":       test_lock();
++      "lock": begin
++        test_lock();
++        release_inputs();
++        restart_monitors();
++        test_lockresets();
++      end
 +      "lockresets": test_lockresets();
 +      default:      fail($sformatf("unknown test %s", test_name));
      endcase
