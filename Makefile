@@ -456,7 +456,7 @@ ci:
 # Release run
 # ---------------------------------------------------------------------------
 
-# Both levels to GDS, before and after the ECO, the sign-off command on each,
+# Both levels to GDS, before and after the ECOs, the sign-off command on each,
 # then the project's own checks. The slices' runs come first, two at a time,
 # since the tops' runs look for a passing run of the slice layout that they
 # hold. The tops' runs go one at a time: each holds about 13.5 GB at its
@@ -466,10 +466,10 @@ ci:
 # SIGNOFF_TOP_JOBS, where given, sets the jobs of a top's run, which has the
 # machine to itself (make signoff SIGNOFF_JOBS=7 SIGNOFF_TOP_JOBS=14).
 SIGNOFF_SLICES := signoff-slice signoff-slice-eco
-SIGNOFF_TOPS   := signoff-top signoff-top-eco
-SIGNOFF_STEPS  := flat-timing flat-timing-eco floorplan-check floorplan-check-top chains-top \
-                  scan-slice scan-top fourstate equiv-slice-eco eco-count scan-slice-eco scan-top-eco \
-                  fourstate-eco
+SIGNOFF_TOPS   := signoff-top signoff-top-eco signoff-top-metal
+SIGNOFF_STEPS  := flat-timing flat-timing-eco flat-timing-metal floorplan-check floorplan-check-top \
+                  floorplan-check-top-metal chains-top scan-slice scan-top fourstate equiv-slice-eco eco-count \
+                  scan-slice-eco scan-top-eco scan-top-metal fourstate-eco fourstate-metal
 
 .PHONY: signoff signoff-slice signoff-top
 

@@ -111,3 +111,14 @@ reason = "The command is held from before its request toggle until the done togg
 start  = "build/wdu_top/final/wdu_top.def"
 keep   = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
 reason = "A change after the masks are cut may rewire spare cells of the top and nothing else."
+
+# A metal-only change adds, removes, resizes and moves no cell.
+[[goal]]
+figure = "metal_cell_changes"
+value  = "cells_added + cells_removed + cells_resized + cells_moved"
+max    = 0
+
+# Every net that the change reroutes is recorded.
+[[goal]]
+figure = "metal_nets_rerouted"
+value  = "nets_rerouted"
