@@ -250,6 +250,24 @@ image-grid-top: $(TOP_BUILD)/route/$(TOP).def
 	  $(IMAGE_RUN) flow/$(TOP)/grid_image.tcl > $(TOP_BUILD)/route/grid_image.log 2>&1 \
 	  || { tail -n 30 $(TOP_BUILD)/route/grid_image.log; exit 1; }
 
+# Pictures of both levels with the spare groups boxed, from picture-only
+# copies of the routed DEFs (make image-spares SPARE_IMAGE_PREFIX=runs/NAME)
+SPARE_IMAGE_PREFIX ?= runs/spares
+SPARE_MARKS        := build/spare_marks
+
+.PHONY: image-spares
+
+image-spares:
+	mkdir -p $(SPARE_MARKS)
+	$(PYTHON) scripts/spare_marks.py $(SLICE_DEF) --out $(SPARE_MARKS)/$(SLICE).def
+	$(PYTHON) scripts/spare_marks.py $(TOP_DEF) --out $(SPARE_MARKS)/$(TOP).def
+	IMAGE_DEF=$(SPARE_MARKS)/$(SLICE).def IMAGE_FILE=$(SPARE_IMAGE_PREFIX)_slice.png IMAGE_RESOLUTION=0.15 \
+	IMAGE_BLOCK_LEFS="$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_32x46.lef" \
+	  $(IMAGE_RUN) flow/spare_image.tcl > $(SPARE_MARKS)/$(SLICE).log 2>&1 || { tail -n 30 $(SPARE_MARKS)/$(SLICE).log; exit 1; }
+	IMAGE_DEF=$(SPARE_MARKS)/$(TOP).def IMAGE_FILE=$(SPARE_IMAGE_PREFIX)_top.png IMAGE_RESOLUTION=0.6 \
+	IMAGE_BLOCK_LEFS=$(SLICE_BUILD)/views/$(SLICE).lef \
+	  $(IMAGE_RUN) flow/spare_image.tcl > $(SPARE_MARKS)/$(TOP).log 2>&1 || { tail -n 30 $(SPARE_MARKS)/$(TOP).log; exit 1; }
+
 # ---------------------------------------------------------------------------
 # Top GDS
 # ---------------------------------------------------------------------------
