@@ -1009,10 +1009,10 @@ the middle of its cells, on free sites of a row. The middle itself often
 falls at the memories' pin faces, where the routes are already short of
 tracks. Legalization then moves the groups only onto free sites. Every gate
 and tie cell is dont_touch. Each spare input is held low by its group's tie
-cell, except the flop's clock. In the slice the spare flops are clock sinks
-like any other flop. In the top they are hung on the nearest leaf of the
-finished tree, because as sinks the groups scattered over the channels and
-margins lengthened the tree by about 80 ps.
+cell, except the flop's clock. The spare flops are clock sinks like any
+other flop, so the tree builder clocks them within the skew target. Hung on
+the nearest leaf of a finished top tree instead, 17 of them broke the 60 ps
+clock slew limit, since the top's own flops are far from many groups.
 
 The pitch follows from the distance that a change may have to bridge. A
 cell lies within half the diagonal of its tile from the middle of its

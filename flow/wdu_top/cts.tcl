@@ -33,41 +33,8 @@ set_wire_rc -clock -layer $env(CTS_WIRE_LAYER)
 # registers and not the slice clock pins.
 estimate_parasitics -placement
 
-# The spare flops are taken off the clock while the tree is built and then
-# hung on the nearest leaf net. As sinks, the groups scattered over the
-# channels and margins lengthened the tree by about 80 ps.
-set spare_flops {}
-foreach inst [$block getInsts] {
-  if {[regexp {^spare_\d+_\d+$} [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]} {
-    lappend spare_flops $inst
-    [$inst findITerm CLK] disconnect
-  }
-}
-
 clock_tree_synthesis -root_buf $env(CTS_ROOT_BUFFER) -buf_list $env(CTS_BUFFER) \
   -max_skew $env(CTS_MAX_SKEW) -apply_ndr none
-
-set leaves {}
-foreach net [$block getNets] {
-  if {[string match clknet_leaf_* [$net getName]]} { lappend leaves $net }
-}
-foreach flop $spare_flops {
-  lassign [$flop getLocation] x y
-  set nearest ""
-  set best Inf
-  foreach leaf $leaves {
-    set driver [$leaf getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set box [[$driver getInst] getBBox]
-    set distance [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
-    if {$distance < $best} {
-      set best $distance
-      set nearest $leaf
-    }
-  }
-  if {$nearest eq ""} { fail "no leaf net for [$flop getName]" }
-  [$flop findITerm CLK] connect $nearest
-}
 
 report_cts -out_file $reports/cts.rpt
 
