@@ -984,13 +984,17 @@ flop of the kind that the flow maps to. Each group therefore holds the
 eleven cells below, with one tie cell. All are RVT, since a spare that a
 change uses can be chosen near its logic but not resized, and RVT keeps the
 leakage of the unused ones low. The thin cells (xp) are left out, as the
-flow bars them. A group is 4.86 um wide, one row tall.
+flow bars them. The top's group holds a BUFx4f in place of the BUFx2,
+because a change there may have to cross a channel: the lock of section 18
+travels 312 um from the distributors to the register file, and a BUFx2
+drives that wire at about 0.6 ps a micron, twice the BUFx4f's. A group is
+4.86 um wide in the slice and 5.02 um in the top, one row tall.
 
 =================== ======= ==========================================
 Cell                Count   Use
 =================== ======= ==========================================
 INVx1_ASAP7_75t_R   2       Polarity of flop outputs and terms
-BUFx2_ASAP7_75t_R   1       Drive of a longer net
+BUFx2_ASAP7_75t_R   1       Drive of a longer net (BUFx4f in the top)
 NAND2x1_ASAP7_75t_R 1       Combining terms
 NOR2x1_ASAP7_75t_R  1       Combining terms
 AND2x2_ASAP7_75t_R  1       Gating of an enable
@@ -1692,8 +1696,9 @@ Signal                  Logic                                     Spare cells
 ======================= ========================================= ============
 Inverted lock           AND2 of the inverted outputs of the two   spare_14_5
                         ``aligned`` flops, in the channel
-Inverted lock, repeated Two buffers along the 312 um from the     spare_18_2,
-                        channel to the register file              spare_23_2
+Inverted lock, repeated Two BUFx4f along the 312 um from the      spare_14_2,
+                        channel to the register file, the first   spare_18_2
+                        in the same group as the AND2
 FRAME_ROWS write enable AND2 of the release 1.1 write-enable net  spare_28_5
                         and the inverted lock, driving every load
                         of that net

@@ -87,17 +87,19 @@ proc connect {inst pin net} {
 # Plan
 # ---------------------------------------------------------------------------
 
-# A used spare leaves its tie net; its inputs and output join the change.
-proc spare_gate {name inputs output} {
+# A used spare leaves its tie net on the inputs that the change names; its
+# output joins the change. A spare flop keeps its clock and its scan pins.
+proc spare_gate {name inputs output_pin output} {
   global used_spares
   set spare [find_inst $name]
-  if {![string match spare_* $name] || [[$spare findITerm Y] getNet] ne "NULL"} {
+  if {![regexp {^spare_\d+_\d+$} $name] || [[$spare findITerm $output_pin] getNet] ne "NULL"} {
     fail "$name is not a free spare"
   }
+  set keep [$spare isDoNotTouch]
   $spare setDoNotTouch 0
   foreach {pin net} $inputs { connect $spare $pin [find_net $net] }
-  connect $spare Y [find_net $output]
-  $spare setDoNotTouch 1
+  connect $spare $output_pin [find_net $output]
+  $spare setDoNotTouch $keep
   lappend used_spares $name
 }
 

@@ -20,7 +20,13 @@ ADDRESS    = r"u_register_port\.access_address\[{bit}\]\$"
 SPARE      = re.compile(r"^spare_(\d+)_(\d+)$")
 PATTERNS   = 1024
 MASK       = (1 << PATTERNS) - 1
-REPEAT_UM  = 150
+REPEAT_UM   = 60
+STAGE_PS    = 25.0
+WIRE_PS_UM2 = 0.0019
+BUFFER      = "BUFx4f_ASAP7_75t_R"
+# Delay of a driver into each micron of M4 or M5 wire at SS, from the
+# Liberty tables at 0.19 fF per micron
+DRIVE_PS_UM = {"AND2x2_ASAP7_75t_R": 0.6, BUFFER: 0.3}
 
 
 def fail(message):
@@ -272,45 +278,39 @@ def main():
     # The read path of release 1.1 already decodes address 0x0000 and the
     # read enable, so the ID bit takes one AO21 into read_data[0]. The lock
     # ANDs the aligned flops' inverted outputs, which are high while no frame
-    # has started, into the FRAME_ROWS write enable.
+    # has started, beside the flops in the channel, and carries the result
+    # 312 um to the FRAME_ROWS write enable by the register file.
     reads = [name for name in netlist.components if re.match(r"u_register_file\.read_data\[\d+\]\$", plain(name))]
     terms = read_terms(netlist, cell_functions(arguments.libs), address, valid, write, reads)
     near = lambda net: math.dist(netlist.places[netlist.driver[net][0]], netlist.places[read_bit])
     zero = min(terms["zero"], key=near)
     read_enable = min(terms["enable"], key=near)
+    register_file = [netlist.places[inst] for inst, _ in netlist.loads.get(enable, [])] + \
+                    [netlist.places[netlist.driver[enable][0]]]
     qn = lambda inst: netlist.net(inst, "QN")
+    # Each gate: master, inputs by pin, output pin, output net, and the places
+    # that it is drawn to
     gates = [
-        ("AO21x1_ASAP7_75t_R", {"A1": zero, "A2": read_enable, "B": netlist.net(read_bit, "D")}, "eco_read_data_0"),
-        ("AND2x2_ASAP7_75t_R", {"A": qn(aligned[0]), "B": qn(aligned[1])}, "eco_rows_unlocked"),
-        ("AND2x2_ASAP7_75t_R", {"A": enable, "B": "eco_rows_unlocked"}, "eco_rows_write"),
+        ("AO21x1_ASAP7_75t_R", {"A1": zero, "A2": read_enable, "B": netlist.net(read_bit, "D")},
+         "Y", "eco_read_data_0", [netlist.places[read_bit]]),
+        ("AND2x2_ASAP7_75t_R", {"A": qn(aligned[0]), "B": qn(aligned[1])},
+         "Y", "eco_rows_unlocked", [netlist.places[flop] for flop in aligned]),
+        ("AND2x2_ASAP7_75t_R", {"A": enable, "B": "eco_rows_unlocked"}, "Y", "eco_rows_write", register_file),
     ]
 
     # ---- Spares -----------------------------------------------------------
     # Each gate takes the nearest free spare of its master to the mean place
-    # of the cells on its nets.
+    # of the cells that it is drawn to.
     spares = {}
     for name, master in netlist.components.items():
         if SPARE.match(name):
             spares.setdefault(master, []).append(name)
     taken, chosen = set(), {}
 
-    def place_of_net(net):
-        if net in chosen:
-            return [netlist.places[chosen[net]]]
-        ends = netlist.nets.get(net, [])
-        return [netlist.places[inst] for inst, _ in ends if inst in netlist.places]
-
-    # Nets between spares pull a gate only where it has no other net, since
-    # a long one gets repeaters below.
-    for master, pins, output in gates:
-        nets = list(pins.values()) + [output]
-        points = [point for net in nets if net not in chosen for point in place_of_net(net)]
+    for master, pins, _, output, points in gates:
         if not points:
-            points = [point for net in nets for point in place_of_net(net)]
-        if output == "eco_read_data_0":
-            points.append(netlist.places[read_bit])
-        if output == "eco_rows_write":
-            points += [netlist.places[inst] for inst, _ in netlist.loads.get(enable, [])]
+            points = [netlist.places[inst] for net in pins.values() for inst, _ in netlist.nets.get(net, [])
+                      if inst in netlist.places]
         x = sum(point[0] for point in points) / len(points)
         y = sum(point[1] for point in points) / len(points)
         free = [name for name in spares.get(master, []) if name not in taken]
@@ -321,42 +321,61 @@ def main():
         chosen[output] = spare
 
     # ---- Repeaters --------------------------------------------------------
-    # A net between two spares longer than REPEAT_UM is split by spare
-    # buffers along the straight line, so that its slew stays within the
-    # limits without a repair.
-    for index, (master, pins, output) in enumerate(list(gates)):
+    # A net that reaches a spare from more than REPEAT_UM away is carried
+    # through the chain of free spare buffers that gives the least delay by
+    # a simple model of each stage: its intrinsic delay, its drive into the
+    # wire's capacitance and the wire's own RC, with M4 and M5 at about 20
+    # ohm and 0.19 fF per micron.
+    def place(node):
+        return netlist.places[node]
+
+    def stage_delay(first, second):
+        length = (abs(place(first)[0] - place(second)[0]) + abs(place(first)[1] - place(second)[1])) / 1000
+        drive = DRIVE_PS_UM.get(netlist.components[first], max(DRIVE_PS_UM.values()))
+        return STAGE_PS + drive * length + WIRE_PS_UM2 * length * length
+
+    for master, pins, _, output, _ in list(gates):
         for pin, net in pins.items():
-            if net not in chosen:
+            source = chosen[net] if net in chosen else netlist.driver.get(net, (None,))[0]
+            target = chosen[output]
+            if source is None or math.dist(place(source), place(target)) / 1000 < REPEAT_UM:
                 continue
-            start = netlist.places[chosen[net]]
-            end = netlist.places[chosen[output]]
-            length = (abs(end[0] - start[0]) + abs(end[1] - start[1])) / 1000
-            count = math.ceil(length / REPEAT_UM) - 1
-            source = net
-            for step in range(1, count + 1):
-                point = [start[axis] + (end[axis] - start[axis]) * step / (count + 1) for axis in (0, 1)]
-                free = [name for name in spares.get("BUFx2_ASAP7_75t_R", []) if name not in taken]
-                if not free:
-                    fail("no free spare BUFx2_ASAP7_75t_R is left")
-                spare = min(free, key=lambda name: math.dist(netlist.places[name], point))
+            free = [name for name in spares.get(BUFFER, []) if name not in taken]
+            best, before, pending = {source: 0.0}, {}, set([source, target] + free)
+            while pending:
+                node = min(pending, key=lambda name: best.get(name, math.inf))
+                pending.remove(node)
+                if node == target or node not in best:
+                    break
+                for other in pending:
+                    cost = best[node] + stage_delay(node, other)
+                    if cost < best.get(other, math.inf):
+                        best[other] = cost
+                        before[other] = node
+            chain, node = [], before.get(target)
+            while node is not None and node != source:
+                chain.insert(0, node)
+                node = before.get(node)
+            carried = net
+            for step, spare in enumerate(chain, 1):
                 taken.add(spare)
-                repeated = f"{net}_{step}"
+                repeated = f"eco_{plain(net).strip('_')}_{step}" if not net.startswith("eco_") else f"{net}_{step}"
                 chosen[repeated] = spare
-                gates.append(("BUFx2_ASAP7_75t_R", {"A": source}, repeated))
-                source = repeated
-            pins[pin] = source
+                gates.append((BUFFER, {"A": carried}, "Y", repeated, []))
+                carried = repeated
+            pins[pin] = carried
 
     # ---- Plan -------------------------------------------------------------
     with open(arguments.out, "w") as handle:
         handle.write(f"# Generated by flow/wdu_top/metal_plan.py from {arguments.def_file}\n")
-        for master, pins, output in gates:
+        for master, pins, pin_out, output, _ in gates:
             connections = " ".join(f"{pin} {{{plain(net)}}}" for pin, net in pins.items())
-            handle.write(f"spare_gate {chosen[output]} {{{connections}}} {{{output}}}\n")
+            handle.write(f"spare_gate {chosen[output]} {{{connections}}} {pin_out} {{{output}}}\n")
         handle.write(f"move_pin {{{plain(read_bit)}}} D eco_read_data_0\n")
         handle.write(f"move_loads {{{plain(enable)}}} eco_rows_write {chosen['eco_rows_write']}\n")
-    for master, pins, output in gates:
+    for master, pins, _, output, _ in gates:
         x, y = netlist.places[chosen[output]]
-        print(f"{chosen[output]:<14} {master:<22} {output:<18} at ({x / 1000:.1f}, {y / 1000:.1f}) um")
+        print(f"{chosen[output]:<14} {master:<22} {output:<24} at ({x / 1000:.1f}, {y / 1000:.1f}) um")
     print(f"FRAME_ROWS write enable: {plain(enable)}")
 
 
