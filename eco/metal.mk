@@ -112,7 +112,7 @@ scan-top-metal:
 
 floorplan-check-top-metal:
 	$(MAKE) floorplan-check-top TOP_FLOORPLAN_DEF=$(METAL_DEF) \
-	  TOP_FLOORPLAN_CHECK_ARGS="--settings flow/$(TOP)/config.mk --used-spares-ok"
+	  TOP_FLOORPLAN_CHECK_ARGS="--settings flow/$(TOP)/config.mk --used-spares-ok --cells-from $(TOP_BUILD)/place/$(TOP).def"
 
 METAL_LISTS := $(foreach list,wdu_top wdu_slice,$(METAL_BUILD)/lists/$(list).f)
 

@@ -722,7 +722,7 @@ def check_spare_ties(design, cells, groups, spare, report, used_allowed):
                 f"{len(faults)} faults, such as {'; '.join(faults[:4])}" if faults else detail)
 
 
-def check_spare_distance(design, cells, groups, spare, report):
+def check_spare_distance(design, cells, groups, spare, report, measured=None):
     def centre(component):
         low_x, low_y, high_x, high_y = box(component, cells[component.cell])
         return (low_x + high_x) / 2, (low_y + high_y) / 2
@@ -743,8 +743,12 @@ def check_spare_distance(design, cells, groups, spare, report):
         group, centre_x, centre_y = min(candidates, key=lambda entry: (entry[1] - x) ** 2 + (entry[2] - y) ** 2)
         return ((centre_x - x) ** 2 + (centre_y - y) ** 2) ** 0.5, group
 
+    # A routed layout holds clock and repair buffers that came after the
+    # groups, so the distance of a later layout is measured from the cells
+    # of its placement, which a metal-only change leaves in place.
+    measured = design if measured is None else measured
     counted, far, worst = 0, 0, (-1.0, None, None)
-    for component in design.components.values():
+    for component in measured.components.values():
         cell = cells[component.cell]
         if not cell.kind.startswith("CORE") or cell.kind.startswith(("CORE WELLTAP", "CORE SPACER")):
             continue
@@ -768,7 +772,7 @@ def check_spare_distance(design, cells, groups, spare, report):
     report.item("spare distance", not far, f"{far} of {counted} cells too far, {detail}" if far else f"{counted} cells, {detail}")
 
 
-def check_spares(design, cells, settings, report, used_allowed):
+def check_spares(design, cells, settings, report, used_allowed, measured=None):
     spare = spare_settings(settings)
     groups = defaultdict(dict)
     for name, component in design.components.items():
@@ -783,7 +787,7 @@ def check_spares(design, cells, settings, report, used_allowed):
         return
     check_spare_groups(groups, spare, report)
     check_spare_ties(design, cells, groups, spare, report, used_allowed)
-    check_spare_distance(design, cells, groups, spare, report)
+    check_spare_distance(design, cells, groups, spare, report, measured)
 
 
 # ---- Main ------------------------------------------------------------------
@@ -795,6 +799,9 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="cell and macro LEFs; default: the platform's")
     parser.add_argument("--used-spares-ok", action="store_true",
                         help="count spares whose outputs are connected, as after a metal ECO, instead of failing them")
+    parser.add_argument("--cells-from", metavar="DEF",
+                        help="placed DEF whose cells the spare distance is measured from, such as the placement of a "
+                             "routed layout")
     arguments = parser.parse_args()
 
     lefs = arguments.lef
@@ -832,7 +839,8 @@ def main():
         check_keep_outs(design, cells, settings, report)
         check_pins(design, report)
         check_chains(design, cells, report)
-        check_spares(design, cells, settings, report, arguments.used_spares_ok)
+        measured = read_def(arguments.cells_from) if arguments.cells_from else None
+        check_spares(design, cells, settings, report, arguments.used_spares_ok, measured)
         check_layers(settings, report)
     except (ParseError, ValueError, KeyError, IndexError) as error:
         print(f"FAIL  cannot check: {error}")

@@ -445,6 +445,9 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="cell and slice LEFs; default: the platform's and BLOCK_VIEWS'")
     parser.add_argument("--used-spares-ok", action="store_true",
                         help="count spares whose outputs are connected, as after a metal ECO, instead of failing them")
+    parser.add_argument("--cells-from", metavar="DEF",
+                        help="placed DEF whose cells the spare distance is measured from, such as the placement of a "
+                             "routed layout")
     arguments = parser.parse_args()
 
     try:
@@ -482,7 +485,8 @@ def main():
         check_layers(design, settings, report)
         check_power(design, report)
         check_slvt(design, cells, report)
-        check_spares(design, cells, settings, report, arguments.used_spares_ok)
+        measured = read_top_def(arguments.cells_from) if arguments.cells_from else None
+        check_spares(design, cells, settings, report, arguments.used_spares_ok, measured)
     except (ParseError, ValueError, KeyError, IndexError, OSError) as error:
         print(f"FAIL  cannot check: {error}")
         return 1
