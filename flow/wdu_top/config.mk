@@ -81,7 +81,7 @@ export CTS_WIRE_LAYER       = M5
 export CTS_MAX_SKEW         = 25
 export CTS_SLICE_INSERTION  = 300
 export CTS_SLICE_TOLERANCE  = 10
-export HOLD_MARGIN          = 10
+export HOLD_MARGIN          = 20
 
 # ---- Routing --------------------------------------------------------------
 export ROUTE_LAYER_ADJUST   = 0.10
