@@ -427,12 +427,13 @@ L1   At the top the deck judged 990   Serious  The slice grid stage draws each  
 ==== ================================ ======== ================================ ==========================
 
 The findings of the review of section 18 are listed below. The top bench
-runs named for them are those of the metal ECO. The lock run checks the ID
-value, a write before the first frame start taking effect, and a write after
-it acknowledged and ignored, with reads returning the height in use. The
-lockresets run checks each reset alone in mid-traffic and the access in the
-first cycle after each. The equivalence check of the metal ECO top compares
-its netlist with the patched RTL. None of these runs has been made yet.
+run named for them is the lock run of the metal ECO's bench, which checks
+the ID value, a write before the first frame start taking effect and a
+write after it acknowledged and ignored, with reads returning the height in
+use, and then each reset alone in mid-traffic and the access in the first
+cycle after each. The equivalence check of the metal ECO top compares its
+netlist with the patched RTL. Both passed in the sign-off run of
+``wdu_top_metal`` in release run 030.
 
 ==== ================================ ======== ================================ ==========================
 ID   Failing case                     Severity Fix                              Covered by
@@ -450,7 +451,7 @@ G1   A write to FRAME_ROWS one        Moderate Section 18.2 gives the outcome   
                                                K+3. The first start beat never
                                                waits, because the distributor
                                                drops every beat ahead of it.
-G2   After rst_n alone in             Moderate Section 18.3 gives the case, the Top bench lockresets run.
+G2   After rst_n alone in             Moderate Section 18.3 gives the case, the Top bench lock run.
      mid-traffic, a write of the               time for the crossing to come
      camera's height performed one             back up (a write in the first
      cycle after the first forwarded           cfg_clk cycle is performed
@@ -523,7 +524,7 @@ G8   A testbench could not find the   Minor    Section 18.1 gives FRAME_ROWS at 
                                                the core before it.
 G9   If synthesis had merged the core Note     None needed. Only the write term Equivalence check of the
      reset into the load enable of             is gated. The gated net is       metal ECO top. Top bench
-     the FRAME_ROWS flops and the              already held low by the          lockresets run.
+     the FRAME_ROWS flops and the              already held low by the          lock run.
      AND2 gated that net, a one-cycle          synchronized reset, which loads
      core reset with the lock set              3840 through its own term.
      would keep the locked height              Section 18.4 states it.

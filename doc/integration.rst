@@ -247,5 +247,8 @@ document (section 6).
 ===========
 
 The register map is given in the interface document (section 3). FRAME_ROWS
-must be written only while both cameras and the mesh are idle. The reset
+must be written only while both cameras and the mesh are idle, after a core
+reset. A write after the first camera frame start is acknowledged and
+ignored until the next core reset, and ID reads 0x5744_0101 on the metal
+ECO top of release 1.2 (specification, section 18). The reset
 value of WATCHDOG, 0x0010_0000 cycles, is about 1.05 ms at 1.0 GHz.
