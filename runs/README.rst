@@ -45,6 +45,8 @@ Run   Netlist                        Cells       Die (um)           WNS (ps)  TN
 026   Top grid, dense M8, drop only  n/a         949.320 x 474.660  n/a       n/a       n/a    n/a    026_top_drop.rst
 027   Both levels, release run       22,286      949.320 x 474.660  +36.0     0.0       7.7%   n/a    027_release.rst
 028   Both levels, release 1.1       22,286      949.320 x 474.660  +36.0     0.0       7.7%   n/a    028_release.rst
+029   Both levels, spares, flat miss n/a         949.320 x 474.660  n/a       n/a       n/a    n/a    030_release.rst
+030   Both levels, release 1.2       22,074      949.320 x 474.660  +23.9     0.0       9.2%   n/a    030_release.rst
 ===== ============================== =========== ================== ========= ========= ====== ====== ===============================
 
 Cells are placed cells without taps, except for run 003, whose cells are the
@@ -81,6 +83,16 @@ landings on the mesh macros redrawn, a clean ``make signoff`` of both
 levels before and after the ECO; its row gives the top's figures before the
 ECO, cells without taps and fill, and its record those of the slices and
 the checks run alone before it.
+Run 029 is a clean ``make signoff`` of release 1.2's first base, with
+spare cells at both levels and the metal ECO of the top: all five
+configurations gave SIGNOFF PASS, but flat timing missed hold at FF by up to
+3.06 ps, so it is not a release. It has no record of its own; section 5 of
+030_release.rst gives it, and its other figures are not listed.
+Run 030 is the release run of release 1.2, a clean ``make signoff`` of five
+configurations (the slice before and after the parity ECO, the top before
+the ECOs, with the ECO slices, and after its metal-only ECO); its row gives
+the top's figures before the ECOs, cells without taps and fill, and its
+record those of the slices and of the metal ECO.
 
 2 Pictures
 ==========
@@ -98,6 +110,10 @@ top is that of run 027, written by ``make image-grid-top``.
 a mesh macro's supply pins in run 028, with M4, V4 and M5 alone, written
 by ``make image-landing-slice``. The routed top of run 028 is that of run
 027, and its picture is the same.
-``wdu_top_route.png`` is the README's small picture
+``030_spares_slice.png`` and ``030_spares_top.png`` show the routed
+slice and the routed top of run 030, before the metal ECO, with each spare
+group boxed, written by ``make image-spares
+SPARE_IMAGE_PREFIX=runs/030_spares``; the README shows the second.
+``wdu_top_route.png`` is the README's earlier small picture
 of run 027, at 0.8 um a pixel, and
 ``wdu_slice_place.png`` the placed slice of run 005.
