@@ -22,12 +22,12 @@ count from the south-west corner of the die.
 ============= ============================= ==================================================
 Figure        Value                         Source
 ============= ============================= ==================================================
-Top die       949.320 x 474.660 um          Run 028, build/wdu_top/final/wdu_top.def
-Top notch     332.262 x 213.840 um, from    Run 028, build/wdu_top/final/wdu_top.def
+Top die       949.320 x 474.660 um          Run 030, build/wdu_top_metal/final/wdu_top.def
+Top notch     332.262 x 213.840 um, from    Run 030, build/wdu_top_metal/final/wdu_top.def
               (617.058, 260.820) to
               (949.320, 474.660)
-Top area      0.380 mm2                     Run 028, the die less the notch
-Slice die     142.830 x 213.300 um          Runs 012, 020 and 028, build/wdu_slice_eco/final/wdu_slice.def
+Top area      0.380 mm2                     Run 030, the die less the notch
+Slice die     142.830 x 213.300 um          Runs 012, 020 and 030, build/wdu_slice_eco/final/wdu_slice.def
 ============= ============================= ==================================================
 
 2 Hand-off Views
@@ -36,7 +36,7 @@ Slice die     142.830 x 213.300 um          Runs 012, 020 and 028, build/wdu_sli
 The hand-off views are built by ``make handoff`` into build/handoff/, one
 folder for each level, from the routed databases in the folders that
 ``HANDOFF_SOURCE_wdu_slice`` and ``HANDOFF_SOURCE_wdu_top`` name, by default
-the final folders of both levels. They are not kept in the repository. The
+the final folders of the parity ECO slice and of the metal ECO top. They are not kept in the repository. The
 views of each level are listed below, with L the level's module name.
 
 ======== ================== =================================================================
@@ -177,23 +177,24 @@ late, the registers behind clock gates included. The registers of the
 neighbouring logic that launch into or capture from the unit's ports must
 see their clock with the latency of ``clk_virtual`` or ``cfg_clk_virtual``,
 or their budget loses the difference. The figures come from the hand-off
-views of the top database of run 028 and the slice database of run 028
-(after the ECO), with the layout tool's extraction.
+views of the top database of run 030 (after the metal-only ECO) and the
+slice database of run 030 (after the parity ECO), with the layout tool's
+extraction.
 
 ====== ======== ====== ============== ============== ============== ===================
 Level  Clock    Corner Latency, early Latency, late  Register mean  Register range
 ====== ======== ====== ============== ============== ============== ===================
-Top    clk      SS     592.7          684.9          638.8          612.0 to 656.3
-Top    clk      FF     347.2          401.8          374.5          361.0 to 391.4
-Top    cfg_clk  SS     156.6          182.8          169.7          167.9 to 170.7
-Top    cfg_clk  FF     93.4           109.0          101.2          98.7 to 102.5
-Slice  clk      SS     272.2          318.4          295.3          288.2 to 339.4
-Slice  clk      FF     157.4          184.0          170.8          161.0 to 211.7
+Top    clk      SS     621.2          716.2          669.6          631.3 to 690.7
+Top    clk      FF     370.9          427.3          400.1          374.8 to 416.2
+Top    cfg_clk  SS     179.3          207.9          193.6          190.5 to 194.7
+Top    cfg_clk  FF     106.4          123.7          115.1          113.5 to 116.5
+Slice  clk      SS     268.6          315.1          291.8          286.2 to 314.1
+Slice  clk      FF     150.9          176.8          163.9          157.0 to 184.0
 ====== ======== ====== ============== ============== ============== ===================
 
 With the parasitics of the sign-off command's extraction, the mean of the
-top's registers on ``clk`` is 649.3 ps at SS and 382.9 ps at FF (flat timing
-of run 028), 10.5 and 8.4 ps later than above.
+top's registers on ``clk`` is 693.5 ps at SS and 420.3 ps at FF (flat timing
+of the metal ECO top in run 030), 23.8 and 20.2 ps later than above.
 
 5.3 Slack with the hand-off constraints
 ---------------------------------------
@@ -202,24 +203,26 @@ Each hand-off SDC is read alone on its routed database and compared with the
 project's constraints there. Both give the same slack within 1 ps between
 registers, and at every port with the clock pessimism removal off. With
 the removal on, the project's constraints may credit the clock path that a
-port's register shares with their reference register, up to 73.9 ps of
-hold at SS and 44.7 ps of hold at FF, both at ``scan_out[11]``, at the top.
-The logic outside shares no such path, so the hand-off SDCs give none. The
-top's worst slack in func, from the hand-off of run 028, is listed below in
-ps, with the removal on. On this database the credit reaches the worst hold
-paths, which are port paths: at FF the project's constraints credit 5.6 ps
-of removal there, and the hand-off SDC gives the lower figure.
+port's register shares with their reference register, up to 95.0 ps at SS
+and 55.9 ps at FF, both at ``pix0_rgb`` ports, at the top. The logic outside
+shares no such path, so the hand-off SDCs give none. The top's worst slack
+in func, from the hand-off of run 030, is listed below in ps, with the
+removal on. On this database the credit reaches the worst hold paths, which
+are port paths: the project's constraints credit 15.5 ps of removal there at
+SS and 4.0 ps at FF, and the hand-off SDC gives the lower figures.
 
 =========== =============== =============== ===============
 Check       Corner          Hand-off SDC    Project's
                                             constraints
 =========== =============== =============== ===============
-Setup       SS              +29.2           +29.2
-Hold        SS              +41.6           +42.2
-Hold        FF              +6.4            +12.0
+Setup       SS              +13.7           +13.7
+Hold        SS              +36.9           +52.4
+Hold        FF              +7.9            +11.9
 =========== =============== =============== ===============
 
-These slack figures take the slices by their views, rest on the SRAMs'
+These slack figures take the slices by their views and the layout tool's
+extraction (the sign-off command's extraction gives the metal ECO top +22.1
+ps of setup at SS and +10.6 ps of hold at FF), rest on the SRAMs'
 typical-only data and are estimates.
 
 6 Resets, Scan and Streams
