@@ -36,8 +36,9 @@ Slice die     142.830 x 213.300 um          Runs 012, 020 and 030, build/wdu_sli
 The hand-off views are built by ``make handoff`` into build/handoff/, one
 folder for each level, from the routed databases in the folders that
 ``HANDOFF_SOURCE_wdu_slice`` and ``HANDOFF_SOURCE_wdu_top`` name, by default
-the final folders of the parity ECO slice and of the metal ECO top. They are not kept in the repository. The
-views of each level are listed below, with L the level's module name.
+the final folders of the parity ECO slice and of the metal ECO top. They are
+not kept in the repository. The views of each level are listed below, with L
+the level's module name.
 
 ======== ================== =================================================================
 View     Files              Content

@@ -115,7 +115,11 @@ decided something are kept in runs/. No sign-off item is open:
 signoff/pending lists only the mutants that survive within the mutant
 bars, each with its reason. The slice's spare cells are provision that no
 change has used yet. Every timing, drop and power figure rests on the
-typical-only SRAM data and is an estimate.
+typical-only SRAM data and is an estimate. The top's hold at FF is the
+thinnest margin of the release (+10.6 ps in its own run, +3.59 ps in flat
+timing after the metal ECO), and the bench does not sweep a FRAME_ROWS
+write across every cycle around the first frame start nor abort a frame on
+the watchdog while the lock is set (run 030's record, section 12).
 
 ## 5 Release Run and Hand-off
 
