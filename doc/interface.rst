@@ -12,7 +12,9 @@ Warp-Demosaic Unit: Ports
 
 Every data interface is valid/ready. A transfer happens at a rising edge of
 ``clk`` where valid and ready are both high. Valid, once high, stays high
-with its data unchanged until the transfer.
+with its data unchanged until the transfer. A core reset ends an offered
+transfer, and while ``rst_n`` is low a source may withdraw it or change its
+data.
 
 The top ports of ``wdu_top`` are listed below. E is 0 or 1, K is 0 to 7.
 
@@ -160,7 +162,10 @@ Address   Name            Access Reset        Contents
                                               slice K, [17:16] watchdog abort of eye E
 0x0010    FRAMES_EYE0     RO     0            Frames finished by all four slices of eye 0
 0x0014    FRAMES_EYE1     RO     0            Frames finished by all four slices of eye 1
-0x0020+4K CYCLES_K        RO     0            Cycles of slice K's last frame, first pixel to last
+0x0020+4K CYCLES_K        RO     0            Cycles of slice K's last frame, from the clk cycle
+                                              in which the slice hands over its first pixel to
+                                              that of its last, both included, at the slice's
+                                              pixel port ahead of the top's output stage
 ========= =============== ====== ============ =====================================================
 
 A write to FRAME_ROWS is ignored from the first camera frame start after a
@@ -189,6 +194,9 @@ Camera 0 and 1       camE_*           clk      func         450 ps
 Pixel outputs 0 to 7 pixK_*           clk      func         400 ps
 Mesh responses       mesh_*           clk      func         550 ps
 Register port        reg_*            cfg_clk  func, shift  4.5 ns
+Scan chain 17        scan_in[17],     cfg_clk  shift        4.0 ns
+                     scan_out[17]
+Configuration reset  cfg_rst_n        cfg_clk  shift        4.0 ns
 Every other port                      clk      shift        4.0 ns
 ==================== ================ ======== ============ ========
 
@@ -297,7 +305,11 @@ No.  Case                     Outcome
                               had already read the register, in which case it
                               returns that value, whole. A write is dropped, and
                               all core registers hold their reset values after
-                              the release.
+                              the release. An access requested in reset and
+                              acknowledged after the release has this outcome,
+                              or is served normally once the crossing is up if
+                              the release comes within a few cfg_clk cycles of
+                              the request, and either is correct.
 9    cfg_rst_n asserted       reg_ack falls at once and the access is abandoned.
      alone, access pending    A write may or may not have reached the core. The
                               crossing is cleared on both sides, and the core

@@ -416,10 +416,20 @@ FRAME_ROWS below 96        in the three mesh rows    reset. No abort is raised
 ========================
 
 A slice emits at most one pixel per cycle. It must sustain at least 0.75
-pixel per cycle over 32 output rows of the worst-case legal mesh, with the
-camera at one beat per cycle and the pixel output always ready. From a
-position leaving the mesh interpolator to its RGB at ``pix_rgb``, a slice takes
-at most 16 cycles when it waits for no row, macro cycle or ``pix_ready``.
+pixel per cycle on the worst-case legal mesh, with the camera at one beat per
+cycle and the pixel output always ready. The rate is timed over a band of 32
+output rows after the first band of a frame (output rows 32 to 63 in the
+testbenches), from the first pixel of the band's first row to the last pixel
+of its last row. The first band includes the wait for the first camera rows,
+and its rate is free.
+
+From a position leaving the mesh interpolator to its RGB at ``pix_rgb``, a
+slice takes at most 16 cycles when it waits for no row, macro cycle or
+``pix_ready``. The top adds four cycles, one each in the raw distributor's
+camera input stage, fork and lane stage and in the pixel output stage. At the
+top ports a frame's first pixel leaves within 20 cycles of the camera beat
+that completes the last row of its raw strip that it needs, with its mesh
+rows held and every ready high.
 
 8 Sizing Parameter
 ==================
