@@ -50,7 +50,7 @@
     "plusargs": [
       "+test=workload +strip=1",
       "+test=identity +strip=0",
-      "+test=identity +strip=3",
+      "+test=late_mesh +strip=3",
       "+test=bounds +strip=2",
       "+test=frames +strip=1",
       "+test=span12 +strip=2",

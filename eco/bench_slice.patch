@@ -8,7 +8,7 @@
    real   period_ns;
  
    // ===========================================================================
-@@ -159,6 +160,15 @@
+@@ -164,6 +165,15 @@
    int      cache_begin;
    int      cache_end;
  
@@ -24,7 +24,7 @@
    // Rate measurement
    longint  rate_first_cycle;
    longint  rate_last_cycle;
-@@ -389,6 +399,101 @@
+@@ -412,6 +422,101 @@
      return sample;
    endfunction
  
@@ -126,7 +126,7 @@
    // Gathers of the window cache, and the flipped words that they read
    function automatic int gather_events(int frame, int u, int v);
      int x;
-@@ -427,42 +532,65 @@
+@@ -450,42 +555,65 @@
        for (int earlier = (wr < 4) ? 0 : 4; earlier < wr; earlier++)
          repeated |= (rows[earlier] == rows[wr]);
        if (!repeated)
@@ -200,7 +200,7 @@
            fail($sformatf("pixel frame %0d strip %0d u %0d v %0d: expected rgb %08h sof %0d eol %0d, got rgb %08h sof %b eol %b",
                           check_frame, strip, check_u, check_v, rgb, check_u == 0 && check_v == 0, check_u == 959,
                           pix_rgb, pix_sof, pix_eol));
-@@ -700,6 +828,8 @@
+@@ -744,6 +872,8 @@
        seed = 1;
      if (!$value$plusargs("ram_flip_write=%d", flip_write))
        flip_write = -1;
@@ -209,7 +209,7 @@
  
      // ---- Bench state ------------------------------------------------------
      cycle                 = 0;
-@@ -741,6 +871,9 @@
+@@ -785,6 +915,9 @@
      quiet_row             = -1;
      expected_parity_events = 0;
      cache_valid           = 0;
@@ -219,7 +219,7 @@
      frame0_end_cycle      = -1;
      rate_first_cycle      = -1;
      rate_last_cycle       = -1;
-@@ -751,6 +884,9 @@
+@@ -795,6 +928,9 @@
      reset_done            = 0;
      reset_edges           = 0;
  
@@ -229,7 +229,7 @@
      build_plan();
      if (plan_mesh.size() == 0) begin
        $display("BENCH FAIL no frames planned for test '%s'", test);
-@@ -874,18 +1010,31 @@
+@@ -936,18 +1072,31 @@
      end
      if (test != "span12" && expected_range_events != 0)
        fail("the mesh of this test clamps, so the test is not run as planned");

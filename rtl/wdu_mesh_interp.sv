@@ -103,9 +103,8 @@ module wdu_mesh_interp
   logic                      bound_offset;
   logic                      bound_start;
 
-  // A row at the top of a mesh row other than the first reads the two rows
-  // after the head, because the current row still holds the head.
-  assign bound_offset = (bound_row[4:0] == 5'd0) && (bound_row != '0);
+  // While the head is still the mesh row before bound_row's band, a pass
+  // reads the two rows after the head.
   assign bound_start  = bound_want && (bound_delay == 2'd0)
                         && (rows_complete >= (2'd2 + {1'b0, bound_offset}));
 
@@ -430,6 +429,20 @@ module wdu_mesh_interp
       end else if (finish_step[2]) begin
         bound_ready <= 1'b1;
       end
+    end
+  end
+
+  // Head offset
+  // Set when the last row of a band other than the frame's last is taken,
+  // and cleared by that row's retirement at the edge that moves the head, so
+  // that a pass that waits past it for a late mesh row reads from the new head.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bound_offset <= 1'b0;
+    end else if (retire_one) begin
+      bound_offset <= 1'b0;
+    end else if (take && (bound_row[4:0] == 5'd31) && (bound_row != row_last)) begin
+      bound_offset <= 1'b1;
     end
   end
 

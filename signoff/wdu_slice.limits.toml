@@ -5,7 +5,7 @@
 
 kind  = "block"
 kit   = "asap7"
-cells = 52000
+cells = 26000
 
 # ---- Power -----------------------------------------------------------------
 
@@ -41,6 +41,14 @@ uncertainty_ns = [0.008, 0.030]
 [[goal]]
 figure = "bench_sustained_pixels_per_kcycle"
 min    = 750
+
+# ---- Latency ---------------------------------------------------------------
+
+# Coordinate to RGB without conflicts; the bench prints 'FIGURE
+# first_pixel_latency_cycles N' in every run that measures it
+[[goal]]
+figure = "bench_max_first_pixel_latency_cycles"
+max    = 16
 
 # ---- Outline at RTL freeze -------------------------------------------------
 

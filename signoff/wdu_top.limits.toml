@@ -5,7 +5,7 @@
 
 kind  = "block"
 kit   = "asap7"
-cells = 24000
+cells = 12000
 
 # ---- Power -----------------------------------------------------------------
 

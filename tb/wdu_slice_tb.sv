@@ -98,6 +98,11 @@ module wdu_slice_tb;
   real     cut_offset[$];
   int      stop_row;
 
+  // Late mesh rows: the last mesh row of a frame is held until the slice has
+  // sent pixel (late_column, H-33) of that frame, and then for late_cycles
+  int      late_column[$];
+  int      late_cycles[$];
+
   // Pixel ready patterns
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
@@ -162,6 +167,12 @@ module wdu_slice_tb;
   // Rate measurement
   longint  rate_first_cycle;
   longint  rate_last_cycle;
+
+  // Late mesh test: end of output row H-33, last point of the last mesh row
+  // and first pixel of row H-32, for each frame
+  longint  late_row_end[];
+  longint  late_arrival[];
+  longint  late_band_start[];
 
   // Progress and failures
   bit      reset_done;
@@ -258,6 +269,16 @@ module wdu_slice_tb;
   // ===========================================================================
   // Mesh
   // ===========================================================================
+  task automatic hold_last_row(int frame);
+    int row;
+    row = frame_rows - 33;
+    wait (check_frame > frame ||
+          (check_frame == frame && (check_v > row || (check_v == row && check_u > late_column[frame]))));
+    @(negedge clk);
+    repeat (late_cycles[frame])
+      @(negedge clk);
+  endtask
+
   // A cut abandons the points in flight and restarts at the next planned
   // frame, as the mesh distributor does after a reset or an abort.
   task automatic mesh_frame(int frame, output bit abandoned);
@@ -270,6 +291,8 @@ module wdu_slice_tb;
     abandoned = 0;
     mesh_frame_now = frame;
     for (int row = 0; row < plan_mesh[frame].mesh_rows(); row++) begin
+      if (frame < late_cycles.size() && row == plan_mesh[frame].mesh_rows() - 1)
+        hold_last_row(frame);
       for (int c = 0; c < 31; c++)
         order[c] = c;
       if (mesh_shuffle)
@@ -477,6 +500,10 @@ module wdu_slice_tb;
           rate_last_cycle = cycle;
         if (check_frame == 0 && check_v == quiet_row && check_u == 0)
           quiet_cycle = cycle;
+        if (check_frame < late_cycles.size() && check_v == frame_rows - 33 && check_u == 959)
+          late_row_end[check_frame] = cycle;
+        if (check_frame < late_cycles.size() && check_v == frame_rows - 32 && check_u == 0)
+          late_band_start[check_frame] = cycle;
         if (check_u == 959) begin
           rows_sent++;
           last_eol_cycle = cycle;
@@ -669,6 +696,23 @@ module wdu_slice_tb;
           plan(mesh, (frame == 4) ? 1 : 0);
         end
       end
+      // At strip 3 the last points of frames 2 and 3 arrive one cycle apart,
+      // on either side of the cycle in which mesh row 0 is retired.
+      "late_mesh": begin
+        frame_rows  = 64;
+        late_column = '{959, 959, 912, 913, 959};
+        late_cycles = '{0, 3000, 0, 0, 20000};
+        for (int frame = 0; frame < 5; frame++) begin
+          mesh = new_mesh();
+          case (frame)
+            0:       mesh.identity(0, 0);
+            1:       mesh.stretch(strip, strip_xmin(strip) * ONE, strip_xmax(strip) * ONE + 1000, 300);
+            2, 3:    mesh.identity(0, 512);
+            default: mesh.zoom(1920 * ONE, 32 * ONE, 1005);
+          endcase
+          plan(mesh, frame % 4);
+        end
+      end
       "stalls": begin
         frame_rows       = 64;
         ready_mode       = READY_RANDOM;
@@ -763,6 +807,14 @@ module wdu_slice_tb;
         fail($sformatf("the mesh of frame %0d is not legal: %s", frame, rule));
     end
     need_row = wait_row(plan_mesh[0], strip, 0);
+    late_row_end    = new[late_cycles.size()];
+    late_arrival    = new[late_cycles.size()];
+    late_band_start = new[late_cycles.size()];
+    foreach (late_cycles[frame]) begin
+      late_row_end[frame]    = -1;
+      late_arrival[frame]    = -1;
+      late_band_start[frame] = -1;
+    end
 
     // ---- Reset ------------------------------------------------------------
     rst_n          = 1'b0;
@@ -833,8 +885,11 @@ module wdu_slice_tb;
                latency, wait_row(plan_mesh[0], strip, 0));
       if (need_row_cycle < 0 || need_mesh_cycle < 0)
         fail("first pixel before its inputs were accepted");
-      else if (latency > 100)
-        fail($sformatf("first pixel latency %0d cycles, over 100", latency));
+      else begin
+        $display("FIGURE first_pixel_latency_cycles %0d", latency);
+        if (latency > 16)
+          fail($sformatf("first pixel latency %0d cycles, over 16", latency));
+      end
     end
 
     // ---- Rate ---------------------------------------------------------------
@@ -866,6 +921,13 @@ module wdu_slice_tb;
       fail("range events in a run without clamps");
     if (test == "span12" && range_events == 0)
       fail("no range event for a 12-row span");
+    foreach (late_cycles[frame]) begin
+      $display("frame %0d: row %0d ended at cycle %0d, last mesh row complete at %0d, row %0d began at %0d",
+               frame, frame_rows - 33, late_row_end[frame], late_arrival[frame], frame_rows - 32,
+               late_band_start[frame]);
+      if (late_arrival[frame] < 0 || late_band_start[frame] < 0)
+        fail($sformatf("frame %0d: the last mesh row or the band after it was not seen", frame));
+    end
     if (test == "frames") begin
       $display("next frame's first beat accepted at cycle %0d, last pixel of frame 0 at cycle %0d",
                next_sof_cycle, frame0_end_cycle);
@@ -912,6 +974,8 @@ module wdu_slice_tb;
         if (row1_points == 31)
           need_mesh_cycle = cycle;
       end
+      if (mesh_frame_now < late_cycles.size() && mesh_data[57:51] == 7'(frame_rows / 32))
+        late_arrival[mesh_frame_now] = cycle;
     end
     if (pixels_checked != last_pixels) begin
       last_pixels   = pixels_checked;
