@@ -484,10 +484,9 @@ ci:
 # SIGNOFF_TOP_JOBS, where given, sets the jobs of a top's run, which has the
 # machine to itself (make signoff SIGNOFF_JOBS=7 SIGNOFF_TOP_JOBS=14).
 SIGNOFF_SLICES := signoff-slice signoff-slice-eco
-SIGNOFF_TOPS   := signoff-top signoff-top-eco signoff-top-metal
-SIGNOFF_STEPS  := flat-timing flat-timing-eco flat-timing-metal floorplan-check floorplan-check-top \
-                  floorplan-check-top-metal chains-top scan-slice scan-top fourstate equiv-slice-eco eco-count \
-                  scan-slice-eco scan-top-eco scan-top-metal fourstate-eco fourstate-metal
+SIGNOFF_TOPS   := signoff-top signoff-top-eco
+SIGNOFF_STEPS  := flat-timing flat-timing-eco floorplan-check floorplan-check-top chains-top scan-slice \
+                  scan-top fourstate equiv-slice-eco eco-count scan-slice-eco scan-top-eco fourstate-eco
 
 .PHONY: signoff signoff-slice signoff-top
 
@@ -523,4 +522,3 @@ include handoff.mk
 
 include eco/eco.mk
 include eco/layout.mk
-include eco/metal.mk

@@ -73,13 +73,14 @@
       "+test=workload",
       "+test=frames +ram_flip_write=0 +frames=4",
       "+test=lead",
-      "+test=camstop",
-      "+test=camstop +variant=drop",
-      "+test=camstop +variant=pause",
-      "+test=camstop +variant=skip",
+      "+test=camstop +variant=stop,drop,pause,skip",
       "+test=camstop +variant=skip +skips=2 +rows=96",
-      "+test=resets",
-      "+test=registers"
+      "+test=registers,resets,lock",
+      "+test=latemesh",
+      "+test=camstop +variant=ahead +first_eye=1",
+      "+test=blanking",
+      "+test=linkstall",
+      "+test=camstop +variant=ahead +first_eye=0"
     ]
   },
   "spec": "doc/specification.rst",

@@ -14,10 +14,10 @@
 
 # Each source folder holds its level's routed .odb and .def. The databases
 # are read as they stand, so that the hand-off never starts a layout stage.
-# The slice is the one after the address parity ECO, and the top the one
-# after its metal-only ECO, which holds those slices.
+# The slice is the one after the address parity ECO, and the top holds
+# those slices.
 HANDOFF_SOURCE_wdu_slice ?= build/wdu_slice_eco/final
-HANDOFF_SOURCE_wdu_top   ?= build/wdu_top_metal/final
+HANDOFF_SOURCE_wdu_top   ?= build/wdu_top/final
 
 # Run that made the top's source database, named in the pin order table
 HANDOFF_TOP_RUN ?= 030

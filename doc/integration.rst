@@ -241,9 +241,10 @@ The reset synchronizers are not on a chain.
 The two cameras are expected to be frame-synchronized. A camera that stops
 makes the watchdog abort its eye, and the other eye runs on. The mesh
 source must deliver both eyes' points of a mesh row before any point of the
-next row. It must tag each mesh frame with the number of the camera frame
-it belongs to, counted modulo 4 from 0 for the first camera frame after the
-core reset (specification, sections 6 and 10.2). The display-link
+next row. It must number the mesh frames as the specification gives
+(section 6): 0 for the first mesh frame after a core reset and one more,
+modulo 4, for every later mesh frame, whether or not the camera sends that
+frame. The display-link
 controller must keep to the rules for the pixel readies in the interface
 document (section 6).
 

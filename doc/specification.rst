@@ -78,7 +78,9 @@ first down the mesh columns and then along the row:
    x     = SX >>> 10                                      floor, no rounding
 
 and alike for y with Y, CY and SY. Because the result is a floor of a convex
-combination, the row bounds of section 3.2 hold for every pixel.
+combination, the row bounds of section 3.2 hold for every pixel. A row of
+output pixels starts only when mesh rows j and j+1 are both complete in the
+mesh store (section 5), however late either arrives.
 
 3.2 Row bounds
 --------------
@@ -285,7 +287,10 @@ two frames never share a macro while both are held. A point is 46 bits, ``{X, Y}
 accepts points while it holds fewer than three rows that are not yet
 retired. A row is complete when all 31 of its points have arrived. Mesh row
 j is retired when the reader finishes output row 32j + 31, and at the end
-of a frame the last two rows are retired together.
+of a frame the last two rows are retired together. The interpolator tracks
+which mesh row is the store's head, so output row 32j reads rows j and j+1
+from their own slots whether row j-1 was retired before or after they
+arrived.
 
 Points arrive in row order. Points of one row may arrive in any column
 order. A point carries its frame tag (two bits) and mesh row.
@@ -315,12 +320,14 @@ the frame sequencer raises it for the four slices of an eye.
 A camera that skips a frame leaves its eye waiting in that frame, because
 synchronized slices take the camera frames in order. The watchdog then
 aborts the eye, and the raw distributor counts the missing frame at that
-abort if it finds the camera between frames (section 10.2). With WATCHDOG
-within the bounds of section 10.4 the abort comes before the camera's next
-frame start. That frame therefore carries the number of the next mesh frame
-that reaches the eye, and the eye resynchronizes by the rule above without
-a core reset. An abort within a camera frame ends that frame and leaves the
-numbering alone.
+abort if it finds the camera between frames and the eye done with every
+camera frame that has started (section 10.2). With WATCHDOG within the
+bounds of section 10.4 the abort comes before the camera's next frame
+start. That frame therefore carries the number of the next mesh frame that
+reaches the eye, and the eye resynchronizes by the rule above without a
+core reset. An abort within a camera frame, or one that ends an output
+frame after its camera's last row, ends that frame and leaves the numbering
+alone.
 
 The frames that an eye loses in each case are listed below. A lost frame
 is a mesh frame of the eye that gives no output frame.
@@ -338,17 +345,26 @@ No start after a core reset Each mesh frame ahead of the camera's first frame
                             start, with one counted abort for each
 Mesh ahead or behind        As above, while WATCHDOG is within the bounds of
                             section 10.4
+Abort after the camera's    The frame that the abort ends. Such an abort
+last row                    follows a pixel port that the display link stalls,
+                            and it is not counted.
 Abort in the last mesh band 1 more, since the slices may already hold row 0
                             of the next mesh frame, which the mesh distributor
                             then discards with the rest of that frame
                             (section 10.3)
 Start just before an abort  1 more. A slice that takes the camera frame start
                             before the abort resets it loses the start, while
-                            the slices whose start comes later keep theirs.
-                            A second abort, which finds the camera within the
-                            frame, ends that frame, and the eye resynchronizes
+                            the slices whose start comes later keep theirs. A
+                            second abort ends that frame. It finds the camera
+                            between frames, since the first abort ended the
+                            frame, and is counted, and the eye resynchronizes
                             at the next camera frame.
 =========================== ===================================================
+
+For a camera frame start taken within a few cycles of an abort, which of
+these outcomes occurs is free, since it depends on the delays of the
+distributor's lanes. The eye is in step with the numbering again by its
+second camera frame after the abort.
 
 The numbers are two bits wide and wrap. Each frame start and each counted
 abort adds one modulo 4, so a camera that skips four or more frames still
@@ -364,7 +380,7 @@ reset value of WATCHDOG that is 72.6% of a frame.
 The cases that the rule does not recover, or recovers with the wrong pairing,
 are listed below. Each would need a change that is not made: the slices
 comparing the camera frame number at every ``raw_sof`` (a change of the
-signed-off slice), a mesh queue for each eye, or numbering from time.
+slices' frame matching), a mesh queue for each eye, or numbering from time.
 
 ========================== ========================= =============================
 Case                       Result                    Recovery
@@ -378,16 +394,26 @@ rows before a missed       discards every camera
 frame, or a frame period   frame as older until an
 that changes across the    abort finds its camera
 skip)                      between frames.
-An abort caused by a mesh  The eye loses that mesh   None certain before a core
-more than WATCHDOG late,   frame and the next, and   reset. The camera is held
-after the camera's last    then pairs each camera    for up to a frame period at
-row of the frame           frame with the mesh frame each frame.
-                           after its own.
-A pause within a frame     The first abort ends the  As in the row above.
-longer than WATCHDOG,      frame. A second abort
-followed by the rest of    during the rest of it is
-the frame                  counted, with the result
-                           of the row above.
+A pause within a frame     The first abort ends the  None certain before a core
+longer than WATCHDOG,      frame. If a mesh point    reset when the second abort
+followed by the rest of    then waits on the eye, or is counted. The camera is
+the frame                  the other camera's next   held for up to a frame period
+                           frame start comes more    at each frame.
+                           than WATCHDOG before this
+                           camera's, a second abort
+                           during the rest of the
+                           frame is counted, and the
+                           eye pairs each camera
+                           frame with the mesh frame
+                           after its own. Otherwise
+                           the eye loses that frame
+                           and resynchronizes.
+Both cameras skipping the  No abort, since neither   None certain before an abort
+same frame with no mesh    camera is behind the      or a core reset.
+point waiting on either    other. Each eye pairs
+eye before their next      every later camera frame
+frame start                with the mesh frame
+                           before its own.
 A frame start within a     The short frame is not    None certain before an abort
 frame (a frame of fewer    detected, and the eye's   or a core reset. No abort is
 than H rows)               output is not defined     raised while the eye makes
@@ -400,16 +426,6 @@ FRAME_ROWS at 32           A skip abort can discard  When an abort finds the
                            counts one, and the eye
                            then discards camera
                            frames as older.
-Skipped frames in a row at A whole mesh frame fits   None certain before a core
-FRAME_ROWS below 96        in the three mesh rows    reset. No abort is raised
-                           that a slice holds, so    while the eye makes progress.
-                           the stream does not wait
-                           on the eye, and the
-                           second skipped frame gets
-                           no abort. The eye then
-                           pairs each camera frame
-                           with the mesh frame
-                           before its own.
 ========================== ========================= =============================
 
 7 Throughput and Latency
@@ -575,13 +591,25 @@ camera is between frames after it until its next ``camE_sof``. Beats after
 the ``camE_eol`` of row H - 1 and before the next ``camE_sof`` reach the
 slices, which drop them.
 
+The distributor also counts the camera frames that have started and that
+the eye has not yet finished, up to two. A frame is finished once all four
+slices of the eye have reported its end (``sts_frame_done``, section 10.4),
+and a watchdog abort of the eye ends every frame in progress. A frame start
+that follows no pixel of the eye since its last finished frame or abort is
+counted as the only started frame, since the slices then dropped any frame
+started before it as older than their mesh frame (section 6).
+
 The frame number advances by one at each ``camE_sof`` and at each watchdog
-abort of the eye that finds the camera between frames. It starts at 3 after
-a core reset, so a camera that starts before any abort numbers its first
-frame 0. When an abort and a forwarded frame start fall in the same cycle,
-the abort is counted first, and the frame carries the number after the
-skipped one. A frame start that the distributor forwards before the abort
-belongs to a frame in progress, which the abort ends without a count.
+abort of the eye that finds the camera between frames with no started frame
+unfinished. An abort that ends an output frame after its camera's last row
+is therefore not counted. The number starts at 3 after a core reset, so a
+camera that starts before any abort numbers its first frame 0. When an
+abort and a forwarded frame start fall in the same cycle, the abort is
+counted first, and the frame carries the number after the skipped one. A
+frame start that the distributor forwards before the abort belongs to a
+frame in progress, which the abort ends without a count. For a start beat
+taken within a few cycles of an abort, which of these cases applies is free
+(section 6).
 
 10.3 Mesh distributor
 ---------------------
@@ -596,20 +624,25 @@ arrival order, so a point that waits also holds back the points behind it,
 of either eye.
 
 After a watchdog abort, the distributor discards the eye's points up to the
-first point of row 0 whose frame number differs from that of the last point
-that it delivered to the eye. That is the frame that the slices expected,
-unless they already hold row 0 of the next mesh frame, which happens only in
+first point of row 0 whose frame number differs from that of the last row-0
+point that a slice of the eye took before the abort. Points that wait in
+the eye's lanes at the abort are judged by the same rule, and no lane hands
+a point to the eye's slices from the cycle in which the abort starts to the
+cycle after it ends, so that the first row 0 after the abort reaches the
+slices whole. That row belongs to the frame that the slices expected,
+unless they already held row 0 of the next mesh frame, which happens only in
 the last mesh band of a frame. The next mesh frame is then discarded as
 well, and the eye loses one more frame (section 6).
 
-The eye's watchdog also runs while the stream waits on the eye's own slices
-(section 10.4). A camera that skips frames or stays stopped is therefore
-aborted once for each mesh frame that reaches its eye, and it holds back the
-other eye for at most one watchdog period at each abort. Each of these
-aborts finds the camera between frames and advances its frame number
-(section 10.2), except the first abort of a camera that stops within a
-frame, which ends that frame. The slices then resynchronize by frame number
-(section 6) at the camera's next frame.
+The eye's watchdog also runs while the stream waits on the eye's own slices,
+and while the eye's camera is a frame behind the other camera (section
+10.4). A camera that skips frames or stays stopped is therefore aborted once
+for each mesh frame that reaches its eye, and it holds back the other eye
+for at most one watchdog period at each abort. Each of these aborts finds
+the camera between frames and advances its frame number (section 10.2),
+except the first abort of a camera that stops within a frame, which ends
+that frame. The slices then resynchronize by frame number (section 6) at
+the camera's next frame.
 
 10.4 Frame sequencer
 --------------------
@@ -625,23 +658,38 @@ frame only if all four slices of the eye have sent theirs by the cycle in
 which the abort starts.
 
 Each eye has a watchdog counter, which sees the slices' status one cycle
-late. It counts the cycles in which a slice of the eye is busy or the mesh
-distributor holds a point that waits for the eye's own slices, except while
-a point waits for the other eye's slices, so that a stall of one eye is not
-charged to the other. A slice is busy (``sts_busy``) from the first
-coordinate of a frame until that frame's last pixel leaves. Between frames
-the counter therefore runs only while a mesh point waits, that is, when the
-mesh leads the camera by more than the three rows that a slice holds. The
-counter is cleared when a slice of the eye sends a pixel or finishes a row,
-and during an abort. A camera that never starts, skips a frame or stops
-therefore leads to an abort instead of holding the shared mesh stream.
+late. A slice is busy (``sts_busy``) from the first coordinate of a frame
+until that frame's last pixel leaves, and it takes the first coordinate of
+its next frame as soon as it holds that frame's first two mesh rows, which
+can be long before the camera frame starts. A slice is full while it takes no mesh
+point. The counter counts a cycle in any of the cases below.
+
+- A slice of the eye is busy while the raw distributor holds a started
+  camera frame that the eye has not finished (section 10.2). This count
+  pauses while a point waits for the other eye's slices and a slice of this
+  eye is not full, so that a stall of the other eye is not charged to this
+  one.
+- The mesh distributor holds a point that waits for the eye's own slices.
+- No started camera frame is unfinished, the eye's frame number is one
+  behind the other camera's, and a slice of the eye is busy or every slice
+  of the eye is full. The two cameras are frame-synchronized, so this finds
+  a skipped or missing frame however long the vertical blanking is.
+
+Between frames of two running cameras the counter therefore runs only while
+a mesh point waits, that is, when the mesh leads the camera by more than
+the three rows that a slice holds, and while one camera's frame start lags
+the other's. The counter is cleared when a slice of the eye sends a pixel or
+finishes a row, and during an abort. A camera that never starts, skips a
+frame or stops therefore leads to an abort instead of holding the shared
+mesh stream.
 
 When the count reaches or exceeds a non-zero WATCHDOG value, the sequencer
 starts an abort two cycles later. It holds ``ctl_abort`` of the eye's four
 slices for 8 cycles and sets the eye's abort bit in STATUS. In the first of
 those cycles it makes the mesh distributor discard the eye's points (section
 10.3) and the raw distributor count a skipped frame if the camera is between
-frames (section 10.2). STATUS shows that an eye was aborted, not how often.
+frames with no started frame unfinished (section 10.2). STATUS shows that an
+eye was aborted, not how often.
 
 The bounds of WATCHDOG (W) use the symbols below.
 
@@ -657,13 +705,18 @@ D      Longest time from a camera frame start to the eye's last pixel of the
        frame before, 0 when the eye always finishes first
 L      Longest lag of a mesh row behind the slices' need for it, 0 when the
        mesh always leads
+S      Longest lag of one camera's frame start behind the other's
 ====== ========================================================================
 
-W must exceed L, so that a working eye is never aborted within a frame. When
-the mesh can lead the camera by more than three mesh rows at a frame start,
-W must also exceed Vb + F, since the counter then runs from the last pixel
-of one frame to the first pixel of the next. W must be less than the upper
-bound
+W must exceed S + F and L, so that a working eye is never aborted within a
+frame, since the counter runs from the other camera's frame start to the
+eye's first pixel and while a slice waits for a late mesh row. When the mesh
+can lead the camera by more than three mesh rows at a frame start, W must
+also exceed the longest time from the eye's last pixel of one frame to its
+first pixel of the next, since the counter then runs over that time. That
+time is Vb + F when the eye's last pixel follows its camera's last row, and
+longer when a mesh with vertical steps below 1 ends the output frame
+earlier. W must be less than the upper bound
 
 .. code-block:: text
 
@@ -671,18 +724,22 @@ bound
 
 so that every counted abort comes before the camera's next frame start. The
 counter of an eye whose camera skips frame k starts no later than D + L
-after that frame's start would have been. Its abort follows W later, or 2W
-later in two cases: when the other eye skips the same frame and its abort is
-served first, and when the camera stopped in the last row of the frame
-before and its first abort, which is not counted, comes first. The reset
-value of WATCHDOG is 1,048,576 cycles, which meets the upper bound for
-D + L below 6,236,181 cycles, 74.8% of T. Four aborts in sequence, when both
-cameras stop in their last rows and then miss a frame, need 4W < T - D - L,
-which the reset value meets for D + L below 4,139,029 cycles. The reset
-value meets the lower bound when Vb + F is below it or the mesh leads by no
-more than three mesh rows. Values below the lower bound, 1 to 3 included,
-are not supported. With WATCHDOG at 0 no abort is raised, and a skipped
-frame is not recovered.
+after the other camera's start of that frame. Its abort follows W later, or
+2W later in two cases: when the other eye skips the same frame with the mesh
+more than three rows ahead and its abort is served first, and when the
+camera stopped in the last row of the frame before and its first abort,
+which is not counted, comes first. The reset value of WATCHDOG is 1,048,576
+cycles, which meets the upper bound for D + L below 6,236,181 cycles, 74.8%
+of T. Four aborts in sequence, when both cameras stop in their last rows and
+then miss a frame, need 4W < T - D - L, which the reset value meets for
+D + L below 4,139,029 cycles. The reset value meets the lower bound when
+S + F and L are below it and the mesh leads the camera by no more than three
+mesh rows at a frame start. With the camera at one beat per cycle (section 9.3)
+the time between an eye's frames is over 4.6 million cycles, beyond any
+WATCHDOG within the upper bound, so the mesh must then lead by no more than
+three mesh rows. Values below the lower bound, 1 to 3 included, are not
+supported. With WATCHDOG at 0 no abort is raised, and a skipped frame is not
+recovered.
 
 10.5 Register port
 ------------------
@@ -1453,9 +1510,10 @@ against the limit of 3%. Until the ECO is taken, the word format of section
 18 Frame Height Lock and Layout Revision
 ========================================
 
-Release 1.2 locks the frame height while the cameras run and raises the
-layout revision in ID. Both changes are taken as a metal-only ECO of the
-routed top. They add no flop and leave the slices as they are.
+The frame height is locked while the cameras run, and ID carries the
+layout revision of the top. Both were added in release 1.2 as a metal-only
+ECO of the routed top, and release 1.3 holds them in the top's RTL. They add
+no flop and leave the slices as they are.
 
 18.1 Function
 -------------
@@ -1504,12 +1562,13 @@ Layout                                       ID
 Release 1.1, with the slices of section 17   0x5744_0100
 Release 1.2 base, with spare cells added     0x5744_0100
 Release 1.2, after the metal-only ECO        0x5744_0101
+Release 1.3, with the lock in the RTL        0x5744_0101
 ============================================ ============
 
 The address-parity ECO of section 17 changed only the slices and left ID as
 it was. The release 1.2 base layout adds spare cells to the top and has no
-metal change of its own. Only the layout after the metal-only ECO is the
-released 1.2 product.
+metal change of its own. Release 1.3 lays the top out again and has no
+metal-only ECO, so its layout revision stays at 1.
 
 18.2 Requests that meet
 -----------------------
@@ -1688,51 +1747,19 @@ is answered as given there.
 18.4 Change
 -----------
 
-In the RTL each raw distributor brings its ``aligned`` flag out on a new
-output, ``frame_started``. The top ORs the two into ``frame_rows_lock``, and
-the register file takes it as a new input and gates ``write_frame_rows``
-with it. BLOCK_ID becomes 0x5744_0101. The distributors gain this internal
-port, but no port of the top changes, and no flop or scan chain is added.
+In the RTL each raw distributor brings its ``aligned`` flag out as
+``frame_started``. The top ORs the two into ``frame_rows_lock``, and the
+register file gates ``write_frame_rows`` with it. BLOCK_ID is 0x5744_0101.
+No port of the top changes, and no flop or scan chain is added. In release
+1.2 the same logic was built from five spare cells of the routed top, in
+metal and via layers alone.
 
-In the routed top the logic is built from spare cells, so only the metal
-and via layers change. The read path of release 1.1 already decodes address
-0x0000 and the read enable: the ECO's plan finds those two nets by
-simulating the read multiplexer, and the equivalence check proves the
-result. The change therefore takes five spare cells and no flop, listed
-below with the cells of the release 1.2 layout.
-
-======================= ========================================= ============
-Signal                  Logic                                     Spare cells
-======================= ========================================= ============
-Inverted lock           AND2 of the inverted outputs of the two   spare_14_5
-                        ``aligned`` flops, in the channel
-Inverted lock, repeated Two BUFx4f along the 312 um from the      spare_14_2,
-                        channel to the register file, the first   spare_18_2
-                        in the same group as the AND2
-FRAME_ROWS write enable AND2 of the release 1.1 write-enable net  spare_28_5
-                        and the inverted lock, driving every load
-                        of that net
-Read data, bit 0        AO21 of the existing address-0x0000       spare_27_6
-                        decode AND the existing read enable, OR
-                        the release 1.1 D input of
-                        ``read_data[0]``
-======================= ========================================= ============
-
-The write gate acts on the write-enable term only. The synthesized
-write-enable net is already held low by the synchronized core reset, and
-the reset loads 3840 through a term of its own, so the gate cannot keep a
-height through a core reset. FRAME_ROWS and the flags are reset at the same
-edge.
-
-Bit 0 of the ID value was 0. The address decode and the read enable are
-exactly the condition under which the RTL loads the read-data hold register
-from address 0x0000, so bit 0 of the hold register loads 1 on a read of ID
-and follows its release 1.1 logic otherwise, as the patched RTL does. The
-register port holds ``access_valid`` low while the core is in reset, so
+The write gate acts on the write-enable term only, and the core reset
+loads 3840 through a term of its own, so the gate cannot keep a height
+through a core reset. FRAME_ROWS and the flags are reset at the same edge.
+The register port holds ``access_valid`` low while the core is in reset, so
 reads across a reset are answered as in release 1.1 (interface document,
-section 7.2). The ECO's equivalence check compares the netlist with the
-patched RTL.
+section 7.2).
 
 Each flag drives a single-cycle path to the FRAME_ROWS flops, which has no
-timing exception and is timed by the ECO's own sign-off. Until the ECO is
-taken, ID reads 0x5744_0100 and every write to FRAME_ROWS takes effect.
+timing exception.

@@ -1,6 +1,6 @@
 --- a/tb/wdu_top_tb.sv
 +++ b/tb/wdu_top_tb.sv
-@@ -275,6 +275,7 @@
+@@ -281,6 +281,7 @@
    longint eye_gap_max [2]           = '{0, 0};
    longint eye_gap_end [2]           = '{0, 0};
    int     fault_stream              = -1;
@@ -8,7 +8,7 @@
  
    // ==========================================================================
    // Expected pixels
-@@ -529,7 +530,7 @@
+@@ -583,7 +584,7 @@
      // The flipped ring words reach at most columns 0 to 15 and rows 0 to 3
      if (rgb !== 30'(expected)) begin
        pixel_faults[k]++;
@@ -17,7 +17,7 @@
          fail($sformatf("stream %0d mesh %0d camera %0d u %0d v %0d: expected %h got %h (rule: pixel value)",
                         k, frame_mesh[k], frame_cam[k], u, v, expected, rgb));
      end
-@@ -1095,6 +1096,69 @@
+@@ -1206,6 +1207,69 @@
    endtask
  
    // ==========================================================================
@@ -87,11 +87,11 @@
    // Test: strip lead at the mesh bounds
    // ==========================================================================
    // Source rows fall by 8 rows across every strip at a vertical step of 0.8,
-@@ -1838,6 +1902,7 @@
-       "camstop":   test_camstop();
-       "resets":    test_resets();
-       "registers": test_registers();
-+      "alias":     test_alias();
-       default:     fail($sformatf("unknown test %s", test_name));
-     endcase
-     end_run();
+@@ -2531,6 +2595,7 @@
+       "linkstall":  test_linkstall();
+       "resets":     test_resets();
+       "registers":  test_registers();
++      "alias":      test_alias();
+       "lock": begin
+         test_lock();
+         restart_bench();

@@ -16,6 +16,12 @@ module wdu_frame_sequencer (
 
   // ---- Distributors -------------------------------------------------------
   input  logic [1:0]       eye_stall,
+  input  logic [1:0]       eye_full,
+  input  logic [1:0]       frame_pending,
+  input  logic [1:0][1:0]  frame_number,
+  output logic [1:0]       frame_complete,
+  output logic [1:0]       frame_output,
+  output logic [1:0]       abort_starting,
 
   // ---- Control and status -------------------------------------------------
   input  logic [31:0]      watchdog_limit,
@@ -88,6 +94,9 @@ module wdu_frame_sequencer (
     logic        complete;
     logic        counted;
     logic        progress;
+    logic        behind;
+    logic        waiting;
+    logic        started_busy;
     logic        active;
     logic [31:0] count;
     logic        expired;
@@ -115,14 +124,32 @@ module wdu_frame_sequencer (
       end
     end
 
+    assign frame_complete[e] = counted;
+
+    // ---- Pixels since the last finished frame -----------------------------
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        frame_output[e] <= 1'b0;
+      end else begin
+        frame_output[e] <= |taken[4*e +: 4] || (frame_output[e] && !counted && !abort_start);
+      end
+    end
+
     // ---- Watchdog ---------------------------------------------------------
-    // The count pauses while the mesh stream waits for the other eye's
-    // slices, since this eye cannot progress without the next points. It
-    // also runs while the stream waits for this eye's slices when they are
-    // idle, so that a camera that never starts or stays stopped is aborted
-    // and cannot hold up the other eye for longer than one watchdog period.
-    assign progress = |taken[4*e +: 4] || |row_done[4*e +: 4];
-    assign active   = (|busy[4*e +: 4] || eye_stall[e]) && !eye_stall[1-e];
+    // A slice starts its next frame as soon as it holds that frame's first
+    // mesh row, so busy slices count only on a camera frame that has
+    // started. Between frames the eye counts while its camera is one frame
+    // behind the other and its slices are busy or full, which finds a
+    // skipped frame however long the blanking. While the stream waits for
+    // the other eye's slices, a started frame counts only if every slice of
+    // this eye is full, so that a stall of the other eye is not charged to
+    // this one.
+    assign progress     = |taken[4*e +: 4] || |row_done[4*e +: 4];
+    assign behind       = 2'(frame_number[1-e] - frame_number[e]) == 2'd1;
+    assign waiting      = !frame_pending[e] && behind && (|busy[4*e +: 4] || eye_full[e]);
+    assign started_busy = |busy[4*e +: 4] && frame_pending[e];
+    assign active       = waiting || eye_stall[e]
+                       || (started_busy && !(eye_stall[1-e] && !eye_full[e]));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -139,7 +166,8 @@ module wdu_frame_sequencer (
     end
 
     // ---- Abort ------------------------------------------------------------
-    assign abort_start = expired && !eye_abort[e];
+    assign abort_start       = expired && !eye_abort[e];
+    assign abort_starting[e] = abort_start;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin

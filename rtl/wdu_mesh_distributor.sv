@@ -15,8 +15,11 @@ module wdu_mesh_distributor
   input  logic [127:0]     mesh_data,
 
   // ---- Frame sequencer ----------------------------------------------------
+  input  logic [1:0]       abort_starting,
+  input  logic [1:0]       eye_abort,
   input  logic [1:0]       abort_event,
   output logic [1:0]       eye_stall,
+  output logic [1:0]       eye_full,
 
   // ---- Slice mesh ports ---------------------------------------------------
   output logic [7:0]       point_valid,
@@ -34,24 +37,30 @@ module wdu_mesh_distributor
   logic                          slot_eye;
   logic [FRAME_TAG_BITS-1:0]     slot_frame;
   logic [MESH_ROW_BITS-1:0]      slot_row;
-  logic                          slot_resume;
-  logic                          slot_drop;
   logic [6:0]                    slot_column;
   logic [3:0]                    slot_hit;
   logic [3:0][LOCAL_BITS-1:0]    slot_local;
   logic [7:0]                    slot_target;
 
-  logic [1:0]                    discard;
-  logic [1:0][FRAME_TAG_BITS-1:0] last_frame;
   logic [7:0]                    pending;
-  logic [7:0]                    live;
   logic [7:0]                    lane_ready;
   logic                          fork_free;
   logic                          load;
   logic [FRAME_TAG_BITS-1:0]     fork_frame;
   logic [MESH_ROW_BITS-1:0]      fork_row;
+  logic                          fork_row_zero;
   logic [3:0][LOCAL_BITS-1:0]    fork_local;
   logic [POINT_BITS-1:0]         fork_position;
+
+  logic [1:0][FRAME_TAG_BITS-1:0] last_frame;
+  logic [1:0][FRAME_TAG_BITS-1:0] abort_frame;
+  logic [1:0][FRAME_TAG_BITS-1:0] abort_frame_next;
+  logic [7:0]                    lane_valid;
+  logic [7:0]                    lane_row_zero;
+  logic [7:0]                    lane_discard;
+  logic [7:0]                    lane_present;
+  logic [7:0]                    lane_drop;
+  logic [7:0]                    lane_taken;
 
   // ---- Response register --------------------------------------------------
   assign take = mesh_valid && mesh_ready;
@@ -100,42 +109,10 @@ module wdu_mesh_distributor
     assign slot_local[k] = LOCAL_BITS'(slot_column - 7'(FIRST));
   end
 
-  // ---- Discard after an abort ---------------------------------------------
-  // After an abort the rest of the eye's mesh frame is dropped, up to the
-  // first point of row 0 with another frame tag. Delivery never resumes in
-  // the middle of a row, and a mesh frame sent ahead of the camera's
-  // restart still reaches the slices.
-  assign slot_resume = discard[slot_eye] && slot_row == '0
-                    && slot_frame != last_frame[slot_eye];
-  assign slot_drop   = discard[slot_eye] && !slot_resume;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      discard    <= '0;
-      last_frame <= '0;
-    end else begin
-      for (int e = 0; e < 2; e++) begin
-        if (abort_event[e]) begin
-          discard[e] <= 1'b1;
-        end else if (load && slot_eye == 1'(e) && slot_resume) begin
-          discard[e] <= 1'b0;
-        end
-        if (load && slot_eye == 1'(e) && !slot_drop) begin
-          last_frame[e] <= slot_frame;
-        end
-      end
-    end
-  end
-
-  assign slot_target = slot_drop ? 8'b0
-                     : slot_eye  ? {slot_hit, 4'b0}
-                     :             {4'b0, slot_hit};
+  assign slot_target = slot_eye ? {slot_hit, 4'b0} : {4'b0, slot_hit};
 
   // ---- Fork ---------------------------------------------------------------
-  // A point of an eye under abort is dropped from the fork at once, so that
-  // the stream moves on to the other eye's points.
-  assign live      = pending & ~{{4{discard[1]}}, {4{discard[0]}}};
-  assign fork_free = &(~live | lane_ready);
+  assign fork_free = &(~pending | lane_ready);
   assign load      = slot_valid && fork_free;
 
   always_ff @(posedge clk) begin
@@ -144,7 +121,7 @@ module wdu_mesh_distributor
     end else if (load) begin
       pending <= slot_target;
     end else begin
-      pending <= live & ~lane_ready;
+      pending <= pending & ~lane_ready;
     end
   end
 
@@ -152,36 +129,99 @@ module wdu_mesh_distributor
     if (load) begin
       fork_frame    <= slot_frame;
       fork_row      <= slot_row;
+      fork_row_zero <= slot_row == '0;
       fork_local    <= slot_local;
       fork_position <= slot[45:0];
     end
   end
 
+  // ---- Frame delivered to each eye ----------------------------------------
+  // The frame of the last row-0 point that a slice of the eye took. The
+  // abort latches it, and the eye's lanes then drop every point up to the
+  // first point of row 0 of another frame.
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      abort_frame_next[e] = abort_event[e] ? last_frame[e] : abort_frame[e];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_frame  <= '0;
+      abort_frame <= '0;
+    end else begin
+      abort_frame <= abort_frame_next;
+      for (int n = 0; n < 8; n++) begin
+        if (lane_taken[n] && lane_row_zero[n]) begin
+          last_frame[n / 4] <= point_data[n][59:58];
+        end
+      end
+    end
+  end
+
   // ---- Stall report -------------------------------------------------------
+  // Lanes that drop after an abort do not wait on their slices.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       eye_stall <= '0;
+      eye_full  <= '0;
     end else begin
-      eye_stall[0] <= |(live[3:0] & ~lane_ready[3:0]);
-      eye_stall[1] <= |(live[7:4] & ~lane_ready[7:4]);
+      eye_stall[0] <= |(pending[3:0] & ~lane_ready[3:0] & ~lane_discard[3:0]);
+      eye_stall[1] <= |(pending[7:4] & ~lane_ready[7:4] & ~lane_discard[7:4]);
+      eye_full[0]  <= &(~point_ready[3:0]);
+      eye_full[1]  <= &(~point_ready[7:4]);
     end
   end
 
   // ---- Lane stages --------------------------------------------------------
+  // Each lane holds one point and takes a new one every other cycle at
+  // most. Its valid to the slice is a register, cleared from the cycle in
+  // which an abort starts to the cycle after it ends, so that no point is
+  // handed to a slice that its abort then resets.
   for (genvar n = 0; n < 8; n++) begin : g_lane
-    wdu_top_elastic #(
-      .WIDTH   (60),
-      .ENTRIES (1)
-    ) u_lane (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .in_valid  (live[n]),
-      .in_ready  (lane_ready[n]),
-      .in_data   ({fork_frame, fork_row, fork_local[n % 4], fork_position}),
-      .out_valid (point_valid[n]),
-      .out_ready (point_ready[n]),
-      .out_data  (point_data[n])
-    );
+    localparam int EYE = n / 4;
+
+    logic                      push;
+    logic                      resume;
+    logic                      next_resume;
+    logic                      next_discard;
+    logic                      hold;
+    logic [FRAME_TAG_BITS-1:0] next_frame;
+    logic                      next_row_zero;
+
+    assign push = pending[n] && lane_ready[n];
+
+    assign resume        = lane_row_zero[n] && point_data[n][59:58] != abort_frame[EYE];
+    assign lane_drop[n]  = lane_valid[n] && lane_discard[n] && !resume;
+    assign lane_taken[n] = point_valid[n] && point_ready[n];
+    assign point_valid[n] = lane_valid[n] && lane_present[n];
+
+    assign next_frame    = push ? fork_frame : point_data[n][59:58];
+    assign next_row_zero = push ? fork_row_zero : lane_row_zero[n];
+    assign next_resume   = next_row_zero && next_frame != abort_frame_next[EYE];
+    assign next_discard  = abort_event[EYE] || (lane_discard[n] && !(lane_valid[n] && resume));
+    assign hold          = abort_starting[EYE] || eye_abort[EYE];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        lane_valid[n]   <= 1'b0;
+        lane_ready[n]   <= 1'b0;
+        lane_discard[n] <= 1'b0;
+        lane_present[n] <= 1'b0;
+      end else begin
+        lane_valid[n]   <= push || (lane_valid[n] && !lane_taken[n] && !lane_drop[n]);
+        lane_ready[n]   <= !push && !(lane_valid[n] && !lane_taken[n] && !lane_drop[n]);
+        lane_discard[n] <= next_discard;
+        lane_present[n] <= !hold && !(next_discard && !next_resume);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (push) begin
+        point_data[n]    <= {fork_frame, fork_row, fork_local[n % 4], fork_position};
+        lane_row_zero[n] <= fork_row_zero;
+      end
+    end
   end
 
 endmodule

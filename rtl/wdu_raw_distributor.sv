@@ -18,7 +18,11 @@ module wdu_raw_distributor
 
   // ---- Frame sequencer ----------------------------------------------------
   input  logic                  abort_event,
+  input  logic                  frame_complete,
+  input  logic                  frame_output,
   input  logic [FRAME_ROW_BITS-1:0] frame_rows,
+  output logic                  frame_pending,
+  output logic [FRAME_TAG_BITS-1:0] frame_number,
 
   // ---- Slice raw ports ----------------------------------------------------
   output logic [3:0]            raw_valid,
@@ -26,7 +30,10 @@ module wdu_raw_distributor
   output logic [3:0][47:0]      raw_data,
   output logic [3:0]            raw_sof,
   output logic [3:0]            raw_eol,
-  output logic [3:0][1:0]       raw_frame
+  output logic [3:0][1:0]       raw_frame,
+
+  // ---- Register file ------------------------------------------------------
+  output logic                  frame_started
 );
 
   localparam int STRIP_BEATS   = STRIP_COLUMNS / BEAT_SAMPLES;
@@ -47,6 +54,8 @@ module wdu_raw_distributor
   logic                      frame_open;
   logic [FRAME_ROW_BITS-1:0] row_count;
   logic                      skip;
+  logic                      frame_start;
+  logic [1:0]                frames_ahead;
   logic [FRAME_TAG_BITS-1:0] frame_base;
   logic [9:0]                beat_index;
   logic                      beat_first_row;
@@ -97,12 +106,39 @@ module wdu_raw_distributor
     end
   end
 
+  // The register file locks FRAME_ROWS from the first frame start on.
+  assign frame_started = aligned;
+
+  // ---- Frames ahead of the eye --------------------------------------------
+  // Camera frames started and not yet finished by all four slices, up to
+  // two. An abort ends the frames in progress. A start that follows no pixel
+  // since the eye's last finished frame counts as the only one, since the
+  // slices dropped any frame started before it as older than their mesh.
+  assign frame_start   = load && beat_sof;
+  assign frame_pending = frames_ahead != 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frames_ahead <= '0;
+    end else if (abort_event) begin
+      frames_ahead <= {1'b0, frame_start};
+    end else if (frame_start && !frame_output) begin
+      frames_ahead <= 2'd1;
+    end else if (frame_start && !frame_complete && frames_ahead != 2'd2) begin
+      frames_ahead <= frames_ahead + 1'b1;
+    end else if (frame_complete && !frame_start && frames_ahead != 2'd0) begin
+      frames_ahead <= frames_ahead - 1'b1;
+    end
+  end
+
   // ---- Frame number -------------------------------------------------------
-  // An abort that finds the camera between frames counts the frame that the
-  // camera skipped, ahead of a frame start taken in the same cycle. The
-  // count resets to 3 so that the first frame after reset is 0.
-  assign skip       = abort_event && !frame_open;
-  assign frame_base = frame_count + FRAME_TAG_BITS'(skip);
+  // An abort counts the frame that the camera skipped only when it finds the
+  // camera between frames and the eye done with every started frame, ahead
+  // of a frame start taken in the same cycle. The count resets to 3 so that
+  // the first frame after reset is 0.
+  assign skip         = abort_event && !frame_open && !frame_pending;
+  assign frame_base   = frame_count + FRAME_TAG_BITS'(skip);
+  assign frame_number = frame_count;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -112,13 +148,13 @@ module wdu_raw_distributor
     end else begin
       frame_count <= load ? beat_frame : frame_base;
 
-      if (load && beat_sof) begin
+      if (frame_start) begin
         row_count <= '0;
       end else if (load && beat_eol) begin
         row_count <= row_count + 1'b1;
       end
 
-      if (load && beat_sof) begin
+      if (frame_start) begin
         frame_open <= 1'b1;
       end else if (abort_event) begin
         frame_open <= 1'b0;

@@ -25,6 +25,9 @@ module wdu_register_file
   input  logic [1:0][31:0]          frames_eye,
   input  logic [7:0][31:0]          cycles,
 
+  // ---- Frame starts -------------------------------------------------------
+  input  logic                      frame_rows_lock,
+
   // ---- Configuration ------------------------------------------------------
   output logic [FRAME_ROW_BITS-1:0] frame_rows,
   output logic [31:0]               watchdog_limit
@@ -39,7 +42,7 @@ module wdu_register_file
   localparam logic [15:0] ADDRESS_FRAMES_EYE1 = 16'h0014;
   localparam logic [15:0] ADDRESS_CYCLES      = 16'h0020;
 
-  localparam logic [31:0]               BLOCK_ID         = 32'h5744_0100;
+  localparam logic [31:0]               BLOCK_ID         = 32'h5744_0101;
   localparam logic [FRAME_ROW_BITS-1:0] RESET_FRAME_ROWS = FRAME_ROW_BITS'(3840);
   localparam logic [31:0]               RESET_WATCHDOG   = 32'h0010_0000;
 
@@ -68,7 +71,10 @@ module wdu_register_file
 
   // ---- Writes -------------------------------------------------------------
   assign write_enable     = access_valid && access_write;
-  assign write_frame_rows = write_enable && access_address == ADDRESS_FRAME_ROWS;
+  // FRAME_ROWS is locked from the first camera frame start after a core
+  // reset, so that writers and readers of the rings keep one height. A
+  // locked write is acknowledged and ignored.
+  assign write_frame_rows = write_enable && access_address == ADDRESS_FRAME_ROWS && !frame_rows_lock;
   assign write_watchdog   = write_enable && access_address == ADDRESS_WATCHDOG;
   assign write_status     = write_enable && access_address == ADDRESS_STATUS;
 

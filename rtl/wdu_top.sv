@@ -120,10 +120,17 @@ module wdu_top
   logic [7:0]                busy;
   logic [1:0]                eye_abort;
   logic [1:0]                eye_stall;
+  logic [1:0]                eye_full;
+  logic [1:0]                abort_starting;
+  logic [1:0]                frame_pending;
+  logic [1:0][1:0]           frame_number;
+  logic [1:0]                frame_complete;
+  logic [1:0]                frame_output;
   logic [1:0]                abort_event;
   logic [1:0][31:0]          frames_eye;
   logic [7:0][31:0]          cycles;
   logic [FRAME_ROW_BITS-1:0] frame_rows;
+  logic [1:0]                frame_started;
   logic [31:0]               watchdog_limit;
 
   logic                      access_valid;
@@ -157,54 +164,67 @@ module wdu_top
 
   // ---- Raw distributor, camera 0 ------------------------------------------
   wdu_raw_distributor u_raw_distributor0 (
-    .clk         (clk),
-    .rst_n       (core_rst_n),
-    .cam_valid   (cam0_valid),
-    .cam_ready   (camera_ready[0]),
-    .cam_data    (cam0_data),
-    .cam_sof     (cam0_sof),
-    .cam_eol     (cam0_eol),
-    .abort_event (abort_event[0]),
-    .frame_rows  (frame_rows),
-    .raw_valid   (raw_valid[3:0]),
-    .raw_ready   (raw_ready[3:0]),
-    .raw_data    (raw_data[3:0]),
-    .raw_sof     (raw_sof[3:0]),
-    .raw_eol     (raw_eol[3:0]),
-    .raw_frame   (raw_frame[3:0])
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .cam_valid      (cam0_valid),
+    .cam_ready      (camera_ready[0]),
+    .cam_data       (cam0_data),
+    .cam_sof        (cam0_sof),
+    .cam_eol        (cam0_eol),
+    .abort_event    (abort_event[0]),
+    .frame_complete (frame_complete[0]),
+    .frame_output   (frame_output[0]),
+    .frame_rows     (frame_rows),
+    .frame_pending  (frame_pending[0]),
+    .frame_number   (frame_number[0]),
+    .raw_valid      (raw_valid[3:0]),
+    .raw_ready      (raw_ready[3:0]),
+    .raw_data       (raw_data[3:0]),
+    .raw_sof        (raw_sof[3:0]),
+    .raw_eol        (raw_eol[3:0]),
+    .raw_frame      (raw_frame[3:0]),
+    .frame_started  (frame_started[0])
   );
 
   // ---- Raw distributor, camera 1 ------------------------------------------
   wdu_raw_distributor u_raw_distributor1 (
-    .clk         (clk),
-    .rst_n       (core_rst_n),
-    .cam_valid   (cam1_valid),
-    .cam_ready   (camera_ready[1]),
-    .cam_data    (cam1_data),
-    .cam_sof     (cam1_sof),
-    .cam_eol     (cam1_eol),
-    .abort_event (abort_event[1]),
-    .frame_rows  (frame_rows),
-    .raw_valid   (raw_valid[7:4]),
-    .raw_ready   (raw_ready[7:4]),
-    .raw_data    (raw_data[7:4]),
-    .raw_sof     (raw_sof[7:4]),
-    .raw_eol     (raw_eol[7:4]),
-    .raw_frame   (raw_frame[7:4])
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .cam_valid      (cam1_valid),
+    .cam_ready      (camera_ready[1]),
+    .cam_data       (cam1_data),
+    .cam_sof        (cam1_sof),
+    .cam_eol        (cam1_eol),
+    .abort_event    (abort_event[1]),
+    .frame_complete (frame_complete[1]),
+    .frame_output   (frame_output[1]),
+    .frame_rows     (frame_rows),
+    .frame_pending  (frame_pending[1]),
+    .frame_number   (frame_number[1]),
+    .raw_valid      (raw_valid[7:4]),
+    .raw_ready      (raw_ready[7:4]),
+    .raw_data       (raw_data[7:4]),
+    .raw_sof        (raw_sof[7:4]),
+    .raw_eol        (raw_eol[7:4]),
+    .raw_frame      (raw_frame[7:4]),
+    .frame_started  (frame_started[1])
   );
 
   // ---- Mesh distributor ---------------------------------------------------
   wdu_mesh_distributor u_mesh_distributor (
-    .clk         (clk),
-    .rst_n       (core_rst_n),
-    .mesh_valid  (mesh_valid),
-    .mesh_ready  (mesh_ready_register),
-    .mesh_data   (mesh_data),
-    .abort_event (abort_event),
-    .eye_stall   (eye_stall),
-    .point_valid (point_valid),
-    .point_ready (point_ready),
-    .point_data  (point_data)
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .mesh_valid     (mesh_valid),
+    .mesh_ready     (mesh_ready_register),
+    .mesh_data      (mesh_data),
+    .abort_starting (abort_starting),
+    .eye_abort      (eye_abort),
+    .abort_event    (abort_event),
+    .eye_stall      (eye_stall),
+    .eye_full       (eye_full),
+    .point_valid    (point_valid),
+    .point_ready    (point_ready),
+    .point_data     (point_data)
   );
 
   // ---- Frame sequencer ----------------------------------------------------
@@ -220,6 +240,12 @@ module wdu_top
     .pixel_taken      (pixel_taken),
     .pixel_first      (pixel_first),
     .eye_stall        (eye_stall),
+    .eye_full         (eye_full),
+    .frame_pending    (frame_pending),
+    .frame_number     (frame_number),
+    .frame_complete   (frame_complete),
+    .frame_output     (frame_output),
+    .abort_starting   (abort_starting),
     .watchdog_limit   (watchdog_limit),
     .eye_abort        (eye_abort),
     .abort_event      (abort_event),
@@ -259,6 +285,7 @@ module wdu_top
     .abort_event       (abort_event),
     .frames_eye        (frames_eye),
     .cycles            (cycles),
+    .frame_rows_lock   (|frame_started),
     .frame_rows        (frame_rows),
     .watchdog_limit    (watchdog_limit)
   );

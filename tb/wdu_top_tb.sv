@@ -28,13 +28,14 @@ module wdu_top_tb;
   localparam logic [15:0] ADDR_FRAMES_EYE1 = 16'h0014;
   localparam logic [15:0] ADDR_CYCLES      = 16'h0020;
 
-  localparam logic [31:0] ID_VALUE         = 32'h5744_0100;
+  localparam logic [31:0] ID_VALUE         = 32'h5744_0101;
   localparam logic [31:0] FRAME_ROWS_RESET = 32'd3840;
   localparam logic [31:0] WATCHDOG_RESET   = 32'h0010_0000;
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
   localparam int READY_SLOW   = 2;
+  localparam int READY_LOW    = 3;
 
   // ==========================================================================
   // Clocks
@@ -234,6 +235,7 @@ module wdu_top_tb;
   longint camera_one_end     = 0;
   longint cam_stop_cycle [2] = '{0, 0};
   longint cam_sof_cycle [2][MAX_FRAMES];
+  int     cam_ended [2]      = '{0, 0};
 
   // A camera frame's index counts camera frame periods, as its number in
   // the raw distributor does. A skipped period keeps its index and sends
@@ -262,6 +264,10 @@ module wdu_top_tb;
   int     done_mesh [STREAMS][MAX_FRAMES];
   longint row_first [STREAMS][MAX_ROWS];
   longint row_last [STREAMS][MAX_ROWS];
+  int     frames_started [STREAMS]  = '{default: 0};
+  int     start_mesh [STREAMS][MAX_FRAMES];
+  int     start_cam [STREAMS][MAX_FRAMES];
+  longint start_cycle [STREAMS][MAX_FRAMES];
   int     ready_mode [STREAMS]      = '{default: READY_ALWAYS};
   int     ready_percent             = 100;
   bit     resync_eye [2]            = '{0, 0};
@@ -392,15 +398,16 @@ module wdu_top_tb;
   // ==========================================================================
   function automatic void restart_monitors();
     for (int k = 0; k < STREAMS; k++) begin
-      in_frame[k]     = 0;
-      pos_u[k]        = 0;
-      pos_v[k]        = 0;
-      last_mesh[k]    = -1;
-      last_cam[k]     = -1;
-      frames_done[k]  = 0;
-      rows_total[k]   = 0;
-      range_seen[k]   = 0;
-      frame_cycles[k] = 0;
+      in_frame[k]       = 0;
+      pos_u[k]          = 0;
+      pos_v[k]          = 0;
+      last_mesh[k]      = -1;
+      last_cam[k]       = -1;
+      frames_done[k]    = 0;
+      frames_started[k] = 0;
+      rows_total[k]     = 0;
+      range_seen[k]     = 0;
+      frame_cycles[k]   = 0;
     end
   endfunction
 
@@ -424,12 +431,39 @@ module wdu_top_tb;
     return -1;
   endfunction
 
+  // Finds the camera and mesh frame, among those sent, whose pixel (0,0) a
+  // stream sent as rgb
+  function automatic bit find_pairing(int k, logic [29:0] rgb, output int mesh, output int camera);
+    int eye;
+    int expected;
+    bit range_error;
+    eye    = k / 4;
+    mesh   = -1;
+    camera = -1;
+    for (int m = 0; m < mesh_started && m < MAX_FRAMES; m++)
+      for (int c = 0; c < cam_started[eye] && c < MAX_FRAMES; c++) begin
+        if (cam_skipped[eye][c])
+          continue;
+        expected_pixel(mesh_table[m][eye], data_seed, eye, c, k % 4, 0, 0, expected, range_error);
+        if (rgb === 30'(expected)) begin
+          mesh   = m;
+          camera = c;
+          return 1;
+        end
+      end
+    return 0;
+  endfunction
+
   // Picks the mesh and camera frame of a new output frame. After an abort the
   // slice may pair any later mesh frame with the camera frame of the same
   // number, so the first pixel chooses among those pairings.
+  //
+  // A first pixel that belongs to another pairing than the expected one is
+  // reported once, and the stream's pixels are then checked against it.
   function automatic void choose_frame(int k, logic [29:0] rgb);
     int eye;
     int strip;
+    int mesh;
     int camera;
     int expected;
     bit range_error;
@@ -445,6 +479,13 @@ module wdu_top_tb;
       end
       if (frame_cam[k] >= cam_started[eye])
         fail($sformatf("stream %0d: frame start before camera %0d frame %0d was sent", k, eye, frame_cam[k]));
+      expected_pixel(mesh_table[frame_mesh[k]][eye], data_seed, eye, frame_cam[k], strip, 0, 0, expected, range_error);
+      if (rgb !== 30'(expected) && find_pairing(k, rgb, mesh, camera)) begin
+        fail($sformatf("stream %0d: frame after mesh %0d, camera %0d is camera frame %0d with mesh frame %0d, expected camera frame %0d with mesh frame %0d (rule: frames follow in order)",
+                       k, last_mesh[k], last_cam[k], camera, mesh, frame_cam[k], frame_mesh[k]));
+        frame_mesh[k] = mesh;
+        frame_cam[k]  = camera;
+      end
       return;
     end
 
@@ -460,6 +501,13 @@ module wdu_top_tb;
       end
     end
 
+    if (find_pairing(k, rgb, mesh, camera)) begin
+      fail($sformatf("stream %0d: frame after mesh %0d, camera %0d is camera frame %0d with mesh frame %0d, not a later pair of equal numbers (rule: frame pairing)",
+                     k, last_mesh[k], last_cam[k], camera, mesh));
+      frame_mesh[k] = mesh;
+      frame_cam[k]  = camera;
+      return;
+    end
     frame_mesh[k] = minimum(last_mesh[k] + 1, maximum(mesh_started - 1, 0));
     frame_cam[k]  = matching_camera(k, frame_mesh[k]);
     fail($sformatf("stream %0d: frame start (0,0) rgb %h matches no mesh and camera frame of equal number after mesh %0d, camera %0d (rule: frame pairing)",
@@ -508,6 +556,12 @@ module wdu_top_tb;
       pos_u[k]       = 0;
       pos_v[k]       = 0;
       frame_first[k] = cycle;
+      if (frames_started[k] < MAX_FRAMES) begin
+        start_mesh[k][frames_started[k]]  = frame_mesh[k];
+        start_cam[k][frames_started[k]]   = frame_cam[k];
+        start_cycle[k][frames_started[k]] = cycle;
+      end
+      frames_started[k]++;
     end
     else if (!in_frame[k]) begin
       fail($sformatf("stream %0d: pixel %h without pix_sof outside a frame (rule: sof at pixel (0,0))", k, rgb));
@@ -611,6 +665,7 @@ module wdu_top_tb;
       case (ready_mode[k])
         READY_RANDOM: pix_ready[k] <= chance(ready_percent);
         READY_SLOW:   pix_ready[k] <= (cycle % 4) != 0;
+        READY_LOW:    pix_ready[k] <= 1'b0;
         default:      pix_ready[k] <= 1'b1;
       endcase
     end
@@ -666,6 +721,8 @@ module wdu_top_tb;
             cam_sof_cycle[eye][frame] = cycle;
           cam_started[eye] = frame + 1;
         end
+        if (row == frame_rows - 1 && beat == ROW_BEATS - 1)
+          cam_ended[eye] = frame + 1;
         if (cam_gap_percent > 0 && chance(cam_gap_percent))
           camera_idle(eye, 1 + next_random() % 4);
       end
@@ -728,16 +785,15 @@ module wdu_top_tb;
            && slot[59:53] == 7'd0 && int'(slot[52:46]) == mesh_pause_column;
   endfunction
 
-  // Sends both eyes' points of every mesh row of frame f, two to a response.
-  // The stream pauses once ahead of the point that pause_slot picks.
-  task automatic mesh_send(int f);
-    int          rows;
+  // Sends both eyes' points of mesh rows first to last of frame f, two to a
+  // response. The stream pauses once ahead of the point that pause_slot
+  // picks.
+  task automatic mesh_send_rows(int f, int first, int last);
     int          pick;
     logic [63:0] slots [$];
     logic [63:0] slot;
     logic [127:0] beat;
-    rows = frame_rows / 32 + 1;
-    for (int r = 0; r < rows && !traffic_stop; r++) begin
+    for (int r = first; r <= last && !traffic_stop; r++) begin
       slots.delete();
       for (int e = 0; e < 2; e++) begin
         int eye;
@@ -772,6 +828,10 @@ module wdu_top_tb;
         mesh_beat(beat);
       end
     end
+  endtask
+
+  task automatic mesh_send(int f);
+    mesh_send_rows(f, 0, frame_rows / 32);
   endtask
 
   task automatic mesh_run(int first, int frames);
@@ -882,6 +942,12 @@ module wdu_top_tb;
     return mesh;
   endfunction
 
+  // Identity moved by less than a pixel in both directions, which differs
+  // with the eye and the frame and never clamps
+  function automatic wdu_mesh nudged_mesh(int eye, int f);
+    return identity_mesh(96 + 280 * ((f + 2 * eye) % 4), 40 + 310 * ((f + eye) % 3));
+  endfunction
+
   // Rows that rise from west to east where the original falls
   function automatic wdu_mesh mirror_mesh(wdu_mesh source);
     wdu_mesh mesh;
@@ -939,6 +1005,51 @@ module wdu_top_tb;
     if (eye_frames(eye) < frames)
       fail($sformatf("eye %0d finished %0d of %0d frames in %0d cycles (%s)", eye, eye_frames(eye), frames, limit, what));
   endtask
+
+  // Every stream of the eye has started count frames and sent at least
+  // rows rows of the last of them
+  function automatic bit eye_started(int eye, int count, int rows);
+    for (int k = 4 * eye; k < 4 * eye + 4; k++) begin
+      if (frames_started[k] < count)
+        return 0;
+      if (frames_started[k] == count && in_frame[k] && pos_v[k] < rows)
+        return 0;
+    end
+    return 1;
+  endfunction
+
+  task automatic wait_eye_started(int eye, int count, int rows, longint limit, string what);
+    longint start;
+    start = cycle;
+    while (!eye_started(eye, count, rows) && cycle - start < limit)
+      @(posedge clk);
+    if (!eye_started(eye, count, rows))
+      fail($sformatf("eye %0d: not every stream sent %0d rows of its output frame %0d in %0d cycles (%s)",
+                     eye, rows, count - 1, limit, what));
+  endtask
+
+  // Last pixel of output frame n of the eye at the ports, 0 while a stream
+  // has not finished it
+  function automatic longint eye_frame_end(int eye, int n);
+    longint last;
+    last = 0;
+    for (int k = 4 * eye; k < 4 * eye + 4; k++) begin
+      if (frames_done[k] <= n)
+        return 0;
+      last = (frame_ends[k][n] > last) ? frame_ends[k][n] : last;
+    end
+    return last;
+  endfunction
+
+  // First pixel of output frame n of the eye at the ports
+  function automatic longint eye_frame_start(int eye, int n);
+    longint first;
+    first = -1;
+    for (int k = 4 * eye; k < 4 * eye + 4; k++)
+      if (frames_started[k] > n && (first < 0 || start_cycle[k][n] < first))
+        first = start_cycle[k][n];
+    return first;
+  endfunction
 
   function automatic logic [31:0] expected_range_bits();
     logic [31:0] bits;
@@ -1212,14 +1323,14 @@ module wdu_top_tb;
     drivers_running--;
   endtask
 
-  // Mesh frame f goes out once camera 0 has started frame f - lead, so that
-  // no slice holds rows of a frame whose camera frame is far off. The
-  // stream goes idle after each frame, since a beat left valid through the
-  // wait would be taken again.
-  task automatic mesh_paced(int frames, int lead);
+  // Mesh frame f goes out once the given camera has started frame f - lead,
+  // so that no slice holds rows of a frame whose camera frame is far off.
+  // The stream goes idle after each frame, since a beat left valid through
+  // the wait would be taken again.
+  task automatic mesh_paced(int frames, int lead, int camera = 0);
     drivers_running++;
     for (int f = 0; f < frames && !traffic_stop; f++) begin
-      wait (cam_started[0] > f - lead || traffic_stop);
+      wait (cam_started[camera] > f - lead || traffic_stop);
       mesh_send(f);
       mesh_idle(0);
     end
@@ -1253,16 +1364,20 @@ module wdu_top_tb;
     int     lost_limit;
     int     resumed;
     int     rows;
+    int     first_eye;
     bit     mesh_fits;
     longint period;
     longint limit;
+    longint due;
+    longint finish_lag;
+    longint abort_delay;
     bit     seen;
 
     power_up();
     watchdog = 8000;
 
     // ---- Eye 1 stops: camera 1 halts in frame 0 ---------------------------
-    if (variant == "") begin
+    if (variant == "" || variant == "stop") begin
       frames = 2;
       configure(32, watchdog);
       for (int f = 0; f < frames; f++) begin
@@ -1523,9 +1638,301 @@ module wdu_top_tb;
       check_frame_counters("after the camera stop");
     end
 
+    // ---- Mesh ahead at 64 rows: camera 1 skips frame 1 ---------------------
+    // Mesh frames 0 to 2 go out at once. A slice then holds a whole mesh
+    // frame, and the stream waits with row 0 of the next one. Camera 1 sends
+    // no beat in the period of frame 1. With +first_eye=1, eye 1's points
+    // lead every mesh row, so its first point of mesh frame 2 is already in
+    // the distributor at the abort. With +first_eye=0 the running eye's
+    // points lead, and eye 1's row 0 of mesh frame 2 waits behind eye 0's
+    // full slices until eye 0 retires its first mesh row of frame 1.
+    //
+    // The mesh always leads, so L is 0, and the abort must come within
+    // D + W of the skipped frame start, before camera 1's frame 2. That frame
+    // must come out with mesh frame 2. A blanking of 3000 cycles and the
+    // watchdog of 23000 keep Vb + F below W and 2W below T - D.
+    else if (variant == "ahead") begin
+      if (!$value$plusargs("first_eye=%d", first_eye))
+        first_eye = 1;
+      frames   = 3;
+      watchdog = 23_000;
+      configure(64, watchdog);
+      for (int f = 0; f < frames; f++)
+        for (int e = 0; e < 2; e++)
+          mesh_table[f][e] = nudged_mesh(e, f);
+      expect_clean_range = 1;
+      resync_eye[1]      = 1;
+      mesh_first_eye     = first_eye;
+      frame_blank        = 3_000;
+      period             = longint'(frame_rows) * ROW_BEATS + frame_blank;
+      cycle_limit        = cycle + 4 * period;
+      cam_started        = '{0, 0};
+      cam_done           = '{0, 0};
+      mesh_started       = 0;
+
+      fork
+        camera_run(0, frames);
+        mesh_run(0, frames);
+        begin
+          drivers_running++;
+          camera_follow(0, 0);
+          camera_follow(2, frames - 1);
+          cam_done[1] = 1;
+          drivers_running--;
+        end
+      join_none
+      #0;
+
+      // Abort in the skipped period
+      // The bound allows 1000 cycles for the STATUS reads that find the
+      // abort and for the sequencer's start two cycles after the count.
+      wait (cam_started[0] > 1);
+      wait_status_bit(17, 2 * period, seen);
+      due         = cam_sof_cycle[0][1];
+      finish_lag  = maximum(int'(eye_frame_end(1, 0) - due), 0);
+      abort_delay = cycle - due;
+      $display("eye 1 aborted by cycle %0d, %0d cycles after its skipped frame was due at cycle %0d (D %0d, W %0d), camera 0 at frame %0d",
+               cycle, abort_delay, due, finish_lag, watchdog, cam_started[0] - 1);
+      if (!seen)
+        fail("STATUS bit 17 not set after camera 1 skipped frame 1 (rule: the watchdog aborts the eye of a skipped frame)");
+      else if (abort_delay > finish_lag + watchdog + 1000)
+        fail($sformatf("eye 1 aborted %0d cycles after its skipped frame start, over D + L + W = %0d + 0 + %0d (rule: the abort follows within D + L + W)",
+                       abort_delay, finish_lag, watchdog));
+      if (seen && cam_started[0] > 2)
+        fail("eye 1 aborted only after camera 0 started frame 2 (rule: the abort comes before the next camera frame)");
+
+      // Camera 1's frame 2 with mesh frame 2
+      wait_eye_started(1, 2, 2, 2 * period, "camera 1's frame 2 after its skipped frame 1 (rule: one skipped frame loses one frame)");
+      wait_eye_started(0, 3, 2, period, "eye 0 in frame 2 (rule: the other eye loses no frame)");
+      for (int k = 4; k < STREAMS; k++)
+        if (frames_started[k] >= 2) begin
+          $display("stream %0d: camera frame %0d with mesh frame %0d after the abort", k, start_cam[k][1], start_mesh[k][1]);
+          if (start_cam[k][1] != 2 || start_mesh[k][1] != 2)
+            fail($sformatf("stream %0d resumed with camera frame %0d and mesh frame %0d, expected camera frame 2 with mesh frame 2 (rule: one skipped frame loses one frame)",
+                           k, start_cam[k][1], start_mesh[k][1]));
+        end
+      check_status(32'h0002_0000, 32'h0, $sformatf("camera 1 skipped frame 1, eye %0d first in the mesh rows", first_eye));
+      check_frame_counters("after the skipped frame");
+    end
+
     else begin
       fail($sformatf("unknown variant %s of test camstop", variant));
     end
+  endtask
+
+  // ==========================================================================
+  // Test: late mesh row
+  // ==========================================================================
+  // At 64 rows a frame has three mesh rows. Rows 0 and 1 of each mesh frame
+  // go out at once, and row 2 only once every stream has sent output row 31
+  // of the frame and a further LATE_ROW_DELAY cycles have passed, so that
+  // every slice waits for it at the start of band 1 with its row 31 retired.
+  // Output row 32 must wait for mesh row 2, and band 1 is interpolated from
+  // mesh rows 1 and 2. The watchdog keeps its reset value, far above the
+  // wait.
+  localparam int LATE_ROW_DELAY = 2000;
+
+  task automatic mesh_late_row(int frames);
+    int last_row;
+    drivers_running++;
+    last_row = frame_rows / 32;
+    for (int f = 0; f < frames && !traffic_stop; f++) begin
+      mesh_send_rows(f, 0, last_row - 1);
+      mesh_idle(0);
+      while (fewest_rows() < f * frame_rows + 32 * (last_row - 1) && !traffic_stop)
+        @(posedge clk);
+      for (int i = 0; i < LATE_ROW_DELAY && !traffic_stop; i++)
+        @(posedge clk);
+      for (int k = 0; k < STREAMS; k++)
+        if (rows_total[k] != f * frame_rows + 32 * (last_row - 1))
+          fail($sformatf("stream %0d sent %0d rows of frame %0d before mesh row %0d was sent (rule: output row %0d needs mesh row %0d)",
+                         k, rows_total[k] - f * frame_rows, f, last_row, 32 * (last_row - 1), last_row));
+      $display("mesh row %0d of frame %0d sent at cycle %0d, every stream at output row %0d", last_row, f, cycle, 32 * (last_row - 1));
+      mesh_send_rows(f, last_row, last_row);
+      mesh_idle(0);
+    end
+    drivers_running--;
+  endtask
+
+  task automatic test_latemesh();
+    int     frames;
+    longint deadline;
+    frames = 2;
+    power_up();
+    configure(64, WATCHDOG_RESET);
+    for (int f = 0; f < frames; f++)
+      for (int e = 0; e < 2; e++)
+        mesh_table[f][e] = nudged_mesh(e, f);
+    expect_clean_range = 1;
+    deadline           = cycle + 200_000;
+    cycle_limit        = deadline + 20_000;
+    cam_started        = '{0, 0};
+    cam_done           = '{0, 0};
+    mesh_started       = 0;
+
+    fork
+      camera_run(0, frames);
+      camera_run(1, frames);
+      mesh_late_row(frames);
+    join_none
+    #0;
+
+    for (int e = 0; e < 2; e++)
+      wait_eye_frames(e, frames, maximum(int'(deadline - cycle), 1), "frames whose last mesh row came late");
+    check_status(32'h0, 32'h0, "after frames whose last mesh row came late (rule: a late mesh row is legal)");
+    check_frame_counters("after frames whose last mesh row came late");
+    check_idle_streams();
+  endtask
+
+  // ==========================================================================
+  // Test: vertical blanking longer than the watchdog
+  // ==========================================================================
+  // Both cameras run at one beat per cycle with a vertical blanking of W +
+  // 10000 cycles, as at 3840 rows, where the blanking is four times the
+  // reset value of WATCHDOG. Rows 0 to 2 of each mesh frame go out at once
+  // and row 3 only once both cameras have started that frame, so the mesh
+  // never leads the camera by more than the three rows that a slice holds
+  // and no point waits between frames. Neither eye may be aborted, and
+  // camera frame 1 comes out with mesh frame 1. The first output row needs
+  // camera rows 0 to 3, so F (about 3200 cycles) stays below W = 15000, and
+  // 2W stays below T - D - L.
+  task automatic mesh_after_start(int frames, int early_rows);
+    drivers_running++;
+    for (int f = 0; f < frames && !traffic_stop; f++) begin
+      mesh_send_rows(f, 0, early_rows - 1);
+      mesh_idle(0);
+      wait ((cam_started[0] > f && cam_started[1] > f) || traffic_stop);
+      mesh_send_rows(f, early_rows, frame_rows / 32);
+      mesh_idle(0);
+    end
+    drivers_running--;
+  endtask
+
+  task automatic test_blanking();
+    int     watchdog;
+    longint period;
+    longint last;
+    longint first;
+    watchdog = 15_000;
+    power_up();
+    configure(96, watchdog);
+    for (int f = 0; f < 3; f++)
+      for (int e = 0; e < 2; e++)
+        mesh_table[f][e] = nudged_mesh(e, f);
+    expect_clean_range = 1;
+    frame_blank        = watchdog + 10_000;
+    period             = longint'(frame_rows) * ROW_BEATS + frame_blank;
+    cycle_limit        = cycle + 3 * period;
+    cam_started        = '{0, 0};
+    cam_done           = '{0, 0};
+    mesh_started       = 0;
+
+    fork
+      camera_run(0, 2);
+      camera_run(1, 2);
+      mesh_after_start(3, 3);
+    join_none
+    #0;
+
+    for (int e = 0; e < 2; e++)
+      wait_eye_started(e, 2, 4, 2 * period, "camera frame 1 after a blanking longer than the watchdog");
+
+    for (int e = 0; e < 2; e++) begin
+      last  = eye_frame_end(e, 0);
+      first = eye_frame_start(e, 1);
+      $display("eye %0d: last pixel of frame 0 at cycle %0d, camera frame 1 at cycle %0d, first pixel at cycle %0d",
+               e, last, cam_sof_cycle[e][1], first);
+      if (last == 0 || cam_sof_cycle[e][1] - last <= watchdog)
+        fail($sformatf("eye %0d waited %0d cycles between frames, not longer than the watchdog (test not run as planned)",
+                       e, cam_sof_cycle[e][1] - last));
+      if (first > 0 && first - cam_sof_cycle[e][1] >= watchdog)
+        fail($sformatf("eye %0d took %0d cycles from the camera frame start to its first pixel, not below the watchdog (test not run as planned)",
+                       e, first - cam_sof_cycle[e][1]));
+    end
+    for (int k = 0; k < STREAMS; k++)
+      if (frames_started[k] >= 2 && (start_cam[k][1] != 1 || start_mesh[k][1] != 1))
+        fail($sformatf("stream %0d sent camera frame %0d with mesh frame %0d as its second frame, expected camera frame 1 with mesh frame 1 (rule: frames follow in order)",
+                       k, start_cam[k][1], start_mesh[k][1]));
+    check_status(32'h0, 32'h0, "after a blanking longer than the watchdog (rule: a working eye is not aborted between frames)");
+    check_frame_counters("after a blanking longer than the watchdog");
+  endtask
+
+  // ==========================================================================
+  // Test: display link stall at the end of a frame
+  // ==========================================================================
+  // Every pixel ready of eye 0 falls in the cycle in which camera 0's last
+  // beat of frame 0 is taken, while eye 0 still has its last rows to send,
+  // and stays low for W + 8000 cycles. The watchdog aborts eye 0 inside the
+  // blanking of W + 15000 cycles, with camera 0 between frames, but camera
+  // 0 skips no frame and the abort must not count one. Each mesh frame goes
+  // out when camera 1, which runs on, starts its frame, so eye 0's slices
+  // hold no row of mesh frame 1 at the abort, and camera 0's frame 1 must
+  // come out with mesh frame 1. F stays below W = 15000, and 2W below
+  // T - D - L.
+  task automatic test_linkstall();
+    int     watchdog;
+    longint period;
+    longint stall_start;
+    bit     seen;
+    watchdog = 15_000;
+    power_up();
+    configure(96, watchdog);
+    for (int f = 0; f < 3; f++)
+      for (int e = 0; e < 2; e++)
+        mesh_table[f][e] = nudged_mesh(e, f);
+    expect_clean_range = 1;
+    resync_eye[0]      = 1;
+    cut_allowed_eye[0] = 1;
+    frame_blank        = watchdog + 15_000;
+    period             = longint'(frame_rows) * ROW_BEATS + frame_blank;
+    cycle_limit        = cycle + 4 * period;
+    cam_started        = '{0, 0};
+    cam_done           = '{0, 0};
+    mesh_started       = 0;
+
+    fork
+      camera_run(0, 3);
+      camera_run(1, 3);
+      mesh_paced(3, 0, 1);
+      begin
+        drivers_running++;
+        wait (cam_ended[0] > 0 || traffic_stop);
+        for (int k = 0; k < 4; k++)
+          ready_mode[k] = READY_LOW;
+        for (int i = 0; i < watchdog + 8000 && !traffic_stop; i++)
+          @(posedge clk);
+        for (int k = 0; k < 4; k++)
+          ready_mode[k] = READY_ALWAYS;
+        drivers_running--;
+      end
+    join_none
+    #0;
+
+    // Abort within the blanking
+    wait (cam_ended[0] > 0);
+    stall_start = cycle;
+    if (eye_frames(0) > 0)
+      fail("eye 0 had sent all of frame 0 when camera 0 ended it (test not run as planned)");
+    wait_status_bit(16, watchdog + 8000, seen);
+    $display("eye 0's link stalled from cycle %0d, abort seen %0d cycles later, blanking %0d cycles",
+             stall_start, cycle - stall_start, frame_blank);
+    if (!seen)
+      fail("STATUS bit 16 not set while eye 0's link was stalled (rule: the watchdog aborts a stalled eye)");
+    else if (cam_started[0] > 1)
+      fail("eye 0 aborted only after camera 0 started frame 1 (test not run as planned)");
+
+    // Eye 0's next frame
+    wait_eye_started(0, 2, 2, 2 * period, "camera 0's frame 1 after the abort (rule: an abort after the camera's last row is not counted)");
+    wait_eye_started(1, 2, 2, period, "eye 1 in frame 1 (rule: the other eye runs on)");
+    for (int k = 0; k < 4; k++)
+      if (frames_started[k] >= 2) begin
+        $display("stream %0d: camera frame %0d with mesh frame %0d after the abort", k, start_cam[k][1], start_mesh[k][1]);
+        if (start_cam[k][1] != 1 || start_mesh[k][1] != 1)
+          fail($sformatf("stream %0d resumed with camera frame %0d and mesh frame %0d, expected camera frame 1 with mesh frame 1 (rule: an abort after the camera's last row is not counted)",
+                         k, start_cam[k][1], start_mesh[k][1]));
+      end
+    check_status(32'h0001_0000, 32'h0, "after eye 0's link stalled at the end of frame 0");
+    check_frame_counters("after eye 0's link stalled at the end of frame 0");
   endtask
 
   // ==========================================================================
@@ -1821,25 +2228,337 @@ module wdu_top_tb;
   endtask
 
   // ==========================================================================
+  // Test: frame height lock
+  // ==========================================================================
+  // The raw distributor forwards a frame start a few cycles after the camera
+  // port takes it. The wait keeps a write clear of that window, where its
+  // outcome is free.
+  task automatic wait_camera_start(int eye);
+    wait (cam_started[eye] > 0);
+    repeat (32)
+      @(posedge clk);
+  endtask
+
+  // Camera 1 starts 3000 cycles after camera 0, so that one write falls
+  // while only eye 0 has started.
+  task automatic test_lock();
+    logic [31:0] watchdog;
+    power_up();
+    cycle_limit = cycle + 100_000;
+
+    // ---- Before the first frame start --------------------------------------
+    reg_expect(ADDR_ID, ID_VALUE, "layout revision");
+    reg_expect(ADDR_FRAME_ROWS, FRAME_ROWS_RESET, "reset value");
+    reg_write(ADDR_FRAME_ROWS, 64);
+    reg_expect(ADDR_FRAME_ROWS, 64, "written before the first frame start");
+    configure(32, WATCHDOG_RESET);
+    mesh_table[0][0] = identity_mesh(0, 0);
+    mesh_table[0][1] = identity_mesh(257, 129);
+
+    cam_started  = '{0, 0};
+    cam_done     = '{0, 0};
+    mesh_started = 0;
+    fork
+      camera_run(0, 1);
+      mesh_run(0, 1);
+      begin
+        wait (cam_started[0] > 0);
+        repeat (3000)
+          @(posedge clk);
+        camera_run(1, 1);
+      end
+    join_none
+    #0;
+
+    // ---- Camera 0 alone ----------------------------------------------------
+    wait_camera_start(0);
+    reg_write(ADDR_FRAME_ROWS, 96);
+    reg_expect(ADDR_FRAME_ROWS, 32, "written while only camera 0 had started");
+    if (cam_started[1] != 0)
+      fail("camera 1 started before the write was read back (test not run as planned)");
+
+    // ---- Both cameras ------------------------------------------------------
+    wait_camera_start(1);
+    reg_write(ADDR_FRAME_ROWS, FRAME_ROWS_RESET);
+    reg_expect(ADDR_FRAME_ROWS, 32, "written after both cameras started");
+    watchdog = 32'h0008_0000;
+    reg_write(ADDR_WATCHDOG, watchdog);
+    reg_expect(ADDR_WATCHDOG, watchdog, "written while FRAME_ROWS is locked");
+
+    // ---- Frame at the height in use ----------------------------------------
+    for (int e = 0; e < 2; e++)
+      wait_eye_frames(e, 1, 60_000, "frame after writes to a locked FRAME_ROWS");
+    reg_expect(ADDR_FRAME_ROWS, 32, "after the frame");
+    check_status(expected_range_bits(), 32'h0, "after the frame");
+    check_frame_counters("after the frame");
+    check_idle_streams();
+  endtask
+
+  // ==========================================================================
+  // Test: frame height lock across resets
+  // ==========================================================================
+  // Configuration reset with a FRAME_ROWS write pending, asserted 0.5 ns
+  // after the given number of cfg_clk edges into the access. A second write
+  // to FRAME_ROWS rises with the release, so the next cfg_clk edge sees it.
+  task automatic frame_rows_config_reset(int edges, logic [31:0] pending, logic [31:0] first);
+    logic [31:0] data;
+    bit          acked;
+    reg_start(1'b1, ADDR_FRAME_ROWS, pending);
+    repeat (edges)
+      @(posedge cfg_clk);
+    #0.5;
+    if (reg_ack !== 1'b0)
+      fail("the FRAME_ROWS write was acknowledged before the configuration reset (test not run as planned)");
+    cfg_rst_n = 1'b0;
+    repeat (6)
+      @(posedge cfg_clk);
+    @(negedge cfg_clk);
+    reg_req = 1'b0;
+    @(negedge cfg_clk);
+    cfg_rst_n = 1'b1;
+    reg_drive(1'b1, ADDR_FRAME_ROWS, first);
+    reg_finish(data, acked);
+  endtask
+
+  // Core reset with a register access in flight, asserted once the access
+  // has crossed to the core. Every input is held valid through it.
+  task automatic frame_core_reset(bit write, logic [15:0] address, logic [31:0] value, output logic [31:0] data);
+    bit acked;
+    hold_inputs_valid();
+    reg_start(write, address, value);
+    repeat (4)
+      @(posedge cfg_clk);
+    core_reset_at(0.5);
+    reg_finish(data, acked);
+  endtask
+
+  task automatic test_lockresets();
+    logic [31:0] watchdog;
+    logic [31:0] data;
+    bit          acked;
+    watchdog = 32'h0008_0000;
+    power_up();
+    cycle_limit = cycle + 160_000;
+    configure(32, watchdog);
+
+    // ---- Configuration reset before any frame start ------------------------
+    frame_rows_config_reset(1, 96, 64);
+    reg_expect(ADDR_FRAME_ROWS, 64, "written in the first cycle after a configuration reset, no frame started");
+    reg_write(ADDR_FRAME_ROWS, 32);
+    reg_expect(ADDR_FRAME_ROWS, 32, "written before the first frame start");
+
+    // ---- Configuration reset in a locked frame -----------------------------
+    // The reset falls after the core has performed the pending write and
+    // before its acknowledge.
+    for (int f = 0; f < 2; f++) begin
+      mesh_table[f][0] = identity_mesh(0, 0);
+      mesh_table[f][1] = identity_mesh(257, 129);
+    end
+    start_traffic(2);
+    wait_camera_start(0);
+    wait_camera_start(1);
+    reg_write(ADDR_FRAME_ROWS, 64);
+    reg_expect(ADDR_FRAME_ROWS, 32, "written after the frame start");
+    frame_rows_config_reset(6, 96, 64);
+    reg_expect(ADDR_FRAME_ROWS, 32, "written across and in the first cycle after a configuration reset, locked");
+    reg_expect(ADDR_WATCHDOG, watchdog, "after a configuration reset alone");
+    for (int e = 0; e < 2; e++)
+      wait_eye_frames(e, 1, 60_000, "frame 0 across a configuration reset");
+    check_frame_counters("after frame 0");
+
+    // ---- Core reset in frame 1 ---------------------------------------------
+    wait (frames_done[0] > 0 && in_frame[0]);
+    frame_core_reset(1'b1, ADDR_FRAME_ROWS, 64, data);
+    reg_read(ADDR_FRAME_ROWS, data);
+    if (data !== 32'h0)
+      fail($sformatf("FRAME_ROWS read during a core reset gave %h, expected 0", data));
+    release_inputs();
+    repeat (2)
+      @(posedge clk);
+    @(negedge cfg_clk);
+    rst_n = 1'b1;
+    reg_drive(1'b0, ADDR_FRAME_ROWS, '0);
+    reg_finish(data, acked);
+    if (data !== FRAME_ROWS_RESET)
+      fail($sformatf("FRAME_ROWS %h in the first access after a core reset in a locked frame, expected %h",
+                     data, FRAME_ROWS_RESET));
+    data_seed++;
+    reg_expect(ADDR_STATUS, 32'h0, "after a core reset");
+    reg_expect(ADDR_FRAMES_EYE0, 32'h0, "after a core reset");
+    reg_expect(ADDR_FRAMES_EYE1, 32'h0, "after a core reset");
+
+    // ---- Camera 1 alone, then a core reset ---------------------------------
+    // A height of 64 here and 32 after the reset tells the write in the
+    // first cycle after the release from the height before it.
+    frame_rows = 64;
+    reg_write(ADDR_FRAME_ROWS, 64);
+    reg_expect(ADDR_FRAME_ROWS, 64, "written after a core reset in a locked frame");
+    mesh_table[0][0] = identity_mesh(0, 0);
+    mesh_table[0][1] = identity_mesh(257, 129);
+    cam_started  = '{0, 0};
+    cam_done     = '{0, 0};
+    mesh_started = 0;
+    fork
+      camera_run(1, 1);
+      mesh_run(0, 1);
+    join_none
+    #0;
+    wait_camera_start(1);
+    reg_write(ADDR_FRAME_ROWS, 32);
+    reg_expect(ADDR_FRAME_ROWS, 64, "written while only camera 1 had started");
+
+    frame_core_reset(1'b0, ADDR_ID, '0, data);
+    if (data !== ID_VALUE && data !== 32'h0)
+      fail($sformatf("read of ID across a core reset gave %h (rule: true value or 0)", data));
+    release_inputs();
+    repeat (2)
+      @(posedge clk);
+    @(negedge cfg_clk);
+    rst_n = 1'b1;
+    reg_drive(1'b1, ADDR_FRAME_ROWS, 32);
+    reg_finish(data, acked);
+    data_seed++;
+    reg_expect(ADDR_FRAME_ROWS, 32, "written in the first cycle after a core reset");
+
+    // ---- Frame at the height written after the reset -----------------------
+    frame_rows = 32;
+    mesh_table[0][0] = identity_mesh(0, 0);
+    mesh_table[0][1] = identity_mesh(257, 129);
+    start_traffic(1);
+    wait_camera_start(0);
+    wait_camera_start(1);
+    reg_write(ADDR_FRAME_ROWS, 64);
+    reg_expect(ADDR_FRAME_ROWS, 32, "written after the frame start that follows a core reset");
+    for (int e = 0; e < 2; e++)
+      wait_eye_frames(e, 1, 60_000, "frame after a core reset");
+    check_status(expected_range_bits(), 32'h0, "after the frame");
+    check_frame_counters("after the frame");
+    check_idle_streams();
+  endtask
+
+  // ==========================================================================
+  // Tests in sequence
+  // ==========================================================================
+  // A run may list several tests, or several variants, separated by commas.
+  // Between two of them the drivers stop, every input goes idle and the
+  // bench state returns to its start, and the next test begins with its own
+  // power-up.
+  typedef string name_list [$];
+
+  function automatic name_list split_names(string text);
+    name_list names;
+    int       start;
+    start = 0;
+    for (int i = 0; i <= text.len(); i++)
+      if (i == text.len() || text[i] == ",") begin
+        names.push_back(text.substr(start, i - 1));
+        start = i + 1;
+      end
+    return names;
+  endfunction
+
+  task automatic restart_bench();
+    cycle_limit  = cycle + 50_000;
+    traffic_stop = 1;
+    @(posedge clk);
+    wait (drivers_running == 0);
+    @(negedge clk);
+    traffic_stop = 0;
+    monitors_on  = 0;
+    cam_valid    = 2'b00;
+    cam_sof      = 2'b00;
+    cam_eol      = 2'b00;
+    mesh_valid   = 1'b0;
+    mesh_data    = '0;
+
+    // ---- Stimulus ----------------------------------------------------------
+    cam_started       = '{0, 0};
+    cam_done          = '{0, 0};
+    cam_ended         = '{0, 0};
+    cam_gap_percent   = 0;
+    frame_blank       = 16;
+    mesh_started      = 0;
+    mesh_gap_percent  = 0;
+    mesh_hole_percent = 0;
+    mesh_shuffle      = 0;
+    mesh_first_eye    = 0;
+    mesh_pause_column = -1;
+    mesh_pause_cycles = 0;
+    camera_one_resume = 0;
+    camera_one_end    = 0;
+    cam_stop_cycle    = '{0, 0};
+    for (int e = 0; e < 2; e++)
+      for (int f = 0; f < MAX_FRAMES; f++)
+        cam_skipped[e][f] = 0;
+
+    // ---- Monitors ----------------------------------------------------------
+    restart_monitors();
+    frame_mesh         = '{default: 0};
+    frame_cam          = '{default: 0};
+    frames_cut         = '{default: 0};
+    pixels_seen        = '{default: 0};
+    frame_first        = '{default: 0};
+    ready_mode         = '{default: READY_ALWAYS};
+    ready_percent      = 100;
+    resync_eye         = '{0, 0};
+    cut_allowed_eye    = '{0, 0};
+    expect_clean_range = 0;
+    lead_max           = '{0, 0};
+    hold_stream        = -1;
+    hold_crossed       = 0;
+    pixel_faults       = '{default: 0};
+    eye_last_pixel     = '{0, 0};
+    eye_gap_max        = '{0, 0};
+    eye_gap_end        = '{0, 0};
+    fault_stream       = -1;
+    row_index          = '{default: -1};
+    data_seed          = seed;
+    random_state       = 32'h2545_f491 ^ (seed * 32'h9e37_79b9);
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
+  task automatic run_test(string name);
+    $display("test %s %s seed %0d period %0.3f ns", name, variant, seed, period_ns);
+    case (name)
+      "workload":   test_workload();
+      "frames":     test_frames();
+      "lead":       test_lead();
+      "camstop":    test_camstop();
+      "latemesh":   test_latemesh();
+      "blanking":   test_blanking();
+      "linkstall":  test_linkstall();
+      "resets":     test_resets();
+      "registers":  test_registers();
+      "lock": begin
+        test_lock();
+        restart_bench();
+        test_lockresets();
+      end
+      "lockresets": test_lockresets();
+      default:      fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   initial begin
+    name_list tests;
+    name_list variants;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("variant=%s", variant));
     void'($value$plusargs("seed=%d", seed));
     random_state = 32'h2545_f491 ^ (seed * 32'h9e37_79b9);
     data_seed    = seed;
-    $display("test %s %s seed %0d period %0.3f ns", test_name, variant, seed, period_ns);
 
-    case (test_name)
-      "workload":  test_workload();
-      "frames":    test_frames();
-      "lead":      test_lead();
-      "camstop":   test_camstop();
-      "resets":    test_resets();
-      "registers": test_registers();
-      default:     fail($sformatf("unknown test %s", test_name));
-    endcase
+    tests    = split_names(test_name);
+    variants = split_names(variant);
+    foreach (tests[t])
+      foreach (variants[v]) begin
+        if (t > 0 || v > 0)
+          restart_bench();
+        variant = variants[v];
+        run_test(tests[t]);
+      end
     end_run();
   end
 
