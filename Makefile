@@ -219,6 +219,7 @@ $(eval $(call top_stage,scan,$(TOP_BUILD)/grid/$(TOP).odb,flow/scan_swap.tcl))
 $(eval $(call top_stage,place,$(TOP_BUILD)/scan/$(TOP).odb,flow/$(TOP)/place.tcl flow/$(TOP)/scan_stitch.tcl flow/spares.tcl flow/$(TOP)/report.tcl))
 $(eval $(call top_stage,cts,$(TOP_BUILD)/place/$(TOP).odb,flow/$(TOP)/cts.tcl))
 $(eval $(call top_stage,route,$(TOP_BUILD)/cts/$(TOP).odb,flow/route.tcl))
+$(eval $(call top_stage,timing,$(TOP_BUILD)/route/$(TOP).odb,flow/$(TOP)/timing.tcl))
 
 # Picture for a run record (make image-top TOP_IMAGE=runs/NAME.png)
 TOP_IMAGE ?= runs/$(TOP)_place.png
@@ -277,9 +278,9 @@ TOP_GDS := $(TOP_BUILD)/final/$(TOP).gds
 
 gds-top: $(TOP_GDS)
 
-# As for the slice, the routing stage writes the final database and DEF.
-$(TOP_BUILD)/final/$(TOP).odb $(TOP_DEF): | $(TOP_BUILD)/route/$(TOP).def
-	@test -f $@ || { echo "$@ is missing: the routing stage left router violations"; exit 1; }
+# The setup repair on extracted wires writes the final database and DEF.
+$(TOP_BUILD)/final/$(TOP).odb $(TOP_DEF): | $(TOP_BUILD)/timing/$(TOP).def
+	@test -f $@ || { echo "$@ is missing: the routing stages left router violations"; exit 1; }
 
 $(TOP_BUILD)/final/inputs.sha256: FORCE | $(TOP_DEF) $(SLICE_VIEW_GDS) $(SLICE_VIEWS)
 	@$(STAMP) $@ flow/gds.py $(TOP_DEF) $(SLICE_VIEW_GDS) $(SLICE_VIEWS)

@@ -104,10 +104,12 @@ if {[info exists env(SCAN_ENABLE_PORT)]} {
 }
 
 # A level may ask for setup margin on the global routes, which the
-# extracted wires of sign-off then eat into.
+# extracted wires of sign-off then eat into. The hold repair keeps it too,
+# since its buffers on the top's mesh inputs took those paths to zero.
 set setup_margin [expr {[info exists env(ROUTE_SETUP_MARGIN)] ? $env(ROUTE_SETUP_MARGIN) : 0}]
+set hold_setup_margin [expr {[info exists env(HOLD_SETUP_MARGIN)] ? $env(HOLD_SETUP_MARGIN) : 0}]
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $env(HOLD_MARGIN) -setup_margin $hold_setup_margin
 detailed_placement
 check_placement -verbose
 

@@ -93,7 +93,11 @@ export ROUTE_OVERFLOW_LIMIT = 20
 export ROUTE_SETUP_FLOOR    = -300
 # Sign-off's extracted wires took up to 20 ps from the routed top's setup.
 export ROUTE_SETUP_MARGIN   = 20
+export HOLD_SETUP_MARGIN    = 20
 export ROUTE_HOLD_FLOOR     = -50
+
+# ---- Setup repair on extracted wires ---------------------------------------
+export TIMING_SETUP_MARGIN  = 10
 export FILL_CELLS           = FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL
 export DECAP_CELLS          = DECAPx*_ASAP7_75t_R DECAPx*_ASAP7_75t_L DECAPx*_ASAP7_75t_SL
 
