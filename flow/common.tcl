@@ -118,6 +118,26 @@ proc save_stage {stage} {
 }
 
 # ---------------------------------------------------------------------------
+# Scan enable
+# ---------------------------------------------------------------------------
+
+# The timer gives a net held by case analysis no slew, so the repair here
+# does not see the scan enable tree. In run 017 it shrank one of the tree's
+# buffers to BUFx2 under 43 loads, 0.38 ns at sign-off. Where
+# SCAN_ENABLE_PORT names the port, the nets are repaired again and checked
+# with its case lifted and ROUTE_LIMIT_MARGIN percent of each slew and
+# capacitance limit in hand.
+proc with_case_lifted {script} {
+  global env
+  set port [get_ports $env(SCAN_ENABLE_PORT)]
+  with_output_to_variable held { report_constant $port }
+  if {![regexp {case=([01])} $held -> value]} { fail "no case analysis on $env(SCAN_ENABLE_PORT): $held" }
+  unset_case_analysis $port
+  uplevel 1 $script
+  set_case_analysis $value $port
+}
+
+# ---------------------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------------------
 

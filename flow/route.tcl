@@ -45,26 +45,6 @@ proc stop {message} {
 }
 
 # ---------------------------------------------------------------------------
-# Scan enable
-# ---------------------------------------------------------------------------
-
-# The timer gives a net held by case analysis no slew, so the repair here
-# does not see the scan enable tree. In run 017 it shrank one of the tree's
-# buffers to BUFx2 under 43 loads, 0.38 ns at sign-off. Where
-# SCAN_ENABLE_PORT names the port, the nets are repaired again and checked
-# with its case lifted and ROUTE_LIMIT_MARGIN percent of each slew and
-# capacitance limit in hand.
-proc with_case_lifted {script} {
-  global env
-  set port [get_ports $env(SCAN_ENABLE_PORT)]
-  with_output_to_variable held { report_constant $port }
-  if {![regexp {case=([01])} $held -> value]} { fail "no case analysis on $env(SCAN_ENABLE_PORT): $held" }
-  unset_case_analysis $port
-  uplevel 1 $script
-  set_case_analysis $value $port
-}
-
-# ---------------------------------------------------------------------------
 # Global route
 # ---------------------------------------------------------------------------
 
@@ -133,26 +113,6 @@ if {[sta::worst_slack -max -scene slow] < $env(ROUTE_SETUP_FLOOR) ||
 detailed_route -output_drc $reports/drc.rpt -droute_time_limit $env(ROUTE_TIME_LIMIT) \
   -or_seed $env(ROUTE_SEED) -verbose 1
 set violations [markers $reports/drc.rpt]
-
-# ---------------------------------------------------------------------------
-# Limits on routed wires
-# ---------------------------------------------------------------------------
-
-# The shares are the worst slack of each limit over the limit.
-if {[info exists env(SCAN_ENABLE_PORT)]} {
-  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-  with_case_lifted {
-    set slew_share [sta::max_slew_check_slack_limit]
-    set cap_share  [sta::max_capacitance_check_slack_limit]
-    report_check_types -max_slew -max_capacitance > $reports/drv_routed.rpt
-  }
-  set routed_limits [format "routed limits: %.1f%% of slew and %.1f%% of capacitance in hand" \
-    [expr {100 * $slew_share}] [expr {100 * $cap_share}]]
-  puts $routed_limits
-  if {100 * min($slew_share, $cap_share) < $env(ROUTE_LIMIT_MARGIN)} {
-    stop "$routed_limits, short of $env(ROUTE_LIMIT_MARGIN)%, see $reports/drv_routed.rpt"
-  }
-}
 
 # ---------------------------------------------------------------------------
 # Antennas and fill
@@ -232,7 +192,6 @@ puts $summary $global_timing
 puts $summary $repaired_timing
 puts $summary $routed_timing
 if {[info exists env(DECAP_CELLS)]} { puts $summary [format "%-22s %d" fill_cells $fill_count] }
-if {[info exists env(SCAN_ENABLE_PORT)]} { puts $summary $routed_limits }
 close $summary
 
 set summary [open $reports/summary.rpt]

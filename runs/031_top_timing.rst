@@ -69,6 +69,9 @@ Both margins at 40 ps                            stopped, setup  not run
 Final RTL, 20 ps margins, setup repair on        +9.5 ps, then   +15.1 ps
 extracted wires                                  +10.0 ps        (hold
                                                  extracted       +12.6 ps)
+As committed, clean clone, scan enable repaired  +9.0 ps, then   +16.6 ps
+in the new stage                                 +12.0 ps        (hold
+                                                 extracted       +16.2 ps)
 ================================================ =============== ==========
 
 The hold repair of the routing stage now keeps HOLD_SETUP_MARGIN, 20 ps at
@@ -84,6 +87,17 @@ out the fill, extracts the wires and repairs setup to TIMING_SETUP_MARGIN
 fills the rows again. On the final RTL it resized cells on 18 nets, added
 none, and left no router violation. The sign-off command's own slack check
 then gave +15.1 ps of setup at SS and +12.6 ps of hold at FF.
+
+That layout still had the scan-enable margin at its clock tree stage, which
+was then taken out. Laid out again from a clean clone without it, the top
+stopped at the routing stage's check of the routed limits: the scan enable
+reached a pixel stage flop's SE pin with 340 ps of slew against its limit
+of 320 ps (6.2% over), while setup met at +9.0 ps. The repair and check of
+the scan-enable tree with its case lifted moved from the routing stage into
+the new stage, ahead of the setup repair, on the extracted wires. The clean
+clone then routed with 57.3% of the slew limit in hand, the new stage added
+one buffer and rerouted 8 nets, and the slack check gave +16.6 ps of setup
+at SS and +16.2 ps of hold at FF.
 
 3 Not run
 =========

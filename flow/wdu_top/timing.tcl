@@ -31,6 +31,8 @@ set_wire_rc -clock -layer $env(CTS_WIRE_LAYER)
 # The repairs of the routing stage see global-route wires. The mesh inputs'
 # hold buffers then left those paths at zero, and extraction took up to 20 ps
 # more, so the last setup misses are repaired here on the extracted wires.
+# The scan enable tree, which the timer sees only with its case lifted, had
+# 6% more slew than its limit once extracted, so it is repaired here too.
 remove_fillers
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 set before_timing [timing_summary extracted]
@@ -61,6 +63,9 @@ set start_cells  [llength [$block getInsts]]
 
 global_route -start_incremental
 
+with_case_lifted {
+  repair_design -slew_margin $env(ROUTE_LIMIT_MARGIN) -cap_margin $env(ROUTE_LIMIT_MARGIN)
+}
 repair_timing -setup -setup_margin $env(TIMING_SETUP_MARGIN) -skip_pin_swap
 detailed_placement
 check_placement -verbose
@@ -104,6 +109,16 @@ extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 set after_timing [timing_summary repaired]
 puts $after_timing
 
+# Limits on routed wires, as shares of each limit in hand
+with_case_lifted {
+  set slew_share [sta::max_slew_check_slack_limit]
+  set cap_share  [sta::max_capacitance_check_slack_limit]
+  report_check_types -max_slew -max_capacitance > $reports/drv_routed.rpt
+}
+set routed_limits [format "routed limits: %.1f%% of slew and %.1f%% of capacitance in hand" \
+  [expr {100 * $slew_share}] [expr {100 * $cap_share}]]
+puts $routed_limits
+
 set summary [open $reports/summary.rpt w]
 puts $summary [format "%-22s %s" design            $design]
 puts $summary [format "%-22s %d" cells_added       $repair_cells]
@@ -111,6 +126,7 @@ puts $summary [format "%-22s %d" touched_nets      $touched]
 puts $summary [format "%-22s %s" router_violations $violations]
 puts $summary $before_timing
 puts $summary $after_timing
+puts $summary $routed_limits
 close $summary
 
 set summary [open $reports/summary.rpt]
@@ -120,6 +136,9 @@ close $summary
 save_stage timing
 
 if {$violations} { fail "the router left $violations violations, see $reports/drc.rpt" }
+if {100 * min($slew_share, $cap_share) < $env(ROUTE_LIMIT_MARGIN)} {
+  fail "$routed_limits, short of $env(ROUTE_LIMIT_MARGIN)%, see $reports/drv_routed.rpt"
+}
 file mkdir $build/final
 write_db  $build/final/$design.odb
 write_def $build/final/$design.def
