@@ -79,7 +79,7 @@
       "+test=latemesh",
       "+test=camstop +variant=ahead +first_eye=1",
       "+test=blanking",
-      "+test=linkstall",
+      "+test=linkstall,lastband",
       "+test=camstop +variant=ahead +first_eye=0"
     ]
   },

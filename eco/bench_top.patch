@@ -87,8 +87,8 @@
    // Test: strip lead at the mesh bounds
    // ==========================================================================
    // Source rows fall by 8 rows across every strip at a vertical step of 0.8,
-@@ -2531,6 +2595,7 @@
-       "linkstall":  test_linkstall();
+@@ -2677,6 +2741,7 @@
+       "lastband":   test_lastband();
        "resets":     test_resets();
        "registers":  test_registers();
 +      "alias":      test_alias();

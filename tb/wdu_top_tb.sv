@@ -745,7 +745,7 @@ module wdu_top_tb;
     drivers_running++;
     for (int f = 0; f < frames && !traffic_stop; f++) begin
       camera_send(eye, -1);
-      repeat (frame_blank)
+      for (int i = 0; i < frame_blank && !traffic_stop; i++)
         @(posedge clk);
     end
     cam_done[eye] = 1;
@@ -1936,6 +1936,151 @@ module wdu_top_tb;
   endtask
 
   // ==========================================================================
+  // Test: display link stall in the last mesh band
+  // ==========================================================================
+  // Eye 1's pixel readies fall as camera 1 ends frame 0, while eye 1 sends
+  // its last band and its slices already hold row 0 of mesh frame 1. The
+  // abort in the blanking is not counted and takes mesh frame 1 with it, so
+  // eye 1 drops camera frame 1 as older than mesh frame 2. Camera frames 2
+  // and 3 must then come out with mesh frames 2 and 3, and no later
+  // blanking may abort the eye. The mesh sends rows 0 to 2 of each frame at
+  // once and the rest after both camera frame starts, eye 1's points first.
+  //
+  // Camera 1 waits in frame 1 until eye 0 takes mesh row 3 of frame 1,
+  // which is F plus 32 rows, so the cameras start their frames on a common
+  // period instead of after a fixed blanking.
+  task automatic camera_synced(int eye, int frames, longint first, longint period);
+    drivers_running++;
+    for (int f = 0; f < frames && !traffic_stop; f++) begin
+      while (cycle < first + f * period && !traffic_stop)
+        @(posedge clk);
+      if (cycle > first + f * period)
+        fail($sformatf("camera %0d ended frame %0d at cycle %0d, after its next frame start was due (test not run as planned)",
+                       eye, f - 1, cycle));
+      camera_send(eye, -1);
+    end
+    cam_done[eye] = 1;
+    drivers_running--;
+  endtask
+
+  task automatic test_lastband();
+    int          watchdog;
+    longint      period;
+    longint      stall_start;
+    longint      deadline;
+    longint      last;
+    longint      first;
+    logic [31:0] status;
+    bit          seen;
+
+    // F (under 4000 cycles) < W, W + 2000 < Vb for the stall, and Vb above
+    // camera 1's wait of F plus 32 rows in frame 1
+    watchdog = 8000;
+    power_up();
+    configure(96, watchdog);
+    for (int f = 0; f < 5; f++)
+      for (int e = 0; e < 2; e++)
+        mesh_table[f][e] = nudged_mesh(e, f);
+    expect_clean_range = 1;
+    resync_eye[1]      = 1;
+    cut_allowed_eye[1] = 1;
+    mesh_first_eye     = 1;
+    frame_blank        = 38_000;
+    period             = longint'(frame_rows) * ROW_BEATS + frame_blank;
+    cycle_limit        = cycle + 4 * period;
+    cam_started        = '{0, 0};
+    cam_done           = '{0, 0};
+    mesh_started       = 0;
+
+    fork
+      camera_synced(0, 4, cycle + 16, period);
+      camera_synced(1, 4, cycle + 16, period);
+      mesh_after_start(5, 3);
+      begin
+        drivers_running++;
+        wait (cam_ended[1] > 0 || traffic_stop);
+        for (int k = 4; k < STREAMS; k++)
+          ready_mode[k] = READY_LOW;
+        for (int i = 0; i < watchdog + 2000 && !traffic_stop; i++)
+          @(posedge clk);
+        for (int k = 4; k < STREAMS; k++)
+          ready_mode[k] = READY_ALWAYS;
+        drivers_running--;
+      end
+    join_none
+    #0;
+
+    // Abort in the blanking after frame 0
+    wait (cam_ended[1] > 0);
+    stall_start = cycle;
+    for (int k = 4; k < STREAMS; k++)
+      if (!in_frame[k] || pos_v[k] < frame_rows - 32)
+        fail($sformatf("stream %0d was not in the last band of frame 0 when camera 1 ended it (test not run as planned)", k));
+    wait_status_bit(17, watchdog + 2000, seen);
+    $display("eye 1's link stalled from cycle %0d, abort seen %0d cycles later, blanking %0d cycles",
+             stall_start, cycle - stall_start, frame_blank);
+    if (!seen)
+      fail("STATUS bit 17 not set while eye 1's link was stalled (rule: the watchdog aborts a stalled eye)");
+    else if (cam_started[1] > 1)
+      fail("eye 1 aborted only after camera 1 started frame 1 (test not run as planned)");
+    check_status(expected_range_bits() | 32'h0002_0000, 32'h0, "after eye 1's link stalled in its last band of frame 0");
+    reg_write(ADDR_STATUS, 32'h0002_0000);
+
+    // No later abort
+    // The abort bit is polled until every stream of eye 1 is four rows into
+    // camera frame 3, past the blanking after frame 2.
+    deadline = cycle + 3 * period;
+    seen     = 0;
+    while (!seen && !eye_started(1, 3, 4) && cycle < deadline) begin
+      reg_read(ADDR_STATUS, status);
+      seen = status[17];
+    end
+    if (seen) begin
+      fail($sformatf("eye 1 aborted again with camera 1 at frame %0d, %0d frames ended, eye 1 %0d frames finished (rule: a frame start after no pixel since an abort is the only started frame)",
+                     cam_started[1] - 1, cam_ended[1], eye_frames(1)));
+      return;
+    end
+    if (!eye_started(1, 3, 4))
+      fail($sformatf("eye 1: not every stream sent 4 rows of camera frame 3 by cycle %0d (rule: abort in the last mesh band loses one more frame)", cycle));
+    $display("eye 1 four rows into its third output frame at cycle %0d, camera 1 started frame 3 at cycle %0d, no second abort",
+             cycle, cam_sof_cycle[1][3]);
+
+    // Pairings after the abort
+    for (int k = 4; k < STREAMS; k++)
+      for (int n = 1; n <= 2 && n < frames_started[k]; n++) begin
+        $display("stream %0d output frame %0d: camera frame %0d with mesh frame %0d", k, n, start_cam[k][n], start_mesh[k][n]);
+        if (start_cam[k][n] != n + 1 || start_mesh[k][n] != n + 1)
+          fail($sformatf("stream %0d output frame %0d is camera frame %0d with mesh frame %0d, expected camera frame %0d with mesh frame %0d (rule: abort in the last mesh band)",
+                         k, n, start_cam[k][n], start_mesh[k][n], n + 1, n + 1));
+      end
+    wait_eye_started(0, 4, 4, period, "eye 0 in camera frame 3 (rule: the other eye runs on)");
+    for (int k = 0; k < 4; k++)
+      for (int n = 0; n < 4 && n < frames_started[k]; n++)
+        if (start_cam[k][n] != n || start_mesh[k][n] != n)
+          fail($sformatf("stream %0d output frame %0d is camera frame %0d with mesh frame %0d (rule: frames follow in order)",
+                         k, n, start_cam[k][n], start_mesh[k][n]));
+
+    // Relations of the case
+    last = 0;
+    for (int k = 4; k < STREAMS; k++)
+      for (int n = 0; n < frames_done[k] && n < MAX_FRAMES; n++)
+        if (done_mesh[k][n] == 2 && frame_ends[k][n] > last)
+          last = frame_ends[k][n];
+    first = eye_frame_start(1, 2);
+    $display("eye 1: last pixel of mesh frame 2 at cycle %0d, camera frame 3 at cycle %0d, first pixel at cycle %0d",
+             last, cam_sof_cycle[1][3], first);
+    if (last == 0 || cam_sof_cycle[1][3] - last <= watchdog)
+      fail($sformatf("eye 1 waited %0d cycles after mesh frame 2, not longer than the watchdog (test not run as planned)",
+                     cam_sof_cycle[1][3] - last));
+    if (first < 0 || first - cam_sof_cycle[1][3] >= watchdog)
+      fail($sformatf("eye 1 took %0d cycles from camera frame 3's start to its first pixel, not below the watchdog (test not run as planned)",
+                     first - cam_sof_cycle[1][3]));
+
+    check_status(expected_range_bits(), 32'h0, "after eye 1's frames 2 and 3 (rule: one abort for a link stall in the last band)");
+    check_frame_counters("after eye 1's link stalled in its last band of frame 0");
+  endtask
+
+  // ==========================================================================
   // Test: resets
   // ==========================================================================
   // Stops the drivers and holds every input valid and every pixel ready
@@ -2529,6 +2674,7 @@ module wdu_top_tb;
       "latemesh":   test_latemesh();
       "blanking":   test_blanking();
       "linkstall":  test_linkstall();
+      "lastband":   test_lastband();
       "resets":     test_resets();
       "registers":  test_registers();
       "lock": begin
