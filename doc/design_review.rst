@@ -42,6 +42,13 @@ only the requirements and that section, before any patch was written.
 Findings G1 to G11 come from that review, and section 18 was then revised.
 None of them changes the function of the lock.
 
+The recovery rules of release 1.3, in sections 3.1, 5, 6 and 10.2 to 10.4 of
+the specification, were reviewed in the same way by a reviewer who was given
+only the requirements, the specification, the interface document and the
+integration notes, after the RTL of release 1.3 was written. Findings H1 to
+H9 come from that review. H1 changed the raw distributor's count of started
+frames, and the others changed the documents.
+
 2 Findings
 ==========
 
@@ -537,4 +544,89 @@ G11  Section 18.4 brought each        Note     Section 18.4 says that no port   
      aligned flag out of its                   of the top changes and that each 18.4.
      distributor as a port and then            distributor gains an internal
      said that no port changes.                output, frame_started.
+==== ================================ ======== ================================ ==========================
+
+The findings of the review of release 1.3's recovery rules are listed
+below.
+
+==== ================================ ======== ================================ ==========================
+ID   Failing case                     Severity Fix                              Covered by
+==== ================================ ======== ================================ ==========================
+H1   After an abort that a display    Serious  A camera frame start that        Top bench lastband
+     stall raises in the eye's last            follows no pixel of the eye      sequence, in the linkstall
+     band, the slices drop the next            since its last finished frame or run, which fails with the
+     mesh frame and then the next              abort is counted as the only     count not reset.
+     camera frame as older. That               started frame (section 10.2).
+     frame never finished, so the
+     count of started frames stayed
+     at one between frames, and busy
+     slices were then counted in
+     every blanking: at FRAME_ROWS
+     3840 and the reset WATCHDOG the
+     eye lost every other frame.
+H2   The lower bound Vb + F is short  Serious  With the mesh more than three    None; stated in section
+     when the eye's last pixel comes           rows ahead, W must exceed the    10.4.
+     well before its camera's last             longest time from an eye's last
+     beat. With vertical steps of              pixel to its next first pixel.
+     0.8, the mesh sent whole ahead            The reset value needs the mesh
+     and the reset WATCHDOG, one eye           at most three rows ahead, which
+     was aborted within its frame and          the rated case of section 9.3
+     the other between frames, which           also needs (section 10.4).
+     paired camera frame k+1 with
+     mesh frame k+2.
+H3   The integration notes had the    Moderate The integration notes give the   None; stated in the
+     mesh source tag each mesh frame           numbering rule of section 6.     integration notes, section
+     with the number of its camera                                              6.
+     frame. A camera that starts two
+     frames late after a core reset
+     numbers its first frame 2 by
+     section 6, while such a source
+     would tag that mesh frame 0.
+H4   The row for skipped frames in a  Minor    The row is removed. Skips in a   Top bench skip run with
+     row below 96 rows said that the           row are counted by the third     two skips at 96 rows.
+     second skip gets no abort. At 64          case while the other camera
+     rows the slices of the eye are            runs.
+     full with the whole next mesh
+     frame, so the third counting
+     case of section 10.4 aborts the
+     eye again and the abort is
+     counted.
+H5   The row for an abort after the   Minor    The row names the stalled pixel  None; stated in section 6.
+     camera's last row named a mesh            port alone.
+     row more than WATCHDOG late as a
+     cause. The write cap lets row
+     H-1 in only once every strip is
+     in its last band, whose mesh
+     rows are then complete.
+H6   The row for a start just before  Minor    The row is reworded.             None; stated in section 6.
+     an abort said that the second
+     abort finds the camera within
+     the frame. The first abort ended
+     that frame, so the second finds
+     the camera between frames and is
+     counted, which is what gives the
+     recovery.
+H7   The conditions of the two new    Minor    Each row states its condition by None; stated in section 6.
+     rows of cases not recovered,              a waiting mesh point and the
+     both cameras skipping a frame             other camera's frame start.
+     and a pause longer than
+     WATCHDOG, could not be checked,
+     since a mesh lead has no
+     reference while neither camera
+     sends.
+H8   The window of cycles around an   Note     None. The window depends on the  None.
+     abort in which a camera frame             lanes of the distributor, and
+     start has a free outcome is not           both documents give the outcome
+     given.                                    as free within a few cycles,
+                                               with the eye in step by its
+                                               second camera frame.
+H9   Three statements differed from   Minor    Sections 6, 10.2 and 10.4 are    None; stated in sections
+     the RTL: when a frame counts as           reworded. The README and the run 6, 10.2 and 10.4.
+     finished, that a slice takes its          record of release 1.3 give the
+     next frame's first coordinate             slice change and its new layout.
+     with mesh row 0 alone, and that
+     a change of the slice's frame
+     matching was called a change of
+     the signed-off slice, while
+     release 1.3 changes the slice.
 ==== ================================ ======== ================================ ==========================
