@@ -36,7 +36,7 @@ Slice die     142.830 x 213.300 um          Runs 012, 020 and 030, build/wdu_sli
 The hand-off views are built by ``make handoff`` into build/handoff/, one
 folder for each level, from the routed databases in the folders that
 ``HANDOFF_SOURCE_wdu_slice`` and ``HANDOFF_SOURCE_wdu_top`` name, by default
-the final folders of the parity ECO slice and of the metal ECO top. They are
+the final folders of the parity ECO slice and of the top. They are
 not kept in the repository. The views of each level are listed below, with L
 the level's module name.
 
@@ -254,6 +254,6 @@ document (section 6).
 The register map is given in the interface document (section 3). FRAME_ROWS
 must be written only while both cameras and the mesh are idle, after a core
 reset. A write after the first camera frame start is acknowledged and
-ignored until the next core reset, and ID reads 0x5744_0101 on the metal
-ECO top of release 1.2 (specification, section 18). The reset
-value of WATCHDOG, 0x0010_0000 cycles, is about 1.05 ms at 1.0 GHz.
+ignored until the next core reset, and ID reads 0x5744_0101 (specification,
+section 18). The reset value of WATCHDOG, 0x0010_0000 cycles, is about
+1.05 ms at 1.0 GHz.

@@ -15,6 +15,7 @@ export CORE_MARGIN          = 1.08
 # ---- Macros ---------------------------------------------------------------
 export PIN_CHANNEL          = 10.0
 export MACRO_HALO           = 1.0
+export MACRO_ROW_HALO       = 1.3
 export RAW_COLUMN_GAP       = 0.48
 export MESH_MACRO_GAP       = 12.0
 export TAP_DISTANCE         = 25

@@ -105,10 +105,14 @@ foreach inst [concat [block_insts fakeram_256x128] [block_insts fakeram_32x46]] 
 # Rows and taps
 # ---------------------------------------------------------------------------
 
+# Rows stop a row further from a macro's top and bottom than its grid halo.
+# The grid cuts the core straps at the halo, so the first row outside it had
+# its rail on the halo's edge with no strap via over the macro's width, and
+# a clock buffer there dropped 0.503% on VSS.
 tapcell -distance $env(TAP_DISTANCE) \
   -tapcell_master TAPCELL_ASAP7_75t_R \
   -endcap_master  TAPCELL_ASAP7_75t_R \
   -halo_width_x   $env(MACRO_HALO) \
-  -halo_width_y   $env(MACRO_HALO)
+  -halo_width_y   $env(MACRO_ROW_HALO)
 
 save_stage macros
