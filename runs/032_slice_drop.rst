@@ -9,9 +9,10 @@ Run 032: Slice Drop at a Raw Macro's Row
 
 Run 032 was a clean ``make signoff SIGNOFF_JOBS=7 SIGNOFF_TOP_JOBS=14
 SIGNOFF_RECORD=--record`` of commit b64597c, started at 08:47:48 from an
-empty build folder. Both slice runs failed one check, the static drop, and
-the run was stopped before the tops' runs, since a top's run needs a passing
-run of the slice that it holds. Its figures are not recorded.
+empty build folder. Both slice runs failed one check, the static drop. The
+run was stopped during the tops' runs, since a top's run needs a passing
+run of the slice that it holds, and neither top run finished. Its figures
+are not recorded.
 
 1 Failing check
 ===============
