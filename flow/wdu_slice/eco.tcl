@@ -363,10 +363,15 @@ estimate_parasitics -placement
 puts [timing_summary placed]
 
 # The start cells and nets are kept from the repairs, which may then only
-# buffer the new nets and resize the new cells.
+# buffer the new nets and resize the new cells. The start nets that took new
+# loads may be buffered too. Kept whole, they left the write packer's path
+# to the beat skid at +5.5 ps at sign-off, and the slice's view then gave
+# the top a minimum period 4.7 ps over 1 ns.
+set loaded_nets [lsort -unique $touched_nets]
 set start_keep {}
 foreach item [concat $start_cells $start_nets] {
   lappend start_keep [$item isDoNotTouch]
+  if {$item in $loaded_nets} continue
   $item setDoNotTouch 1
 }
 
