@@ -47,6 +47,9 @@ Run   Netlist                        Cells       Die (um)           WNS (ps)  TN
 028   Both levels, release 1.1       22,286      949.320 x 474.660  +36.0     0.0       7.7%   n/a    028_release.rst
 029   Both levels, spares, flat miss n/a         949.320 x 474.660  n/a       n/a       n/a    n/a    030_release.rst
 030   Both levels, release 1.2       22,074      949.320 x 474.660  +23.9     0.0       9.2%   n/a    030_release.rst
+031   Top RTL of release 1.3, slack  n/a         949.320 x 474.660  +16.6     0.0       n/a    n/a    031_top_timing.rst
+032   Both levels, slice drop miss   n/a         142.830 x 213.300  +27.9     0.0       n/a    n/a    032_slice_drop.rst
+033   Both levels, ECO period        n/a         949.320 x 474.660  +50.8     0.0       n/a    n/a    033_eco_period.rst
 ===== ============================== =========== ================== ========= ========= ====== ====== ===============================
 
 Cells are placed cells without taps, except for run 003, whose cells are the
@@ -94,6 +97,13 @@ the ECOs, with the ECO slices, and after its metal-only ECO); its row gives
 the top's figures before the ECOs, cells without taps and fill, and its
 record those of the slices and of the metal ECO.
 
+Run 031 laid out the release 1.3 RTL and ran the sign-off command's slack
+check alone on the top; its row gives the figure of the layout as
+committed. Runs 032 and 033 are release runs of release 1.3 that were
+stopped, 032 on the slice's drop and 033 on the minimum period of the top
+with the ECO slices; the row of 032 gives the slice's setup and that of 033
+the top's, from their sign-off runs.
+
 2 Pictures
 ==========
 
@@ -113,7 +123,10 @@ by ``make image-landing-slice``. The routed top of run 028 is that of run
 ``030_spares_slice.png`` and ``030_spares_top.png`` show the routed
 slice and the routed top of run 030, before the metal ECO, with each spare
 group boxed, written by ``make image-spares
-SPARE_IMAGE_PREFIX=runs/030_spares``; the README shows the second.
+SPARE_IMAGE_PREFIX=runs/030_spares``.
+``033_spares_slice.png`` and ``033_spares_top.png`` show the routed slice
+and top of run 033 with each spare group boxed; the README shows the
+second.
 ``wdu_top_route.png`` is the README's earlier small picture
 of run 027, at 0.8 um a pixel, and
 ``wdu_slice_place.png`` the placed slice of run 005.
