@@ -141,6 +141,15 @@ proc with_case_lifted {script} {
 # Checks
 # ---------------------------------------------------------------------------
 
+# Markers in a router or congestion report, none when it was not written
+proc markers {file} {
+  if {![file exists $file]} { return 0 }
+  set report [open $file]
+  set count [regexp -all -line {^\s*violation type:} [read $report]]
+  close $report
+  return $count
+}
+
 proc fail {message} {
   puts stderr "FLOW-ERROR: $message"
   exit 1

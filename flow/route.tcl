@@ -27,14 +27,6 @@ read_constraints
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer $env(CTS_WIRE_LAYER)
 
-proc markers {file} {
-  if {![file exists $file]} { return 0 }
-  set report [open $file]
-  set count [regexp -all -line {^\s*violation type:} [read $report]]
-  close $report
-  return $count
-}
-
 # A stage stopped here keeps its database beside the reports, since make
 # removes the targets of a failed stage.
 proc stop {message} {

@@ -413,12 +413,7 @@ puts $global_timing
 detailed_route -output_drc $reports/drc.rpt -droute_time_limit $env(ROUTE_TIME_LIMIT) \
   -or_seed $env(ROUTE_SEED) -verbose 1
 
-set violations 0
-if {[file exists $reports/drc.rpt]} {
-  set report [open $reports/drc.rpt]
-  set violations [regexp -all -line {^\s*violation type:} [read $report]]
-  close $report
-}
+set violations [markers $reports/drc.rpt]
 
 # ---------------------------------------------------------------------------
 # Fill

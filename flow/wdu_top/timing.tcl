@@ -86,12 +86,7 @@ global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 
 detailed_route -output_drc $reports/drc.rpt -droute_time_limit $env(ROUTE_TIME_LIMIT) \
   -or_seed $env(ROUTE_SEED) -verbose 1
-set violations 0
-if {[file exists $reports/drc.rpt]} {
-  set report [open $reports/drc.rpt]
-  set violations [regexp -all -line {^\s*violation type:} [read $report]]
-  close $report
-}
+set violations [markers $reports/drc.rpt]
 
 set repair_cells [expr {[llength [$block getInsts]] - $start_cells}]
 
