@@ -92,11 +92,11 @@ foreach master $masters { incr width [$master getWidth] }
 set rows {}
 foreach row [$block getRows] { lappend rows $row }
 
-# First free span of the group's width in the row nearest the centroid, or
-# in the next rows out from it, with the span shifted along the row up to
-# half a pitch each way.
-proc group_site {x y} {
-  global rows width pitch
+# First free span of width w in the row nearest (x, y), or in the next rows
+# out from it, with the span shifted along the row up to half a pitch each
+# way. The result is the span's left end, its row's bottom and orientation.
+proc free_span {x y w} {
+  global rows pitch
   set ordered [lsort -real -index 0 [lmap row $rows {
     list [expr {abs([[$row getBBox] yMin] - $y)}] $row
   }]]
@@ -104,17 +104,17 @@ proc group_site {x y} {
     set row   [lindex $entry 1]
     set box   [$row getBBox]
     set site  [[$row getSite] getWidth]
-    set start [expr {[$box xMin] + (($x - $width / 2 - [$box xMin]) / $site) * $site}]
+    set start [expr {[$box xMin] + (($x - $w / 2 - [$box xMin]) / $site) * $site}]
     for {set shift 0} {$shift <= $pitch / 2} {incr shift $site} {
       foreach x0 [list [expr {$start + $shift}] [expr {$start - $shift}]] {
-        set x1 [expr {$x0 + $width}]
+        set x1 [expr {$x0 + $w}]
         if {$x0 < [$box xMin] || $x1 > [$box xMax]} continue
         if {[blocked $x0 [$box yMin] $x1 [$box yMax]]} continue
         return [list $x0 [$box yMin] [$row getOrient]]
       }
     }
   }
-  fail "no free span for a spare group near ([microns $x], [microns $y])"
+  fail "no free span of [microns $w] um near ([microns $x], [microns $y])"
 }
 
 # ---------------------------------------------------------------------------
@@ -160,13 +160,55 @@ proc quiet_point {x y} {
   lrange $best 2 3
 }
 
+# Sites of a group's cells, in the order of the list, as {x y orient}:
+# side by side in the one row span nearest (x, y), or each cell in the free
+# span of its own width nearest (x, y). The second also marks its sites in
+# the fixed spans as it goes, so the caller saves and restores them.
+proc row_sites {x y cells} {
+  global width
+  lassign [free_span $x $y $width] row_x row_y orient
+  lmap cell $cells {
+    set site [list $row_x $row_y $orient]
+    incr row_x [[lindex $cell 1] getWidth]
+    set site
+  }
+}
+
+proc cell_sites {x y cells} {
+  global fixed
+  lmap cell $cells {
+    set cell_width [[lindex $cell 1] getWidth]
+    set site [free_span $x $y $cell_width]
+    lassign $site cell_x cell_y
+    dict lappend fixed $cell_y [list $cell_x [expr {$cell_x + $cell_width}]]
+    set site
+  }
+}
+
+# Distance from (x, y) to the mean of the cells' centres at these sites
+proc sites_distance {x y cells sites} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach cell $cells site $sites {
+    set master [lindex $cell 1]
+    set sum_x [expr {$sum_x + [lindex $site 0] + [$master getWidth] / 2.0}]
+    set sum_y [expr {$sum_y + [lindex $site 1] + [$master getHeight] / 2.0}]
+  }
+  expr {hypot($sum_x / [llength $cells] - $x, $sum_y / [llength $cells] - $y)}
+}
+
+# A group stands in one row, unless its cells one by one would stand more
+# than SPARE_REACH nearer its point. That is the case in a strip narrower
+# than the group, such as between a hardened block and the core's edge,
+# where the nearest row span lies in the next wide channel, far from the
+# cells that the group serves.
+set reach [expr {round($env(SPARE_REACH) * $dbu)}]
 set group 0
+set split 0
 foreach tile [lsort -dictionary [dict keys $tiles]] {
   lassign [dict get $tiles $tile] x0 y0 x1 y1
   lassign [quiet_point [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] x y
-  lassign [group_site $x $y] x y orient
 
-  set low [odb::dbNet_create $block spare_${group}_low]
   set cells [list [list spare_${group}_tie $tie]]
   set index 0
   foreach master $masters {
@@ -174,14 +216,24 @@ foreach tile [lsort -dictionary [dict keys $tiles]] {
     incr index
   }
 
-  foreach cell $cells {
+  set sites [row_sites $x $y $cells]
+  set saved $fixed
+  set single [cell_sites $x $y $cells]
+  set fixed $saved
+  if {[sites_distance $x $y $cells $single] < [sites_distance $x $y $cells $sites] - $reach} {
+    set sites $single
+    incr split
+  }
+
+  set low [odb::dbNet_create $block spare_${group}_low]
+  foreach cell $cells site $sites {
     lassign $cell name master
+    lassign $site cell_x cell_y orient
     set inst [odb::dbInst_create $block $master $name]
     $inst setOrient $orient
-    $inst setLocation $x $y
+    $inst setLocation $cell_x $cell_y
     $inst setPlacementStatus PLACED
-    dict lappend fixed $y [list $x [expr {$x + [$master getWidth]}]]
-    incr x [$master getWidth]
+    dict lappend fixed $cell_y [list $cell_x [expr {$cell_x + [$master getWidth]}]]
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
       if {[$mterm getSigType] in {POWER GROUND}} continue
@@ -200,5 +252,5 @@ foreach tile [lsort -dictionary [dict keys $tiles]] {
 }
 
 global_connect
-puts [format "spares: %d groups of %d cells on a %.1f um pitch, %d spares" \
-  $group [llength $masters] $env(SPARE_PITCH) [expr {$group * [llength $masters]}]]
+puts [format "spares: %d groups of %d cells on a %.1f um pitch, %d spares, %d groups cell by cell" \
+  $group [llength $masters] $env(SPARE_PITCH) [expr {$group * [llength $masters]}] $split]
