@@ -137,8 +137,10 @@ puts [format "tree arrival at slow: mean %.1f, %.1f to %.1f ps over %d registers
   $tree_mean $tree_early $tree_late $tree_sinks]
 
 # The builder balances the tree but sets no latency, so a shorter tree is
-# lengthened at its root, where every register sees the same delay.
-set latency_target $env(CTS_LATENCY_TARGET)
+# lengthened at its root, where every register sees the same delay. The
+# routed tree comes out faster than this stage's estimate by about
+# CTS_ROUTED_OFFSET, so the estimate aims that much over the target.
+set latency_target [expr {$env(CTS_LATENCY_TARGET) + $env(CTS_ROUTED_OFFSET)}]
 set latency_range  $env(CTS_LATENCY_RANGE)
 set root_buffers 0
 while {$tree_mean < $latency_target - $latency_range / 2.0} {

@@ -72,6 +72,10 @@ export CTS_WIRE_LAYER       = M5
 export CTS_MAX_SKEW         = 25
 export CTS_LATENCY_TARGET   = 300
 export CTS_LATENCY_RANGE    = 30
+# The routed tree of run 033 reached its registers 27.7 ps sooner at SS than
+# the tree stage's estimate, which puts every clock wire on M5 (262.0 ps
+# extracted against 289.7 ps estimated).
+export CTS_ROUTED_OFFSET    = 28
 export HOLD_MARGIN          = 10
 
 # ---- Routing --------------------------------------------------------------
