@@ -1323,6 +1323,20 @@ module wdu_top_tb;
     drivers_running--;
   endtask
 
+  // Frames 0 and 1 back to back, camera 1 stopping halfway through frame
+  // 1, and frame 2 once camera_one_resume is set
+  task automatic camera_stops_next(int eye);
+    drivers_running++;
+    camera_send(eye, -1);
+    repeat (frame_blank)
+      @(posedge clk);
+    camera_send(eye, (eye == 1) ? frame_rows / 2 : -1);
+    wait (camera_one_resume > 0 || traffic_stop);
+    camera_send(eye, -1);
+    cam_done[eye] = 1;
+    drivers_running--;
+  endtask
+
   // Mesh frame f goes out once the given camera has started frame f - lead,
   // so that no slice holds rows of a frame whose camera frame is far off.
   // The stream goes idle after each frame, since a beat left valid through
@@ -1371,6 +1385,7 @@ module wdu_top_tb;
     longint due;
     longint finish_lag;
     longint abort_delay;
+    longint first_end;
     bit     seen;
 
     power_up();
@@ -1713,6 +1728,87 @@ module wdu_top_tb;
         end
       check_status(32'h0002_0000, 32'h0, $sformatf("camera 1 skipped frame 1, eye %0d first in the mesh rows", first_eye));
       check_frame_counters("after the skipped frame");
+    end
+
+    // ---- Eye 1 stops in the frame after the one it is sending -------------
+    // Both cameras start frame 1 sixteen cycles after frame 0, while eye 1
+    // still sends its last rows of frame 0, so the raw distributor holds two
+    // started frames until eye 1 finishes frame 0. Camera 1 then stops
+    // halfway through frame 1. Only mesh frames 0 and 1 go out and camera 0
+    // ends with frame 1, so no mesh point waits and camera 1 is never a frame
+    // behind. The eye's count therefore runs only because a slice is busy in
+    // a started frame, and the abort must follow W after eye 1's last pixel.
+    // The abort finds camera 1 within its frame and is not counted, so both
+    // cameras' frame 2 must come out with mesh frame 2.
+    else if (variant == "next") begin
+      frames = 3;
+      configure(32, watchdog);
+      for (int f = 0; f < frames; f++) begin
+        mesh_table[f][0] = identity_mesh(0, 0);
+        mesh_table[f][1] = identity_mesh(257, 129);
+      end
+      resync_eye[1]      = 1;
+      cut_allowed_eye[1] = 1;
+      period             = longint'(frame_rows) * ROW_BEATS + frame_blank;
+      cycle_limit        = cycle + 4 * period + 4 * watchdog;
+      cam_started        = '{0, 0};
+      cam_done           = '{0, 0};
+      mesh_started       = 0;
+
+      fork
+        camera_stops_next(0);
+        camera_stops_next(1);
+        begin
+          mesh_paced(2, 0);
+          drivers_running++;
+          wait (camera_one_resume > 0 || traffic_stop);
+          mesh_send(2);
+          mesh_idle(0);
+          drivers_running--;
+        end
+      join_none
+      #0;
+
+      // Abort in camera 1's frame 1
+      wait (cam_stop_cycle[1] > 0);
+      first_end = eye_frame_end(1, 0);
+      $display("camera 1 started frame 1 at cycle %0d, eye 1 ended frame 0 at cycle %0d, camera 1 stopped at cycle %0d",
+               cam_sof_cycle[1][1], first_end, cam_stop_cycle[1]);
+      if (first_end <= cam_sof_cycle[1][1])
+        fail("eye 1 had sent all of frame 0 when camera 1 started frame 1 (test not run as planned)");
+      wait_status_bit(17, 4 * watchdog, seen);
+      if (!seen) begin
+        fail($sformatf("STATUS bit 17 not set %0d cycles after eye 1's last pixel, with camera 1 stopped in a frame that started before eye 1 ended the one before (rule: the watchdog counts while a slice is busy in a started frame)",
+                       cycle - eye_last_pixel[1]));
+        return;
+      end
+      abort_delay = cycle - eye_last_pixel[1];
+      $display("eye 1 aborted by cycle %0d, %0d cycles after its last pixel (W %0d)", cycle, abort_delay, watchdog);
+      if (abort_delay > watchdog + 1000)
+        fail($sformatf("eye 1 aborted %0d cycles after its last pixel, over W = %0d (rule: the watchdog counts while a slice is busy in a started frame)",
+                       abort_delay, watchdog));
+      camera_one_resume = 1;
+
+      // Frame 2 of both eyes
+      wait_eye_frames(1, 2, 2 * period, "camera 1's frame 2 after the stop in frame 1");
+      wait_eye_frames(0, 3, period, "eye 0 through frame 2");
+      for (int k = 4; k < STREAMS; k++)
+        if (frames_started[k] > 0) begin
+          resumed = frames_started[k] - 1;
+          $display("stream %0d: output frame %0d is camera frame %0d with mesh frame %0d",
+                   k, resumed, start_cam[k][resumed], start_mesh[k][resumed]);
+          if (start_cam[k][resumed] != 2 || start_mesh[k][resumed] != 2)
+            fail($sformatf("stream %0d resumed with camera frame %0d and mesh frame %0d, expected camera frame 2 with mesh frame 2 (rule: the first abort of a stop within a frame is not counted)",
+                           k, start_cam[k][resumed], start_mesh[k][resumed]));
+        end
+      for (int k = 0; k < 4; k++)
+        for (int n = 0; n < frames_started[k]; n++)
+          if (start_cam[k][n] != n || start_mesh[k][n] != n)
+            fail($sformatf("stream %0d output frame %0d is camera frame %0d with mesh frame %0d (rule: frames follow in order)",
+                           k, n, start_cam[k][n], start_mesh[k][n]));
+      check_status(32'h0002_0000 | expected_range_bits(), 32'h0, "camera 1 stopped in frame 1");
+      check_frame_counters("after the stop in frame 1");
+      check_idle_streams();
     end
 
     else begin
