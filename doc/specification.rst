@@ -1078,7 +1078,11 @@ legalization, on a square pattern. Each tile of the pattern that holds
 placed cells gets one group, in the least crowded 2 um bin within 10 um of
 the middle of its cells, on free sites of a row. The middle itself often
 falls at the memories' pin faces, where the routes are already short of
-tracks. Legalization then moves the groups only onto free sites. Every gate
+tracks. A strip narrower than a group, such as the 4 um between a slice and
+the top's west edge, has no such row span, and the nearest one lies in the
+next channel. A group whose cells, placed one by one on the nearest free
+sites, would stand more than 10 um nearer its point is therefore placed so.
+Legalization then moves the groups only onto free sites. Every gate
 and tie cell is dont_touch. Each spare input is held low by its group's tie
 cell, except the flop's clock. The spare flops are clock sinks like any
 other flop, so the tree builder clocks them within the skew target. Hung on
@@ -1096,14 +1100,14 @@ group every 150 um along a channel, so there the distance sets the count. A
 100 um tile keeps every cell within 71 + 10 um, and the limit is 90 um. A
 new wire of that length on M4 or M5 (about 20 ohm and 0.19 fF per micron)
 has an Elmore delay of about 16 ps and puts 17 fF on its driver. The counts
-and distances of the release 1.2 layout are listed below.
+and distances of the release 1.3 layout are listed below.
 
 ======= ======= ======== ============ ============== ======= ==============
 Level   Pitch   Groups   Spare cells  Placed cells   Share   Worst distance
 ======= ======= ======== ============ ============== ======= ==============
-Slice   35 um   25       275          27,225         1.01%   27.0 um
-Top     100 um  33       363          17,641         2.06%   86.7 um
-Unit    none    233      2,563        235,441        1.09%   none
+Slice   35 um   26       286          27,408         1.04%   26.4 um
+Top     100 um  30       330          17,857         1.85%   86.8 um
+Unit    none    238      2,618        237,121        1.10%   none
 ======= ======= ======== ============ ============== ======= ==============
 
 The placed cells are those of the level before the spares, without taps,

@@ -50,6 +50,7 @@ Run   Netlist                        Cells       Die (um)           WNS (ps)  TN
 031   Top RTL of release 1.3, slack  n/a         949.320 x 474.660  +16.6     0.0       n/a    n/a    031_top_timing.rst
 032   Both levels, slice drop miss   n/a         142.830 x 213.300  +27.9     0.0       n/a    n/a    032_slice_drop.rst
 033   Both levels, ECO period        n/a         949.320 x 474.660  +50.8     0.0       n/a    n/a    033_eco_period.rst
+034   Both levels, release 1.3       23,029      949.320 x 474.660  +30.2     0.0       8.7%   n/a    034_release.rst
 ===== ============================== =========== ================== ========= ========= ====== ====== ===============================
 
 Cells are placed cells without taps, except for run 003, whose cells are the
@@ -102,7 +103,10 @@ check alone on the top; its row gives the figure of the layout as
 committed. Runs 032 and 033 are release runs of release 1.3 that were
 stopped, 032 on the slice's drop and 033 on the minimum period of the top
 with the ECO slices; the row of 032 gives the slice's setup and that of 033
-the top's, from their sign-off runs.
+the top's, from their sign-off runs. Run 034 is the release run of
+release 1.3, in which every configuration and own check passed. Its row
+gives the top's sign-off setup, its routed cells without fill, decaps and
+taps, and the SLVT share of its placed cells.
 
 2 Pictures
 ==========
@@ -125,8 +129,9 @@ slice and the routed top of run 030, before the metal ECO, with each spare
 group boxed, written by ``make image-spares
 SPARE_IMAGE_PREFIX=runs/030_spares``.
 ``033_spares_slice.png`` and ``033_spares_top.png`` show the routed slice
-and top of run 033 with each spare group boxed; the README shows the
-second.
+and top of run 033 with each spare group boxed, and
+``034_spares_slice.png`` and ``034_spares_top.png`` those of run 034; the
+README shows the last.
 ``wdu_top_route.png`` is the README's earlier small picture
 of run 027, at 0.8 um a pixel, and
 ``wdu_slice_place.png`` the placed slice of run 005.

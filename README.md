@@ -12,18 +12,18 @@ hold eight 256x128 raw macros and three 32x46 mesh macros. The top
 register port. Each raw word's parity folds in its row and word address,
 taken as an ECO on the routed slice (specification, section 17).
 
-This is release 1.3, which is not yet signed off as a whole. Its figures
-come from run 033, a clean `make signoff SIGNOFF_JOBS=7 SIGNOFF_TOP_JOBS=14`
-on commit 2acc74c with an empty build folder (runs/033_eco_period.rst), and
-from the runs that its rows name:
+This is release 1.3. Its figures come from run 034, a clean `make signoff
+SIGNOFF_JOBS=5 SIGNOFF_TOP_JOBS=10` on commit 0d8ff6a with an empty build
+folder (runs/034_release.rst), and from the runs that its rows name:
 
-- `wdu_slice`, `wdu_slice_eco` and `wdu_top` give SIGNOFF PASS (28, 29 and
-  29 checks passed) in run 033.
-- `wdu_top_eco` failed its minimum-period check there by 4.7 ps, from the
-  ECO slice's view. The parity ECO now buffers the start nets to which it
-  adds loads (commit 5be2d33), and the ECO slice's own slack check then
-  gives +42.0 ps of setup. No clean run of all four configurations and the
-  own checks has been made on that commit (signoff/pending).
+- `wdu_slice`, `wdu_slice_eco`, `wdu_top` and `wdu_top_eco` give SIGNOFF
+  PASS (28, 29, 29 and 29 checks passed) in run 034, and every own check
+  of the release run passes: flat timing of both tops, scan shift, the
+  chain trace, the four-state runs, the floorplan checks and the parity
+  ECO's count and equivalence.
+- Commit 04aeb46 adds a top bench sequence and changes signoff/pending
+  only. The function checks of both tops were run again on it (design,
+  bench, coverage and mutants).
 - Release 1.3 mends five faults that top-level runs of release 1.2 showed:
   a mesh row that reaches a slice after it has entered the band that needs
   it (specification, sections 3.1 and 5), and four in the recovery of the
@@ -40,7 +40,7 @@ from the runs that its rows name:
 - Both levels keep their spare cells (specification, section 14.3), and no
   change of release 1.3 uses them.
 
-![Routed top with its eight slices, run 033, with its spare groups boxed](runs/033_spares_top.png)
+![Routed top with its eight slices, run 034, with its spare groups boxed](runs/034_spares_top.png)
 
 The RTL of release 1.3 is frozen at commit 23a85bb, which holds the top's
 mends, after the slice's in 770497a. Their reasons are the testbench runs
@@ -50,35 +50,34 @@ model changes are patches in eco/ that make applies to a copy.
 
 ## 1 Targets and Results
 
-The targets are listed below with the results of release 1.3, from run 033
-(commit 2acc74c) unless the last column names another run. Rows that run
-033 did not reach say so. Figures that rest on the typical-only SRAM model
-are estimates.
+The targets are listed below with the results of release 1.3, from run 034
+(commit 0d8ff6a) unless the last column names another run. Figures that
+rest on the typical-only SRAM model are estimates.
 
 | Target | Bar | Measured | Run |
 |---|---|---|---|
-| Sustained rate, worst-case legal mesh | at least 750 pixels per kcycle | slice bench 817, top bench 784 | run 033 |
-| Latency, coordinate to RGB | at most 16 cycles, the sign-off figure bench_max_first_pixel_latency_cycles | 16 cycles in every run that measures it, before and after the parity ECO | run 033, goals check |
-| Slice cells | 26,000 planned; a synthesized netlist may hold 1.5 times that, 39,000 | 25,381 synthesized, 29,817 placed; 25,005 synthesized for the parity ECO | run 033 |
-| Top cells of its own | 12,000 planned; a synthesized netlist may hold 1.5 times that, 18,000 | 13,653 synthesized | run 033 |
-| Spare cells | about 1% of each level's placed cells, no SLVT, every cell near a group | slice 286 spares in 26 groups, worst cell 26.4 um from a group (at most 40); top 330 in 30 groups, worst 97.4 um (at most 90), missed on 2 cells (signoff/pending) | floorplan checks of the placements of commit 2acc74c |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS before the parity ECO (28 checks passed) and after it (29) | run 033 |
-| ECO share | at most 3% of the slice's instances | 0.668% in run 033; 206 cells added with the ECO's buffering of loaded start nets | run 033, and the ECO stage of commit 5be2d33 |
-| Core clock, routed slice | 1.0 ns, setup at SS and hold at FF | setup +41.2 ps at SS, hold +10.4 ps at FF; after the ECO +5.5 and +10.5 ps in run 033, +42.0 and +10.5 ps with the ECO of commit 5be2d33 (estimates) | run 033; slack check alone for the new ECO |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | run 033 |
-| Top with the ECO slices | SIGNOFF PASS | not signed off: minimum period missed by 4.7 ps at the slice clock pins in run 033; not run again with the ECO of commit 5be2d33 | run 033 |
-| Core clock, routed top | 1.0 ns, setup at SS and hold at FF | setup +50.8 ps at SS, hold +11.7 ps at FF, extracted, slices by their views (estimates) | run 033 |
-| Flat timing, both levels | setup at SS, hold at SS and FF, register arrivals within 30 ps | not run in release 1.3 | none |
-| Slice DRC and LVS | no marker, every pin on its net | 0 judged markers on the sampled windows, LVS clean, before and after the ECO | run 033 |
-| Top DRC and LVS | no marker, every pin on its net | 0 judged markers on the sampled windows, LVS clean | run 033 |
-| Top routing | no violation | 0 router violations, no global route overflow | run 033 |
-| Slice clock pin slew and skew | at most 60 ps at TT | 28.4 ps, clock skew 28.1 ps | run 033 |
-| Slice clock insertion | 300 ps at SS within 30 ps | 262.0 ps at SS, missed (signoff/pending) | run 033 |
-| Routing layers | slice M1 to M6, top M7 signals, M8 and M9 power | slice signals on M2 to M6 | floorplan check of commit 2acc74c |
-| Static IR drop | 0.5% in the slice, 2.5% at the top | slice 0.35% on VDD and 0.37% on VSS, the same after the ECO; top within its bar (the drop check passed) (estimates) | run 033 |
-| Mutants, coverage and gate-level runs, slice | 85% and 70% of mutants, 90% of lines and branches, every run on both netlists | 29 of 30 and 19 of 20 caught, 98.1% of lines, 97.4% of branches, every gate-level run passes, before and after the ECO | run 033 |
-| Mutants and coverage, top | 85% and 70% of mutants, 90% of lines and branches | 26 of 30 and 16 of 20 caught, coverage and gate-level checks passed | run 033 |
-| Scan chains, four-state reset, hand-off views | as in release 1.2 | not run in release 1.3 | none |
+| Sustained rate, worst-case legal mesh | at least 750 pixels per kcycle | slice bench 817, top bench 784 | run 034 |
+| Latency, coordinate to RGB | at most 16 cycles, the sign-off figure bench_max_first_pixel_latency_cycles | 16 cycles in every run that measures it, before and after the parity ECO | run 034, goals check |
+| Slice cells | 26,000 planned; a synthesized netlist may hold 1.5 times that, 39,000 | 25,381 synthesized, 29,911 routed without fill, decaps and taps; 25,005 synthesized for the parity ECO | run 034 |
+| Top cells of its own | 12,000 planned; a synthesized netlist may hold 1.5 times that, 18,000 | 13,653 synthesized | run 034 |
+| Spare cells | about 1% of each level's placed cells, no SLVT, every cell near a group | slice 286 spares in 26 groups, worst cell 26.4 um from a group (at most 40); top 330 in 30 groups, worst 86.8 um (at most 90) | run 034, floorplan checks |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS before the parity ECO (28 checks passed) and after it (29) | run 034 |
+| ECO share | at most 3% of the slice's instances | 0.681% (205 cells changed) | run 034 |
+| Core clock, routed slice | 1.0 ns, setup at SS and hold at FF | setup +30.1 ps at SS, hold +10.6 ps at FF; after the ECO +29.8 and +10.5 ps (estimates) | run 034 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, with the slices before and after the parity ECO | run 034 |
+| Core clock, routed top | 1.0 ns, setup at SS and hold at FF | setup +30.2 ps at SS, hold +15.8 ps at FF, extracted, slices by their views (estimates) | run 034 |
+| Flat timing, both levels | setup at SS, hold at SS and FF, register arrivals within 30 ps | setup +29.7 ps at SS, hold +35.7 ps at SS and +10.6 ps at FF, top registers 5.6 ps ahead of the slices' at SS; with the ECO slices +29.5, +35.8 and +10.3 ps (estimates) | run 034 |
+| Slice DRC and LVS | no marker, every pin on its net | DRC check passed (deck of 258 rules), LVS with no short, no open, every port labelled, before and after the ECO | run 034 |
+| Top DRC and LVS | no marker, every pin on its net | DRC check passed (deck of 258 rules), LVS with no short, no open, every port labelled, with the slices before and after the ECO | run 034 |
+| Top routing | no violation | 0 router violations, no global route overflow | run 034 |
+| Slice clock pin slew | at most 60 ps at TT | 27.1 ps | run 034 |
+| Slice clock insertion | 300 ps at SS within 30 ps | port registers 296.2 ps mean at SS (sign-off clock check); every register within 286.0 to 322.7 ps, mean 297.8 ps (hand-off, layout tool's extraction) | run 034 |
+| Routing layers | slice M1 to M6, top M7 signals, M8 and M9 power | slice signals on M2 to M6, top signals on M2 to M7, straps on M8 and M9 | run 034, floorplan checks |
+| Static IR drop | 0.5% in the slice, 2.5% at the top | slice 0.379% on VDD and 0.385% on VSS, the same after the ECO; top 1.859% and 1.890%, 1.862% and 1.893% with the ECO slices (estimates) | run 034 |
+| Mutants, coverage and gate-level runs, slice | 85% and 70% of mutants, 90% of lines and branches, every run on both netlists | 29 of 30 and 19 of 20 caught, 98.1% of lines, 97.4% of branches, every gate-level run passes, before and after the ECO | run 034 |
+| Mutants and coverage, top | 85% and 70% of mutants, 90% of lines and branches | 27 of 30 and 16 of 20 caught, 99.1% of lines, 98.4% of branches | function checks of commit 04aeb46 (26 of 30 in run 034) |
+| Scan chains and four-state reset | every scan flop on a chain, every chain shifts, known control outputs from reset | 18 chains at the top with 55,780 of 55,780 scan flops, shift passes at both levels before and after the ECO, four-state runs pass | run 034 |
+| Hand-off views | every hand-off SDC within 1 ps of the project's constraints | every check passes | `make handoff` on the layouts of run 034 |
 
 The limits hold the planned cell counts of both levels.
 
@@ -113,15 +112,10 @@ and registers in "Warp-Demosaic Unit: Ports", both in doc/, with the review
 of the plan and of its later changes, the integration notes and the pixel
 pin order beside them. The table of runs and the record of each run that
 decided something are kept in runs/. The open items stand in
-signoff/pending with their figures: the release run of commit 5be2d33 and
-the checks that it would make, the slice's clock insertion (262.0 ps
-against 300 ps within 30 ps), the top's spare distance (97.4 um against 90
-um on 2 cells), and the surviving mutants within the bars. One of those,
-the saturation of the raw distributor's count of started frames at two, is
-a listed miss, since no run stalls a frame that started before the eye
-finished the one before. The integration notes' hand-off tables and the
-pin order still give the layouts of release run 030. Every timing, drop and
-power figure rests on the typical-only SRAM data and is an estimate.
+signoff/pending: the surviving mutants within the bars, each with the
+reason that no short test reaches it or that it changes no output. Every
+timing, drop and power figure rests on the typical-only SRAM data and is an
+estimate.
 
 ## 5 Release Run and Hand-off
 
@@ -140,6 +134,5 @@ draws both routed levels with the spare groups boxed. The KLayout steps
 take the Python that `PYTHON_EXE` names.
 
 On a machine of 15 cores, `make signoff SIGNOFF_JOBS=7 SIGNOFF_TOP_JOBS=14`
-keeps them busy. In run 033 the layouts and sign-off runs of both slices
-took 19 min and the top's 33 min, from an empty build folder; a whole run
-takes about 1 h 45 min.
+keeps them busy. Run 034, at 5 and 10 jobs beside other work, took 130 min
+from an empty build folder.
