@@ -318,6 +318,27 @@ bench-top:
 	$(SIGNOFF) run signoff/$(TOP).toml $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) --only $(FUNCTION_CHECKS) \
 	  --out $(SIGNOFF_OUT)/$(TOP).bench
 
+# Top bench runs beyond the sign-off run list, which is full: further cases
+# of the faults mended in release 1.3. A run passes only when the simulator
+# exits with 0 and the bench's last line is BENCH PASS.
+BENCH_EXTRA_OUT   ?= build/bench_extra
+BENCH_EXTRA_FILES := tb/models/fakeram_256x128.sv tb/models/fakeram_32x46.sv tb/wdu_model_pkg.sv tb/wdu_top_tb.sv
+
+# $(call bench_extra_run,name,plusargs)
+define bench_extra_run
+	mkdir -p $(BENCH_EXTRA_OUT)
+	$(call SIM_RUN,wdu_top_tb,tb/wdu_top.f,$(BENCH_EXTRA_FILES) $(2) +period_ns=1) > $(BENCH_EXTRA_OUT)/$(1).log 2>&1; status=$$?; \
+	last=$$(tail -n 1 $(BENCH_EXTRA_OUT)/$(1).log); echo "$(1): $$last"; \
+	[ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]
+endef
+
+.PHONY: bench-extra
+
+bench-extra:
+	$(call bench_extra_run,skip_watchdog,+test=camstop +variant=ahead +first_eye=0 +blank=3000 +watchdog=30500)
+	$(call bench_extra_run,linkhold,+test=linkhold)
+	$(call bench_extra_run,eyelead,+test=eyelead)
+
 equiv-slice: $(SLICE_BUILD)/place/$(SLICE).def
 	$(EQUIV_RUN) $(SLICE)
 
@@ -465,6 +486,7 @@ flat-timing:
 # the run once the checks already started have finished.
 ci:
 	$(MAKE) -j 2 --output-sync=target bench-slice bench-top
+	$(MAKE) bench-extra
 	$(MAKE) place-slice
 	$(MAKE) equiv-slice
 	$(MAKE) early-slice

@@ -1666,11 +1666,17 @@ module wdu_top_tb;
     // D + W of the skipped frame start, before camera 1's frame 2. That frame
     // must come out with mesh frame 2. A blanking of 3000 cycles and the
     // watchdog of 23000 keep Vb + F below W and 2W below T - D.
+    //
+    // +blank and +watchdog set Vb and W. With Vb near 3000 and W near 30000,
+    // 2W comes within a few thousand cycles of T - D, so an abort that waits
+    // on the other eye lands after camera 1's frame 2 has started. The run
+    // fails as not run as planned when 2W does not stay below T - D.
     else if (variant == "ahead") begin
       if (!$value$plusargs("first_eye=%d", first_eye))
         first_eye = 1;
-      frames   = 3;
-      watchdog = 23_000;
+      if (!$value$plusargs("watchdog=%d", watchdog))
+        watchdog = 23_000;
+      frames = 3;
       configure(64, watchdog);
       for (int f = 0; f < frames; f++)
         for (int e = 0; e < 2; e++)
@@ -1678,7 +1684,8 @@ module wdu_top_tb;
       expect_clean_range = 1;
       resync_eye[1]      = 1;
       mesh_first_eye     = first_eye;
-      frame_blank        = 3_000;
+      if (!$value$plusargs("blank=%d", frame_blank))
+        frame_blank = 3_000;
       period             = longint'(frame_rows) * ROW_BEATS + frame_blank;
       cycle_limit        = cycle + 4 * period;
       cam_started        = '{0, 0};
@@ -1715,6 +1722,9 @@ module wdu_top_tb;
                        abort_delay, finish_lag, watchdog));
       if (seen && cam_started[0] > 2)
         fail("eye 1 aborted only after camera 0 started frame 2 (rule: the abort comes before the next camera frame)");
+      if (2 * longint'(watchdog) >= period - finish_lag)
+        fail($sformatf("2W = %0d is not below T - D = %0d - %0d (test not run as planned)",
+                       2 * watchdog, period, finish_lag));
 
       // Camera 1's frame 2 with mesh frame 2
       wait_eye_started(1, 2, 2, 2 * period, "camera 1's frame 2 after its skipped frame 1 (rule: one skipped frame loses one frame)");
@@ -1881,6 +1891,62 @@ module wdu_top_tb;
   endtask
 
   // ==========================================================================
+  // Test: one eye's source rows above the other's
+  // ==========================================================================
+  // At 160 rows a frame has six mesh rows, and every vertical step is 0.8.
+  // Eye 1 reads +offset source rows (32 by default) lower in the image than
+  // eye 0, so it needs that many more camera rows before its first output
+  // row and eye 0 runs ahead of it. Eye 1's points lead every mesh row.
+  // Eye 1's slices take mesh row 3 only once they have retired row 0 at
+  // output row 31, and eye 0's row 3 waits behind those points, so eye 0
+  // enters band 2 (rows 64 to 95) before its row 3 has arrived and pauses
+  // there. Eye 0 never waits on its camera at this step, so the pause before
+  // row 64 is the wait for the mesh row. The run ends once every stream has
+  // sent row 96.
+  localparam int EYE_LEAD_END_ROW = 96;
+
+  task automatic test_eyelead();
+    int      offset;
+    longint  pause;
+    longint  shortest;
+    wdu_mesh level;
+    wdu_mesh lower;
+    if (!$value$plusargs("offset=%d", offset))
+      offset = 32;
+    power_up();
+    configure(160, WATCHDOG_RESET);
+    level = new(frame_rows);
+    level.tilted(0);
+    lower = new(frame_rows);
+    lower.tilted(0);
+    for (int c = 0; c < MESH_COLUMNS; c++)
+      for (int r = 0; r < frame_rows / 32 + 1; r++)
+        lower.py[c][r] += offset * 1024;
+    mesh_table[0][0] = level;
+    mesh_table[0][1] = lower;
+    expect_clean_range = 1;
+    mesh_first_eye     = 1;
+    cycle_limit        = cycle + 220_000;
+
+    start_traffic(1);
+    wait_rows(EYE_LEAD_END_ROW, 200_000, "eye 1's source rows lower by the offset");
+
+    // Eye 0's pause at the start of band 2
+    shortest = -1;
+    for (int k = 0; k < 4; k++) begin
+      pause = row_first[k][64] - row_last[k][63];
+      $display("stream %0d: %0d cycles from the end of row 63 to row 64, %0d from row 62 to row 63",
+               k, pause, row_first[k][63] - row_last[k][62]);
+      if (shortest < 0 || pause < shortest)
+        shortest = pause;
+    end
+    if (shortest < 50)
+      fail($sformatf("a stream of eye 0 paused only %0d cycles before row 64, so mesh row 3 was not late (test not run as planned)",
+                     shortest));
+    check_status(32'h0, 32'h0, "after eye 0 waited in band 2 for mesh row 3 (rule: a late mesh row is legal)");
+  endtask
+
+  // ==========================================================================
   // Test: vertical blanking longer than the watchdog
   // ==========================================================================
   // Both cameras run at one beat per cycle with a vertical blanking of W +
@@ -2029,6 +2095,134 @@ module wdu_top_tb;
       end
     check_status(32'h0001_0000, 32'h0, "after eye 0's link stalled at the end of frame 0");
     check_frame_counters("after eye 0's link stalled at the end of frame 0");
+  endtask
+
+  // ==========================================================================
+  // Test: both display links held at the end of a 32-row frame
+  // ==========================================================================
+  // Every pixel ready falls once the slowest stream has sent +row rows of
+  // frame 0 (22 by default) and stays low for 2W. The cameras run on up to
+  // their caps, which lie past row 31, so both send their last row of
+  // frame 0 less than W after the last pixel and both aborts end an output
+  // frame after its camera's last row. Neither abort may be counted. At 32
+  // rows the frame is its own last mesh band. Each mesh frame goes out when
+  // camera 1 starts that frame, so camera frame 1 may come out with mesh
+  // frame 1 or be lost, and every later camera frame must come out with the
+  // mesh frame of its number. The blanking of 2W + 4000 cycles lets the
+  // links resume before frame 1 starts.
+
+  // Every stream of the eye is at least rows rows into camera frame camera,
+  // or past it
+  function automatic bit eye_reached_camera(int eye, int camera, int rows);
+    for (int k = 4 * eye; k < 4 * eye + 4; k++) begin
+      if (frames_started[k] == 0 || last_cam[k] < camera)
+        return 0;
+      if (last_cam[k] == camera && in_frame[k] && pos_v[k] < rows)
+        return 0;
+    end
+    return 1;
+  endfunction
+
+  task automatic test_linkhold();
+    int          watchdog;
+    int          hold_row;
+    int          first;
+    longint      period;
+    longint      stall_start;
+    longint      start;
+    longint      last_row [2];
+    longint      abort_seen [2];
+    logic [31:0] status;
+    if (!$value$plusargs("row=%d", hold_row))
+      hold_row = 22;
+    watchdog = 12_000;
+    power_up();
+    configure(32, watchdog);
+    for (int f = 0; f < 3; f++)
+      for (int e = 0; e < 2; e++)
+        mesh_table[f][e] = nudged_mesh(e, f);
+    expect_clean_range = 1;
+    resync_eye         = '{1, 1};
+    cut_allowed_eye    = '{1, 1};
+    frame_blank        = 2 * watchdog + 4000;
+    period             = longint'(frame_rows) * ROW_BEATS + frame_blank;
+    cycle_limit        = cycle + 4 * period;
+    cam_started        = '{0, 0};
+    cam_done           = '{0, 0};
+    mesh_started       = 0;
+    last_row           = '{0, 0};
+
+    fork
+      camera_run(0, 3);
+      camera_run(1, 3);
+      mesh_paced(3, 0, 1);
+      begin
+        drivers_running++;
+        while (fewest_rows() < hold_row && !traffic_stop)
+          @(posedge clk);
+        ready_mode = '{default: READY_LOW};
+        for (int i = 0; i < 2 * watchdog && !traffic_stop; i++)
+          @(posedge clk);
+        ready_mode = '{default: READY_ALWAYS};
+        drivers_running--;
+      end
+      begin
+        wait (cam_ended[0] > 0 || traffic_stop);
+        last_row[0] = cycle;
+      end
+      begin
+        wait (cam_ended[1] > 0 || traffic_stop);
+        last_row[1] = cycle;
+      end
+    join_none
+    #0;
+
+    // Both aborts
+    while (fewest_rows() < hold_row)
+      @(posedge clk);
+    stall_start = cycle;
+    for (int e = 0; e < 2; e++)
+      if (eye_frames(e) > 0)
+        fail($sformatf("eye %0d had sent all of frame 0 when the links were held (test not run as planned)", e));
+    abort_seen = '{0, 0};
+    while ((abort_seen[0] == 0 || abort_seen[1] == 0) && cycle - stall_start < 2 * watchdog) begin
+      reg_read(ADDR_STATUS, status);
+      for (int e = 0; e < 2; e++)
+        if (abort_seen[e] == 0 && status[16 + e])
+          abort_seen[e] = cycle;
+    end
+    for (int e = 0; e < 2; e++) begin
+      $display("eye %0d: links held from cycle %0d, camera %0d's last beat of frame 0 at cycle %0d, abort seen at cycle %0d (W %0d)",
+               e, stall_start, e, last_row[e], abort_seen[e], watchdog);
+      if (abort_seen[e] == 0)
+        fail($sformatf("STATUS bit %0d not set while both links were held (rule: the watchdog aborts a stalled eye)", 16 + e));
+      if (last_row[e] == 0 || last_row[e] >= stall_start + watchdog)
+        fail($sformatf("camera %0d had not sent its last row of frame 0 W after the links were held (test not run as planned)", e));
+      if (cam_started[e] > 1)
+        fail($sformatf("camera %0d started frame 1 before the abort was seen (test not run as planned)", e));
+    end
+
+    // Camera frame 2 of both eyes
+    start = cycle;
+    while (!(eye_reached_camera(0, 2, 2) && eye_reached_camera(1, 2, 2)) && cycle - start < 2 * period)
+      @(posedge clk);
+    for (int e = 0; e < 2; e++)
+      if (!eye_reached_camera(e, 2, 2))
+        fail($sformatf("eye %0d: not every stream sent 2 rows of camera frame 2 in %0d cycles (rule: an abort after the camera's last row is not counted)",
+                       e, 2 * period));
+
+    // Pairings after the aborts
+    for (int k = 0; k < STREAMS; k++) begin
+      first = (frames_started[k] > 1) ? start_cam[k][1] : 1;
+      for (int n = 1; n < frames_started[k] && n < MAX_FRAMES; n++) begin
+        $display("stream %0d output frame %0d: camera frame %0d with mesh frame %0d", k, n, start_cam[k][n], start_mesh[k][n]);
+        if (start_cam[k][n] != first + n - 1 || start_mesh[k][n] != first + n - 1 || first < 1 || first > 2)
+          fail($sformatf("stream %0d output frame %0d is camera frame %0d with mesh frame %0d, expected camera frame 1 with mesh frame 1 or lost, and every later camera frame with the mesh frame of its number (rule: an abort after the camera's last row is not counted)",
+                         k, n, start_cam[k][n], start_mesh[k][n]));
+      end
+    end
+    check_status(32'h0003_0000, 32'h0, "after both links were held at the end of frame 0");
+    check_frame_counters("after both links were held at the end of frame 0");
   endtask
 
   // ==========================================================================
@@ -2770,6 +2964,8 @@ module wdu_top_tb;
       "latemesh":   test_latemesh();
       "blanking":   test_blanking();
       "linkstall":  test_linkstall();
+      "linkhold":   test_linkhold();
+      "eyelead":    test_eyelead();
       "lastband":   test_lastband();
       "resets":     test_resets();
       "registers":  test_registers();
