@@ -97,6 +97,31 @@ Survivor 9 is caught, and survivors 5, 12, 21, 91, 96, 97 and 102 remain,
 each listed in signoff/pending. The layouts of run 034 do not depend on the
 bench.
 
+Three further cases of the mended faults came after the run, as top bench
+runs outside the sign-off run list (``make bench-extra``, also part of
+``make ci``). Each passes on release 1.3. Each failed on the RTL of release
+1.2 (commit 4dd1575), in a Verilator build of the same bench, with the
+lines below.
+
+=============== ================================== ==============================================
+Run             Case                               Release 1.2
+=============== ================================== ==============================================
+skip_watchdog   FRAME_ROWS 64, camera 1 skips      eye 1 aborted 64,683 cycles after its skipped
+                frame 1, Vb 3,000, W 30,500        frame start, over D + L + W = 1,096 + 0 + 30,500
+linkhold        FRAME_ROWS 32, both eyes' links    no stream sent 2 rows of camera frame 2 in
+                held for 2W from row 22            117,440 cycles after the aborts
+eyelead         FRAME_ROWS 160, vertical step 0.8, stream 0 pixel (0, 64) wrong, after a
+                eye 1's source 32 rows lower       45,949-cycle pause
+=============== ================================== ==============================================
+
+On release 1.3 the skipped frame's abort came 31,683 cycles after its start
+(D 1,096, W 30,500), and the settings of 2,000 with 29,500 and 4,000 with
+31,500 passed as well. The case of a display link that joins lines with a
+32-row buffer at FRAME_ROWS 192 was not run. A first model of such a link
+never held a strip, since the strips did not lead by 32 rows with the lead
+test's mesh, and the bench's raw row store (128 rows) cannot check frames
+of 192 rows.
+
 The hand-off views were built from the layouts of run 034 with ``make
 handoff HANDOFF_TOP_RUN=034``, and every hand-off check passed. The pin order
 was written again from the routed top (no pin moved).

@@ -86,9 +86,10 @@ The limits hold the planned cell counts of both levels.
 The tests run from a clean clone with one command, which is also the one that
 continuous integration runs. It runs the sign-off command's lock, design,
 bench, mutant and coverage checks at both levels, the two levels side by
-side, and then the slice flow through global placement, the equivalence
-check of the placed slice, the early sign-off of both levels and the
-floorplan and scan check.
+side, then three top bench runs that the sign-off run list has no room for
+(`make bench-extra`), and then the slice flow through global placement, the
+equivalence check of the placed slice, the early sign-off of both levels
+and the floorplan and scan check.
 
 ```
 make ci
