@@ -19,6 +19,8 @@ module wdu_frame_sequencer (
   input  logic [1:0]       eye_full,
   input  logic [1:0]       frame_pending,
   input  logic [1:0][1:0]  frame_number,
+  input  logic [1:0]       frame_begin,
+  input  logic [1:0]       frame_skip,
   output logic [1:0]       frame_complete,
   output logic [1:0]       frame_output,
   output logic [1:0]       abort_starting,
@@ -36,6 +38,8 @@ module wdu_frame_sequencer (
   logic [7:0]       frame_done;
   logic [7:0]       taken;
   logic [7:0]       first;
+  logic [1:0]       start;
+  logic [1:0]       skipped;
 
   // ---- Input registers ----------------------------------------------------
   always_ff @(posedge clk) begin
@@ -45,12 +49,16 @@ module wdu_frame_sequencer (
       frame_done <= '0;
       taken      <= '0;
       first      <= '0;
+      start      <= '0;
+      skipped    <= '0;
     end else begin
       busy       <= slice_busy;
       row_done   <= slice_row_done;
       frame_done <= slice_frame_done;
       taken      <= pixel_taken;
       first      <= pixel_first;
+      start      <= frame_begin;
+      skipped    <= frame_skip;
     end
   end
 
@@ -95,6 +103,11 @@ module wdu_frame_sequencer (
     logic        counted;
     logic        progress;
     logic        behind;
+    logic [31:0] since_start;
+    logic [31:0] period;
+    logic        measured;
+    logic [32:0] due_limit;
+    logic        late;
     logic        waiting;
     logic        started_busy;
     logic        active;
@@ -135,18 +148,57 @@ module wdu_frame_sequencer (
       end
     end
 
+    // ---- Frame period -----------------------------------------------------
+    // Cycles since the camera's last frame start, and the period between two
+    // consecutive starts with no abort of the eye between them. A counted
+    // skip moves the reference on by one period, to where the skipped start
+    // was due. Until such a period is seen it reads as the largest count, and
+    // the camera is never late. The camera is late once more than the period
+    // and WATCHDOG have passed since the reference.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        since_start <= '0;
+        period      <= '1;
+        measured    <= 1'b0;
+        due_limit   <= '1;
+        late        <= 1'b0;
+      end else begin
+        if (start[e]) begin
+          since_start <= 32'd1;
+          if (measured) begin
+            period <= since_start;
+          end
+        end else if (skipped[e]) begin
+          since_start <= since_start > period ? since_start - period : '0;
+        end else if (since_start != '1) begin
+          since_start <= since_start + 1'b1;
+        end
+
+        if (start[e]) begin
+          measured <= 1'b1;
+        end else if (abort_event[e]) begin
+          measured <= 1'b0;
+        end
+
+        due_limit <= {1'b0, period} + {1'b0, watchdog_limit};
+        late      <= {1'b0, since_start} > due_limit;
+      end
+    end
+
     // ---- Watchdog ---------------------------------------------------------
     // A slice starts its next frame as soon as it holds that frame's first
     // mesh row, so busy slices count only on a camera frame that has
     // started. Between frames the eye counts while its camera is one frame
-    // behind the other and its slices are busy or full, which finds a
-    // skipped frame however long the blanking. While the stream waits for
+    // behind the other, or late by the frame period, and its slices are busy
+    // or full, which finds a skipped frame however long the blanking, and a
+    // frame that both cameras skip. While the stream waits for
     // the other eye's slices, a started frame counts only if every slice of
     // this eye is full, so that a stall of the other eye is not charged to
     // this one.
     assign progress     = |taken[4*e +: 4] || |row_done[4*e +: 4];
     assign behind       = 2'(frame_number[1-e] - frame_number[e]) == 2'd1;
-    assign waiting      = !frame_pending[e] && behind && (|busy[4*e +: 4] || eye_full[e]);
+    assign waiting      = !frame_pending[e] && (behind || late)
+                       && (|busy[4*e +: 4] || eye_full[e]);
     assign started_busy = |busy[4*e +: 4] && frame_pending[e];
     assign active       = waiting || eye_stall[e]
                        || (started_busy && !(eye_stall[1-e] && !eye_full[e]));

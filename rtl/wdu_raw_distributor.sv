@@ -23,6 +23,8 @@ module wdu_raw_distributor
   input  logic [FRAME_ROW_BITS-1:0] frame_rows,
   output logic                  frame_pending,
   output logic [FRAME_TAG_BITS-1:0] frame_number,
+  output logic                  frame_begin,
+  output logic                  frame_skip,
 
   // ---- Slice raw ports ----------------------------------------------------
   output logic [3:0]            raw_valid,
@@ -139,6 +141,8 @@ module wdu_raw_distributor
   assign skip         = abort_event && !frame_open && !frame_pending;
   assign frame_base   = frame_count + FRAME_TAG_BITS'(skip);
   assign frame_number = frame_count;
+  assign frame_begin  = frame_start;
+  assign frame_skip   = skip;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

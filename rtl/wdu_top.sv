@@ -124,6 +124,8 @@ module wdu_top
   logic [1:0]                abort_starting;
   logic [1:0]                frame_pending;
   logic [1:0][1:0]           frame_number;
+  logic [1:0]                frame_begin;
+  logic [1:0]                frame_skip;
   logic [1:0]                frame_complete;
   logic [1:0]                frame_output;
   logic [1:0]                abort_event;
@@ -177,6 +179,8 @@ module wdu_top
     .frame_rows     (frame_rows),
     .frame_pending  (frame_pending[0]),
     .frame_number   (frame_number[0]),
+    .frame_begin    (frame_begin[0]),
+    .frame_skip     (frame_skip[0]),
     .raw_valid      (raw_valid[3:0]),
     .raw_ready      (raw_ready[3:0]),
     .raw_data       (raw_data[3:0]),
@@ -201,6 +205,8 @@ module wdu_top
     .frame_rows     (frame_rows),
     .frame_pending  (frame_pending[1]),
     .frame_number   (frame_number[1]),
+    .frame_begin    (frame_begin[1]),
+    .frame_skip     (frame_skip[1]),
     .raw_valid      (raw_valid[7:4]),
     .raw_ready      (raw_ready[7:4]),
     .raw_data       (raw_data[7:4]),
@@ -243,6 +249,8 @@ module wdu_top
     .eye_full         (eye_full),
     .frame_pending    (frame_pending),
     .frame_number     (frame_number),
+    .frame_begin      (frame_begin),
+    .frame_skip       (frame_skip),
     .frame_complete   (frame_complete),
     .frame_output     (frame_output),
     .abort_starting   (abort_starting),
