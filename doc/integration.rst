@@ -238,14 +238,16 @@ are assigned to the scan ports as the interface document gives (section 5).
 The reset synchronizers are not on a chain.
 
 The two cameras are expected to be frame-synchronized. A camera that stops
-makes the watchdog abort its eye, and the other eye runs on. The mesh
-source must deliver both eyes' points of a mesh row before any point of the
-next row. It must number the mesh frames as the specification gives
-(section 6): 0 for the first mesh frame after a core reset and one more,
-modulo 4, for every later mesh frame, whether or not the camera sends that
-frame. The display-link
-controller must keep to the rules for the pixel readies in the interface
-document (section 6).
+makes the watchdog abort its eye, and the other eye runs on. A camera's frame
+period can shorten freely, but it must grow by less than WATCHDOG from one
+frame to the next, since the watchdog takes a much later start for a skipped
+frame (specification, section 10.4). The mesh source must deliver both
+eyes' points of a mesh row before any point of the next row. It must number
+the mesh frames as the specification gives (section 6): 0 for the first mesh
+frame after a core reset and one more, modulo 4, for every later mesh frame,
+whether or not the camera sends that frame. The display-link controller must
+keep to the rules for the pixel readies in the interface document (section
+6).
 
 7 Registers
 ===========

@@ -408,12 +408,17 @@ the frame                  the other camera's next   held for up to a frame peri
                            after its own. Otherwise
                            the eye loses that frame
                            and resynchronizes.
-Both cameras skipping the  No abort, since neither   None certain before an abort
-same frame with no mesh    camera is behind the      or a core reset.
-point waiting on either    other. Each eye pairs
-eye before their next      every later camera frame
-frame start                with the mesh frame
-                           before its own.
+A frame period that grows  The watchdog takes the    None certain before a core
+by 2W - F or more from one late start for a skipped  reset in the first case. In
+frame to the next, with    frame (section 10.4). A   the second the eye
+the eye's slices holding   start 2W or more late is  resynchronizes at the next
+the next mesh frame        found between frames and  camera frame.
+                           counted, and the eye
+                           pairs each later camera
+                           frame with the mesh frame
+                           after its own. An earlier
+                           start is ended with its
+                           frame, which is lost.
 A frame start within a     The short frame is not    None certain before an abort
 frame (a frame of fewer    detected, and the eye's   or a core reset. No abort is
 than H rows)               output is not defined     raised while the eye makes
@@ -445,7 +450,13 @@ slice takes at most 16 cycles when it waits for no row, macro cycle or
 camera input stage, fork and lane stage and in the pixel output stage. At the
 top ports a frame's first pixel leaves within 20 cycles of the camera beat
 that completes the last row of its raw strip that it needs, with its mesh
-rows held and every ready high.
+rows held and every ready high. When that beat is also an overlap beat of
+the next strip (section 10.2) and the next slice is already sending pixels,
+the raw distributor forwards it only once both slices can take it. The next
+slice's gathers can hold back its ring writes, and with them its raw port,
+so the first pixel can leave up to 3 cycles later, 23 cycles after the
+beat. The 3 cycles are the most seen on the worst-case legal meshes run at
+FRAME_ROWS 192 and are not derived for every legal mesh.
 
 8 Sizing Parameter
 ==================
@@ -635,14 +646,14 @@ the last mesh band of a frame. The next mesh frame is then discarded as
 well, and the eye loses one more frame (section 6).
 
 The eye's watchdog also runs while the stream waits on the eye's own slices,
-and while the eye's camera is a frame behind the other camera (section
-10.4). A camera that skips frames or stays stopped is therefore aborted once
-for each mesh frame that reaches its eye, and it holds back the other eye
-for at most one watchdog period at each abort. Each of these aborts finds
-the camera between frames and advances its frame number (section 10.2),
-except the first abort of a camera that stops within a frame, which ends
-that frame. The slices then resynchronize by frame number (section 6) at
-the camera's next frame.
+while the eye's camera is a frame behind the other camera, and while it is
+late by its frame period (section 10.4). A camera that skips frames or stays
+stopped is therefore aborted once for each mesh frame that reaches its eye,
+and it holds back the other eye for at most one watchdog period at each
+abort. Each of these aborts finds the camera between frames and advances its
+frame number (section 10.2), except the first abort of a camera that stops
+within a frame, which ends that frame. The slices then resynchronize by
+frame number (section 6) at the camera's next frame.
 
 10.4 Frame sequencer
 --------------------
@@ -670,18 +681,29 @@ point. The counter counts a cycle in any of the cases below.
   eye is not full, so that a stall of the other eye is not charged to this
   one.
 - The mesh distributor holds a point that waits for the eye's own slices.
-- No started camera frame is unfinished, the eye's frame number is one
-  behind the other camera's, and a slice of the eye is busy or every slice
-  of the eye is full. The two cameras are frame-synchronized, so this finds
-  a skipped or missing frame however long the vertical blanking is.
+- No started camera frame is unfinished, a slice of the eye is busy or every
+  slice of the eye is full, and either the eye's frame number is one behind
+  the other camera's or the eye's camera is late. The two cameras are
+  frame-synchronized, so the first finds a frame that one camera skips or
+  misses however long the vertical blanking is, and the second finds a frame
+  that both cameras skip.
+
+A camera is late once more than P + W cycles have passed since its last
+frame start, where P is the time between its last two frame starts with no
+abort of the eye between them and W is WATCHDOG. A counted skip moves that
+start on by P, to the cycle in which the skipped start was due, so that
+each further skipped frame is found again. An abort leaves P as it was.
+After a core reset the camera is never late until it has given such a
+period. A frame period can therefore shorten freely, and one that grows by
+less than 2W - F from one frame to the next raises no abort.
 
 Between frames of two running cameras the counter therefore runs only while
-a mesh point waits, that is, when the mesh leads the camera by more than
-the three rows that a slice holds, and while one camera's frame start lags
-the other's. The counter is cleared when a slice of the eye sends a pixel or
-finishes a row, and during an abort. A camera that never starts, skips a
-frame or stops therefore leads to an abort instead of holding the shared
-mesh stream.
+a mesh point waits, that is, when the mesh leads the camera by more than the
+three rows that a slice holds, while one camera's frame start lags the
+other's, and while a camera is late. The counter is cleared when a slice of
+the eye sends a pixel or finishes a row, and during an abort. A camera that
+never starts, skips a frame or stops therefore leads to an abort instead of
+holding the shared mesh stream.
 
 When the count reaches or exceeds a non-zero WATCHDOG value, the sequencer
 starts an abort two cycles later. It holds ``ctl_abort`` of the eye's four
@@ -701,10 +723,12 @@ Vb     Vertical blanking, from the last beat of a camera frame to the next
        frame start
 F      Longest time from a camera frame start to the eye's first pixel of
        that frame
-D      Longest time from a camera frame start to the eye's last pixel of the
-       frame before, 0 when the eye always finishes first
+D      Longest time from a camera frame start to the later of both eyes'
+       last pixels of the frame before, 0 when both eyes always finish first
 L      Longest lag of a mesh row behind the slices' need for it, 0 when the
        mesh always leads
+M      Time in which the mesh distributor hands both eyes the next mesh
+       frame's second rows and a slice starts that frame, 531 cycles
 S      Longest lag of one camera's frame start behind the other's
 ====== ========================================================================
 
@@ -720,26 +744,41 @@ earlier. W must be less than the upper bound
 
 .. code-block:: text
 
-   2W < T - D - L
+   2W < T - D - L - M
 
 so that every counted abort comes before the camera's next frame start. The
-counter of an eye whose camera skips frame k starts no later than D + L
-after the other camera's start of that frame. Its abort follows W later, or
-2W later in two cases: when the other eye skips the same frame with the mesh
-more than three rows ahead and its abort is served first, and when the
-camera stopped in the last row of the frame before and its first abort,
-which is not counted, comes first. The reset value of WATCHDOG is 1,048,576
-cycles, which meets the upper bound for D + L below 6,236,181 cycles, 74.8%
-of T. Four aborts in sequence, when both cameras stop in their last rows and
-then miss a frame, need 4W < T - D - L, which the reset value meets for
-D + L below 4,139,029 cycles. The reset value meets the lower bound when
-S + F and L are below it and the mesh leads the camera by no more than three
-mesh rows at a frame start. With the camera at one beat per cycle (section 9.3)
-the time between an eye's frames is over 4.6 million cycles, beyond any
-WATCHDOG within the upper bound, so the mesh must then lead by no more than
-three mesh rows. Values below the lower bound, 1 to 3 included, are not
-supported. With WATCHDOG at 0 no abort is raised, and a skipped frame is not
-recovered.
+counter of an eye whose camera skips frame k starts no later than D + L + M
+after the other camera's start of that frame. It waits until the eye's
+slices hold the first two rows of the next mesh frame. Row 0 goes into the
+slices during the last band of a frame, so row 1 of both eyes, 2 x 121
+points, can still be due at the later last pixel. They reach the eye only
+after the running eye has taken its own, and the distributor hands a lane at
+most one point every two cycles, so they take up to 484 cycles. A slice then
+needs 47 more cycles to start the frame and show busy to the sequencer,
+which makes M 531 cycles. The abort follows W later, or 2W later in two
+cases: when the other eye skips the same frame with the mesh more than three
+rows ahead and its abort is served first, and when the camera stopped in the
+last row of the frame before and its first abort, which is not counted,
+comes first.
+
+When both cameras skip frame k, the counter of each eye starts P + W after
+its camera's start of frame k - 1, or once its slices hold the first two
+rows of mesh frame k if that is later, which is no later than D + L + M
+after frame k was due. The abort follows W later, and the upper bound keeps
+it ahead of the start of frame k + 1. Both aborts are counted, and frame
+k + 1 pairs with mesh frame k + 1.
+
+The reset value of WATCHDOG is 1,048,576 cycles, which meets the upper bound
+for D + L below 6,235,650 cycles, 74.8% of T. Four aborts in sequence, when
+both cameras stop in their last rows and then miss a frame, need 4W < T - D
+- L - M, which the reset value meets for D + L below 4,138,498 cycles. The
+reset value meets the lower bound when S + F and L are below it and the mesh
+leads the camera by no more than three mesh rows at a frame start. With the
+camera at one beat per cycle (section 9.3) the time between an eye's frames
+is over 4.6 million cycles, beyond any WATCHDOG within the upper bound, so
+the mesh must then lead by no more than three mesh rows. Values below the
+lower bound, 1 to 3 included, are not supported. With WATCHDOG at 0 no abort
+is raised, and a skipped frame is not recovered.
 
 10.5 Register port
 ------------------
@@ -1567,12 +1606,13 @@ Release 1.1, with the slices of section 17   0x5744_0100
 Release 1.2 base, with spare cells added     0x5744_0100
 Release 1.2, after the metal-only ECO        0x5744_0101
 Release 1.3, with the lock in the RTL        0x5744_0101
+Release 1.4, with the late camera watchdog   0x5744_0101
 ============================================ ============
 
 The address-parity ECO of section 17 changed only the slices and left ID as
 it was. The release 1.2 base layout adds spare cells to the top and has no
-metal change of its own. Release 1.3 lays the top out again and has no
-metal-only ECO, so its layout revision stays at 1.
+metal change of its own. Releases 1.3 and 1.4 lay the top out again and
+have no metal-only ECO, so the layout revision stays at 1.
 
 18.2 Requests that meet
 -----------------------
