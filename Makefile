@@ -339,6 +339,14 @@ bench-extra:
 	$(call bench_extra_run,linkhold,+test=linkhold)
 	$(call bench_extra_run,eyelead,+test=eyelead)
 
+# Listed misses: top bench runs that fail on this release, outside the
+# sign-off run list and make ci. The README gives each one's reason, and the
+# target fails while any of them does.
+.PHONY: bench-misses
+
+bench-misses:
+	$(call bench_extra_run,bothskip_first,+test=camstop +variant=bothskip +skipped=1)
+
 equiv-slice: $(SLICE_BUILD)/place/$(SLICE).def
 	$(EQUIV_RUN) $(SLICE)
 

@@ -73,7 +73,7 @@
       "+test=workload",
       "+test=frames +ram_flip_write=0 +frames=4",
       "+test=lead",
-      "+test=camstop +variant=stop,drop,pause,skip,next",
+      "+test=camstop +variant=stop,drop,pause,skip,next,bothskip +skipped=2",
       "+test=camstop +variant=skip +skips=2 +rows=96",
       "+test=registers,resets,lock",
       "+test=latemesh",

@@ -948,6 +948,24 @@ module wdu_top_tb;
     return identity_mesh(96 + 280 * ((f + 2 * eye) % 4), 40 + 310 * ((f + eye) % 3));
   endfunction
 
+  // Nudged mesh moved 17 columns east from each frame to the next, past the
+  // next raw tile, so that pixel (0,0) of every strip tells the mesh frame.
+  // The move repeats every four frames, since 68 columns would take a
+  // strip's last pixels beyond its raw columns. It eases off by 6 columns a
+  // mesh column towards the east edge, and mesh column 119 keeps 2 of them,
+  // so that strip 3's last pixel is not clamped.
+  function automatic wdu_mesh stepped_mesh(int eye, int f);
+    wdu_mesh mesh;
+    int      move;
+    mesh = nudged_mesh(eye, f);
+    for (int c = 0; c < MESH_COLUMNS; c++) begin
+      move = minimum(17 * (f % 4), maximum(6 * (MESH_COLUMNS - 1 - c) - 4, 0));
+      for (int r = 0; r < mesh.mesh_rows(); r++)
+        mesh.px[c][r] += move * 1024;
+    end
+    return mesh;
+  endfunction
+
   // Rows that rise from west to east where the original falls
   function automatic wdu_mesh mirror_mesh(wdu_mesh source);
     wdu_mesh mesh;
@@ -1386,6 +1404,14 @@ module wdu_top_tb;
     longint finish_lag;
     longint abort_delay;
     longint first_end;
+    longint first_due;
+    longint abort_seen [2];
+    int     skipped;
+    logic [31:0] status;
+    int     expected;
+    int     mispaired;
+    int     camera;
+    bit     range_error;
     bit     seen;
 
     power_up();
@@ -1821,6 +1847,125 @@ module wdu_top_tb;
       check_idle_streams();
     end
 
+    // ---- Both cameras skip a frame at 64 rows ------------------------------
+    // Both cameras send frames 0, 2 and 3 on a common period T and no beat
+    // of frame 1, and mesh frame f goes out whole at frame f's due cycle. A
+    // mesh frame fits in the slices' three mesh rows, so no point waits on
+    // either eye between frames, and neither camera is a frame behind the
+    // other.
+    // Both eyes must still be aborted before frame 2 is due, the aborts must
+    // count the skipped frame, and camera frames 2 and 3 must come out with
+    // mesh frames 2 and 3 on every stream. A pairing with the mesh frame
+    // before gives another pixel (0,0) on every stream, which is checked
+    // first. The first output rows need camera rows 0 to 3, so F is a few
+    // thousand cycles, and every eye ends its frame before the next start.
+    //
+    // +watchdog sets W, from 24000 to 30000, and +blank sets Vb, from W + 2000
+    // to W + 22000, so that W exceeds F and 2W stays below T - D - L - M.
+    // +skipped moves the skipped frame from 1 to a later one, with every
+    // frame before it sent, and the checks move with it. Frame 1 is a listed
+    // miss: before a camera's second frame start the eyes have no frame
+    // period, so the run list skips frame 2.
+    else if (variant == "bothskip") begin
+      if (!$value$plusargs("watchdog=%d", watchdog))
+        watchdog = 24_000;
+      if (!$value$plusargs("blank=%d", frame_blank))
+        frame_blank = watchdog + 12_000;
+      if (!$value$plusargs("skipped=%d", skipped))
+        skipped = 1;
+      if (watchdog < 24_000 || watchdog > 30_000 || frame_blank < watchdog + 2_000 || frame_blank > watchdog + 22_000)
+        fail($sformatf("+watchdog=%0d +blank=%0d outside W 24000 to 30000 and Vb W + 2000 to W + 22000 (test not run as planned)",
+                       watchdog, frame_blank));
+      if (skipped < 1 || skipped > 4) begin
+        fail($sformatf("+skipped=%0d is not from 1 to 4", skipped));
+        skipped = 1;
+      end
+      frames = skipped + 3;
+      configure(64, watchdog);
+      for (int f = 0; f < frames; f++)
+        for (int e = 0; e < 2; e++)
+          mesh_table[f][e] = stepped_mesh(e, f);
+      expect_clean_range = 1;
+      resync_eye         = '{1, 1};
+      period             = longint'(frame_rows) * ROW_BEATS + frame_blank;
+      first_due          = cycle + 16;
+      due                = first_due + skipped * period;
+      cycle_limit        = first_due + longint'(frames) * period;
+      cam_started        = '{0, 0};
+      cam_done           = '{0, 0};
+      mesh_started       = 0;
+
+      // Wrong pairing visible at pixel (0,0)
+      for (int k = 0; k < STREAMS; k++)
+        for (int c = skipped + 1; c < frames; c++) begin
+          expected_pixel(mesh_table[c][k / 4], data_seed, k / 4, c, k % 4, 0, 0, expected, range_error);
+          expected_pixel(mesh_table[c - 1][k / 4], data_seed, k / 4, c, k % 4, 0, 0, mispaired, range_error);
+          if (k == 4)
+            $display("stream 4 pixel (0,0) of camera frame %0d: %h with mesh frame %0d, %h with mesh frame %0d",
+                     c, expected, c, mispaired, c - 1);
+          if (expected == mispaired)
+            fail($sformatf("stream %0d pixel (0,0) of camera frame %0d is %h with mesh frame %0d and with mesh frame %0d (test not run as planned)",
+                           k, c, expected, c, c - 1));
+        end
+
+      fork
+        camera_synced(0, frames, first_due, period, skipped);
+        camera_synced(1, frames, first_due, period, skipped);
+        mesh_paced(frames, 0);
+      join_none
+      #0;
+
+      // Aborts of both eyes in the skipped period
+      abort_seen = '{-1, -1};
+      while ((abort_seen[0] < 0 || abort_seen[1] < 0) && cycle < due + period) begin
+        reg_read(ADDR_STATUS, status);
+        for (int e = 0; e < 2; e++)
+          if (status[16 + e] && abort_seen[e] < 0)
+            abort_seen[e] = cycle;
+      end
+      for (int e = 0; e < 2; e++) begin
+        first_end = eye_frame_end(e, skipped - 1);
+        $display("eye %0d: camera frame 0 at cycle %0d, first pixel %0d cycles later, frame %0d's last pixel at cycle %0d, frame %0d due at cycle %0d (W %0d, Vb %0d, T %0d)",
+                 e, cam_sof_cycle[e][0], eye_frame_start(e, 0) - cam_sof_cycle[e][0], skipped - 1, first_end,
+                 skipped, due, watchdog, frame_blank, period);
+        if (first_end == 0 || first_end >= due)
+          fail($sformatf("eye %0d had not ended frame %0d when frame %0d was due (test not run as planned)", e, skipped - 1, skipped));
+        if (eye_frame_start(e, 0) - cam_sof_cycle[e][0] >= watchdog)
+          fail($sformatf("eye %0d took %0d cycles from camera frame 0's start to its first pixel, not below the watchdog (test not run as planned)",
+                         e, eye_frame_start(e, 0) - cam_sof_cycle[e][0]));
+        if (abort_seen[e] < 0) begin
+          fail($sformatf("STATUS bit %0d not set by cycle %0d, when frame %0d was due, with both cameras skipping frame %0d (rule: the abort comes before the next camera frame)",
+                         16 + e, cycle, skipped + 1, skipped));
+          continue;
+        end
+        abort_delay = abort_seen[e] - due;
+        $display("eye %0d aborted by cycle %0d, %0d cycles after its camera's frame %0d start, T + %0d (2W %0d)",
+                 e, abort_seen[e], abort_seen[e] - cam_sof_cycle[e][skipped - 1], skipped - 1, abort_delay, 2 * watchdog);
+        if (abort_delay <= 0)
+          fail($sformatf("eye %0d aborted by cycle %0d, before frame %0d was due at cycle %0d (rule: a working eye is not aborted between frames)",
+                         e, abort_seen[e], skipped, due));
+      end
+
+      // The frames after the skip with the mesh frames of their numbers
+      for (int e = 0; e < 2; e++)
+        wait_eye_frames(e, frames - 1, 3 * period, $sformatf("every camera frame but frame %0d, which both cameras skipped", skipped));
+      for (int k = 0; k < STREAMS; k++) begin
+        if (frames_started[k] != frames - 1)
+          fail($sformatf("stream %0d started %0d output frames, expected %0d, one for each camera frame sent (rule: one skipped frame loses one frame)",
+                         k, frames_started[k], frames - 1));
+        for (int n = 0; n < frames_started[k] && n < MAX_FRAMES; n++) begin
+          camera = (n < skipped) ? n : n + 1;
+          $display("stream %0d output frame %0d: camera frame %0d with mesh frame %0d", k, n, start_cam[k][n], start_mesh[k][n]);
+          if (start_cam[k][n] != camera || start_mesh[k][n] != camera)
+            fail($sformatf("stream %0d output frame %0d is camera frame %0d with mesh frame %0d, expected camera frame %0d with mesh frame %0d (rule: one skipped frame loses one frame)",
+                           k, n, start_cam[k][n], start_mesh[k][n], camera, camera));
+        end
+      end
+      check_status(32'h0003_0000 | expected_range_bits(), 32'h0, $sformatf("both cameras skipped frame %0d", skipped));
+      check_frame_counters($sformatf("after both cameras skipped frame %0d", skipped));
+      check_idle_streams();
+    end
+
     else begin
       fail($sformatf("unknown variant %s of test camstop", variant));
     end
@@ -2238,8 +2383,9 @@ module wdu_top_tb;
   //
   // Camera 1 waits in frame 1 until eye 0 takes mesh row 3 of frame 1,
   // which is F plus 32 rows, so the cameras start their frames on a common
-  // period instead of after a fixed blanking.
-  task automatic camera_synced(int eye, int frames, longint first, longint period);
+  // period instead of after a fixed blanking. A frame given as skipped
+  // sends no beat, and its period is marked skipped at its due cycle.
+  task automatic camera_synced(int eye, int frames, longint first, longint period, int skipped = -1);
     drivers_running++;
     for (int f = 0; f < frames && !traffic_stop; f++) begin
       while (cycle < first + f * period && !traffic_stop)
@@ -2247,6 +2393,10 @@ module wdu_top_tb;
       if (cycle > first + f * period)
         fail($sformatf("camera %0d ended frame %0d at cycle %0d, after its next frame start was due (test not run as planned)",
                        eye, f - 1, cycle));
+      if (f == skipped) begin
+        skip_period(eye);
+        continue;
+      end
       camera_send(eye, -1);
     end
     cam_done[eye] = 1;
