@@ -408,6 +408,14 @@ the frame                  the other camera's next   held for up to a frame peri
                            after its own. Otherwise
                            the eye loses that frame
                            and resynchronizes.
+Both cameras skipping      No abort, since neither   None certain before an abort
+frame 1 after a core       camera is behind the      or a core reset.
+reset, with no mesh point  other and neither has yet
+waiting on either eye      given a frame period to
+before their next frame    be late by. Each eye
+start                      pairs every later camera
+                           frame with the mesh frame
+                           before its own.
 A frame period that grows  The watchdog takes the    None certain before a core
 by 2W - F or more from one late start for a skipped  reset in the first case. In
 frame to the next, with    frame (section 10.4). A   the second the eye
@@ -691,11 +699,14 @@ point. The counter counts a cycle in any of the cases below.
 A camera is late once more than P + W cycles have passed since its last
 frame start, where P is the time between its last two frame starts with no
 abort of the eye between them and W is WATCHDOG. A counted skip moves that
-start on by P, to the cycle in which the skipped start was due, so that
-each further skipped frame is found again. An abort leaves P as it was.
-After a core reset the camera is never late until it has given such a
-period. A frame period can therefore shorten freely, and one that grows by
-less than 2W - F from one frame to the next raises no abort.
+start on by P, to the cycle in which the skipped start was due, so that each
+further skipped frame is found again. An abort leaves P as it was. A frame
+period can therefore shorten freely, and one that grows by less than 2W - F
+from one frame to the next raises no abort. After a core reset the camera is
+never late until it has given such a period. Until then a frame that both
+cameras skip cannot be told from a first frame period of twice the length
+with the mesh three rows ahead, which must raise no abort, so it is not
+recovered (section 6).
 
 Between frames of two running cameras the counter therefore runs only while
 a mesh point waits, that is, when the mesh leads the camera by more than the
