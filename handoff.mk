@@ -20,7 +20,7 @@ HANDOFF_SOURCE_wdu_slice ?= build/wdu_slice_eco/final
 HANDOFF_SOURCE_wdu_top   ?= build/wdu_top/final
 
 # Run that made the top's source database, named in the pin order table
-HANDOFF_TOP_RUN ?= 034
+HANDOFF_TOP_RUN ?= 035
 
 HANDOFF_OUT  ?= build/handoff
 HANDOFF_WORK := $(HANDOFF_OUT)/work
