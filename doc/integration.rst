@@ -22,12 +22,12 @@ count from the south-west corner of the die.
 ============= ============================= ==================================================
 Figure        Value                         Source
 ============= ============================= ==================================================
-Top die       949.320 x 474.660 um          Run 034, build/wdu_top/final/wdu_top.def
-Top notch     332.262 x 213.840 um, from    Run 034, build/wdu_top/final/wdu_top.def
+Top die       949.320 x 474.660 um          Run 035, build/wdu_top/final/wdu_top.def
+Top notch     332.262 x 213.840 um, from    Run 035, build/wdu_top/final/wdu_top.def
               (617.058, 260.820) to
               (949.320, 474.660)
-Top area      0.380 mm2                     Run 034, the die less the notch
-Slice die     142.830 x 213.300 um          Runs 012 to 034, build/wdu_slice_eco/final/wdu_slice.def
+Top area      0.380 mm2                     Run 035, the die less the notch
+Slice die     142.830 x 213.300 um          Runs 012 to 035, build/wdu_slice_eco/final/wdu_slice.def
 ============= ============================= ==================================================
 
 2 Hand-off Views
@@ -179,22 +179,22 @@ neighbouring logic that launch into or capture from the unit's ports must
 see their clock with the latency of ``clk_virtual`` or ``cfg_clk_virtual``,
 or their budget loses the difference. The figures come from the hand-off
 views of the top database and the slice database (after the parity ECO)
-of run 034, with the layout tool's extraction.
+of run 035, with the layout tool's extraction.
 
 ====== ======== ====== ============== ============== ============== ===================
 Level  Clock    Corner Latency, early Latency, late  Register mean  Register range
 ====== ======== ====== ============== ============== ============== ===================
-Top    clk      SS     622.6          716.9          669.8          639.6 to 693.3
-Top    clk      FF     367.9          425.5          396.7          377.3 to 408.6
-Top    cfg_clk  SS     188.4          219.8          204.1          203.4 to 205.0
-Top    cfg_clk  FF     112.4          130.6          121.5          120.6 to 123.7
+Top    clk      SS     614.5          708.3          661.4          619.5 to 681.9
+Top    clk      FF     364.7          420.2          392.5          374.2 to 405.4
+Top    cfg_clk  SS     161.3          187.5          174.4          173.2 to 175.3
+Top    cfg_clk  FF     89.0           103.3          96.1           95.2 to 97.3
 Slice  clk      SS     271.3          324.2          297.8          286.0 to 322.7
 Slice  clk      FF     158.1          185.2          171.7          165.4 to 195.7
 ====== ======== ====== ============== ============== ============== ===================
 
 With the parasitics of the sign-off command's extraction, the mean of the
-top's registers on ``clk`` is 686.4 ps at SS and 410.8 ps at FF (flat timing
-of the top with the ECO slices in run 034), 16.6 and 14.1 ps later than
+top's registers on ``clk`` is 679.8 ps at SS and 408.8 ps at FF (flat timing
+of the top with the ECO slices in run 035), 18.4 and 16.3 ps later than
 above.
 
 5.3 Slack with the hand-off constraints
@@ -204,25 +204,25 @@ Each hand-off SDC is read alone on its routed database and compared with the
 project's constraints there. Both give the same slack within 1 ps between
 registers, and at every port with the clock pessimism removal off. With
 the removal on, the project's constraints may credit the clock path that a
-port's register shares with their reference register, up to 61.0 ps at SS
-(at ``scan_out[10]``) and 47.1 ps at FF (at ``mesh_ready``), at the top. The
+port's register shares with their reference register, up to 50.7 ps at SS
+(at ``pix4_rgb[18]``) and 45.4 ps at FF (at ``pix4_eol``), at the top. The
 logic outside shares no such path, so the hand-off SDCs give none. The top's
-worst slack in func, from the hand-off of run 034, is listed below in ps,
-with the removal on. On this database the credit reaches none of the worst
-paths, and both give the same figures.
+worst slack in func, from the hand-off of run 035, is listed below in ps,
+with the removal on. Hold at the ports is smaller by the hand-off SDCs,
+since the credit reaches the worst port paths, and it stays positive.
 
 =========== =============== =============== ===============
 Check       Corner          Hand-off SDC    Project's
                                             constraints
 =========== =============== =============== ===============
-Setup       SS              +30.3           +30.3
-Hold        SS              +53.0           +53.0
-Hold        FF              +16.5           +16.5
+Setup       SS              +28.5           +28.5
+Hold        SS              +47.9           +55.9
+Hold        FF              +6.4            +18.7
 =========== =============== =============== ===============
 
 These slack figures take the slices by their views and the layout tool's
-extraction (the sign-off command's extraction gives the top +30.2 ps of
-setup at SS and +15.8 ps of hold at FF, with the slices before or after the
+extraction (the sign-off command's extraction gives the top +31.9 ps of
+setup at SS and +13.3 ps of hold at FF, with the slices before or after the
 parity ECO), rest on the SRAMs' typical-only data and are estimates.
 
 6 Resets, Scan and Streams

@@ -1150,14 +1150,14 @@ group every 150 um along a channel, so there the distance sets the count. A
 100 um tile keeps every cell within 71 + 10 um, and the limit is 90 um. A
 new wire of that length on M4 or M5 (about 20 ohm and 0.19 fF per micron)
 has an Elmore delay of about 16 ps and puts 17 fF on its driver. The counts
-and distances of the release 1.3 layout are listed below.
+and distances of the release 1.4 layout are listed below.
 
 ======= ======= ======== ============ ============== ======= ==============
 Level   Pitch   Groups   Spare cells  Placed cells   Share   Worst distance
 ======= ======= ======== ============ ============== ======= ==============
 Slice   35 um   26       286          27,408         1.04%   26.4 um
-Top     100 um  30       330          17,857         1.85%   86.8 um
-Unit    none    238      2,618        237,121        1.10%   none
+Top     100 um  32       352          19,057         1.85%   82.6 um
+Unit    none    240      2,640        238,321        1.11%   none
 ======= ======= ======== ============ ============== ======= ==============
 
 The placed cells are those of the level before the spares, without taps,

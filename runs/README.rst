@@ -51,6 +51,7 @@ Run   Netlist                        Cells       Die (um)           WNS (ps)  TN
 032   Both levels, slice drop miss   n/a         142.830 x 213.300  +27.9     0.0       n/a    n/a    032_slice_drop.rst
 033   Both levels, ECO period        n/a         949.320 x 474.660  +50.8     0.0       n/a    n/a    033_eco_period.rst
 034   Both levels, release 1.3       23,029      949.320 x 474.660  +30.2     0.0       8.7%   n/a    034_release.rst
+035   Both levels, release 1.4       23,571      949.320 x 474.660  +31.9     0.0       8.1%   n/a    035_release.rst
 ===== ============================== =========== ================== ========= ========= ====== ====== ===============================
 
 Cells are placed cells without taps, except for run 003, whose cells are the
@@ -108,6 +109,10 @@ release 1.3, in which every configuration and own check passed. Its row
 gives the top's sign-off setup, its routed cells without fill, decaps and
 taps, and the SLVT share of its placed cells.
 
+Run 035 is the release run of release 1.4, with the same columns. Every
+configuration passed, and the top floorplan check passed once its planned
+spare group count was raised to the 32 groups of the new top.
+
 2 Pictures
 ==========
 
@@ -130,8 +135,9 @@ group boxed, written by ``make image-spares
 SPARE_IMAGE_PREFIX=runs/030_spares``.
 ``033_spares_slice.png`` and ``033_spares_top.png`` show the routed slice
 and top of run 033 with each spare group boxed, and
-``034_spares_slice.png`` and ``034_spares_top.png`` those of run 034; the
-README shows the last.
+``034_spares_slice.png`` and ``034_spares_top.png`` those of run 034.
+``035_spares_slice.png`` and ``035_spares_top.png`` show those of run 035,
+and the README shows the last.
 ``wdu_top_route.png`` is the README's earlier small picture
 of run 027, at 0.8 um a pixel, and
 ``wdu_slice_place.png`` the placed slice of run 005.

@@ -30,34 +30,34 @@ wdu_slice_eco,timed_endpoints,28772
 wdu_slice_eco,wire_length_um,258805
 wdu_top,bench_cycles,81898
 wdu_top,bench_sustained_pixels_per_kcycle,784
-wdu_top,cell_area_um2,3140.27
+wdu_top,cell_area_um2,3278.63
 wdu_top,core_area_um2,447533
 wdu_top,die_area_um2,450604
 wdu_top,excepted_endpoints,552
 wdu_top,exceptions,8
-wdu_top,hold_slack_ns,0.015845
+wdu_top,hold_slack_ns,0.013342
 wdu_top,max_delays_ns,1
 wdu_top,period_ns,1
-wdu_top,power_mw,658.782
-wdu_top,setup_slack_ns,0.03019
-wdu_top,synth_cells,13653
-wdu_top,timed_endpoints,17640
-wdu_top,wire_length_um,396291
+wdu_top,power_mw,658.973
+wdu_top,setup_slack_ns,0.031899
+wdu_top,synth_cells,14852
+wdu_top,timed_endpoints,18448
+wdu_top,wire_length_um,396619
 wdu_top_eco,bench_cycles,81898
 wdu_top_eco,bench_sustained_pixels_per_kcycle,784
-wdu_top_eco,cell_area_um2,3140.27
+wdu_top_eco,cell_area_um2,3278.63
 wdu_top_eco,core_area_um2,447533
 wdu_top_eco,die_area_um2,450604
 wdu_top_eco,excepted_endpoints,552
 wdu_top_eco,exceptions,8
-wdu_top_eco,hold_slack_ns,0.015845
+wdu_top_eco,hold_slack_ns,0.013342
 wdu_top_eco,max_delays_ns,1
 wdu_top_eco,period_ns,1
-wdu_top_eco,power_mw,659.781
-wdu_top_eco,setup_slack_ns,0.03019
-wdu_top_eco,synth_cells,13653
-wdu_top_eco,timed_endpoints,17640
-wdu_top_eco,wire_length_um,396291
+wdu_top_eco,power_mw,659.971
+wdu_top_eco,setup_slack_ns,0.031899
+wdu_top_eco,synth_cells,14852
+wdu_top_eco,timed_endpoints,18448
+wdu_top_eco,wire_length_um,396619
 wdu_top_metal,bench_cycles,81898
 wdu_top_metal,bench_sustained_pixels_per_kcycle,784
 wdu_top_metal,cell_area_um2,3076.74
