@@ -196,6 +196,14 @@ removal of clock pessimism, the hand-off SDCs give the top's port hold at FF
 reaches the worst port paths. The pin order was written again from the
 routed top, and no pin moved.
 
+A second clean ``make signoff`` of commit 53d112b, in another clean clone,
+was stopped during the top's sign-off, after both slices gave SIGNOFF PASS
+(28 and 29 checks) and the top had passed its bench, power, gate-level,
+drop and routing checks. Its routed DEFs of the slice, the ECO slice and the
+top and its top GDS were byte-identical to run 035's (SHA-256 beginning
+d529bb5d, 8202f03e, 507fcc1d and 96369022), so the raised spare count
+changed no layout. Its top floorplan check did not run.
+
 The pictures 035_spares_slice.png and 035_spares_top.png show both routed
 levels with the spare groups boxed.
 
