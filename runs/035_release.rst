@@ -58,7 +58,7 @@ Vb 36,000                                      ``make bench-misses``
 ============================== =============== ==========================================
 
 The abort cycles are those at which the bench's STATUS poll first saw the
-bit, so they are upper bounds. The issue's own input skips frame 1, the
+bit, so they are upper bounds. ``+skipped=1`` skips frame 1, the
 first frame period after a core reset. Up to the cycle in which frame 2
 starts, that input is the same as a camera whose first blanking lasts two
 periods, with mesh frame 1 three rows ahead, which must raise no abort. The
