@@ -1024,6 +1024,14 @@ module wdu_top_tb;
       fail($sformatf("eye %0d finished %0d of %0d frames in %0d cycles (%s)", eye, eye_frames(eye), frames, limit, what));
   endtask
 
+  // Output frame n of stream k is camera frame and mesh frame number
+  function automatic void check_pairing(int k, int n, int number, string rule);
+    $display("stream %0d output frame %0d: camera frame %0d with mesh frame %0d", k, n, start_cam[k][n], start_mesh[k][n]);
+    if (start_cam[k][n] != number || start_mesh[k][n] != number)
+      fail($sformatf("stream %0d output frame %0d is camera frame %0d with mesh frame %0d, expected camera frame %0d with mesh frame %0d (rule: %s)",
+                     k, n, start_cam[k][n], start_mesh[k][n], number, number, rule));
+  endfunction
+
   // Every stream of the eye has started count frames and sent at least
   // rows rows of the last of them
   function automatic bit eye_started(int eye, int count, int rows);
@@ -1410,7 +1418,6 @@ module wdu_top_tb;
     logic [31:0] status;
     int     expected;
     int     mispaired;
-    int     camera;
     bit     range_error;
     bit     seen;
 
@@ -1953,13 +1960,8 @@ module wdu_top_tb;
         if (frames_started[k] != frames - 1)
           fail($sformatf("stream %0d started %0d output frames, expected %0d, one for each camera frame sent (rule: one skipped frame loses one frame)",
                          k, frames_started[k], frames - 1));
-        for (int n = 0; n < frames_started[k] && n < MAX_FRAMES; n++) begin
-          camera = (n < skipped) ? n : n + 1;
-          $display("stream %0d output frame %0d: camera frame %0d with mesh frame %0d", k, n, start_cam[k][n], start_mesh[k][n]);
-          if (start_cam[k][n] != camera || start_mesh[k][n] != camera)
-            fail($sformatf("stream %0d output frame %0d is camera frame %0d with mesh frame %0d, expected camera frame %0d with mesh frame %0d (rule: one skipped frame loses one frame)",
-                           k, n, start_cam[k][n], start_mesh[k][n], camera, camera));
-        end
+        for (int n = 0; n < frames_started[k] && n < MAX_FRAMES; n++)
+          check_pairing(k, n, (n < skipped) ? n : n + 1, "one skipped frame loses one frame");
       end
       check_status(32'h0003_0000 | expected_range_bits(), 32'h0, $sformatf("both cameras skipped frame %0d", skipped));
       check_frame_counters($sformatf("after both cameras skipped frame %0d", skipped));
@@ -2487,12 +2489,8 @@ module wdu_top_tb;
 
     // Pairings after the abort
     for (int k = 4; k < STREAMS; k++)
-      for (int n = 1; n <= 2 && n < frames_started[k]; n++) begin
-        $display("stream %0d output frame %0d: camera frame %0d with mesh frame %0d", k, n, start_cam[k][n], start_mesh[k][n]);
-        if (start_cam[k][n] != n + 1 || start_mesh[k][n] != n + 1)
-          fail($sformatf("stream %0d output frame %0d is camera frame %0d with mesh frame %0d, expected camera frame %0d with mesh frame %0d (rule: abort in the last mesh band)",
-                         k, n, start_cam[k][n], start_mesh[k][n], n + 1, n + 1));
-      end
+      for (int n = 1; n <= 2 && n < frames_started[k]; n++)
+        check_pairing(k, n, n + 1, "abort in the last mesh band");
     wait_eye_started(0, 4, 4, period, "eye 0 in camera frame 3 (rule: the other eye runs on)");
     for (int k = 0; k < 4; k++)
       for (int n = 0; n < 4 && n < frames_started[k]; n++)
