@@ -189,6 +189,12 @@ passed for wdu_top and wdu_top_eco, with the bench's 15 and 16 runs, 27 of
 lines, and 98.3% and 98.1% of branches. The survivors are 5, 12 (13 in
 wdu_top_eco), 21, 91, 96, 97 and 102, each listed in signoff/pending.
 
+Commit 072e2a4 moves the bench's pairing check of bothskip and lastband
+into one function, with the same messages. The top's run list (design and
+bench, 15 of 15) and ``make bench-extra`` pass on it, and bothskip
+``+skipped=2`` still fails on release 1.3's RTL with 35 errors. Its
+mutants and coverage were not run again.
+
 The hand-off views were built from the layouts of run 035 with ``make
 handoff HANDOFF_TOP_RUN=035``, and every hand-off check passed. With the
 removal of clock pessimism, the hand-off SDCs give the top's port hold at FF

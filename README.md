@@ -25,7 +25,9 @@ folder (runs/035_release.rst), and from the runs that its rows name:
   passed on run 035's placed top after it.
 - Commit 53b4886 adds the top bench variant bothskip, and the function
   checks of both tops were run again on fc441c4 (lock, design, bench,
-  coverage and mutants).
+  coverage and mutants). Commit 072e2a4 merges the bench's pairing checks
+  into one; the top's run list and `make bench-extra` pass on it, and its
+  mutants and coverage were not run again.
 - Release 1.4 changes the top's frame sequencer alone. Its watchdog finds
   a frame that both cameras skip from each camera's frame period
   (specification, section 10.4), where release 1.3 found none when no mesh
@@ -34,7 +36,8 @@ folder (runs/035_release.rst), and from the runs that its rows name:
   before.
 - One case stays a listed miss: both cameras skipping the first frame
   period after a core reset, before either has given a period
-  (specification, section 6). `make bench-misses` runs it, and it fails.
+  (specification, section 6). `make bench-misses` runs it, and it fails
+  with 35 errors (signoff/pending).
   It cannot be told from a first blanking of twice the period with the
   mesh three rows ahead, which must raise no abort.
 - Release 1.3 mended five faults that top-level runs of release 1.2 showed:
